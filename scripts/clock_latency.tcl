@@ -8,6 +8,8 @@ read_sdc $::env(SDC)
 # insertion delay is judged without the derates that the constraints add for timing
 unset_timing_derate
 
+# clocks propagate before the estimate, which otherwise leaves the ideal clock nets without wires
+set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     puts "PARASITICS extracted $::env(SPEF)"
@@ -16,7 +18,6 @@ if {$::env(SPEF) ne ""} {
     estimate_parasitics -placement
     puts "PARASITICS estimated"
 }
-set_propagated_clock [all_clocks]
 
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     source $::env(CASE)

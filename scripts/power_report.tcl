@@ -5,15 +5,6 @@ foreach liberty $::env(LIBERTY) {
 }
 read_sdc $::env(SDC)
 
-if {$::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    puts "PARASITICS extracted $::env(SPEF)"
-} else {
-    source $::env(RC_SETTINGS)
-    estimate_parasitics -placement
-    puts "PARASITICS estimated"
-}
-
 # a tree only exists after clock tree synthesis, and before it the clock nets are ideal
 set buffered 0
 foreach pin [all_registers -clock_pins] {
@@ -26,6 +17,16 @@ if {$buffered > 0.9 * [llength [all_registers -clock_pins]]} {
     puts "CLOCKS propagated"
 } else {
     puts "CLOCKS ideal"
+}
+
+# the estimate follows the clocks' propagation, since it leaves ideal clock nets without wires
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    puts "PARASITICS extracted $::env(SPEF)"
+} else {
+    source $::env(RC_SETTINGS)
+    estimate_parasitics -placement
+    puts "PARASITICS estimated"
 }
 
 read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
