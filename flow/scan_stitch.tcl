@@ -112,25 +112,18 @@ foreach chain $chains head $heads tail $tails {
             set x [lindex $flop 1]
             lappend swept [list [expr {$row % 2 ? -$x : $x}] $row $flop]
         }
-        foreach item [lsort -integer -index 1 [lsort -integer -index 0 $swept]] {
-            lappend sequence [lindex $item 2]
-        }
-    }
+        set members [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $swept]] { lindex $item 2 }]
 
-    # a chain must not end on the first stage of a synchronizer
-    set last [lindex $sequence end]
-    if {[string match $scan_unsafe_last [[lindex $last 0] getName]]} {
-        for {set position [expr {[llength $sequence] - 2}]} {$position >= 0} {incr position -1} {
-            set candidate [lindex $sequence $position]
-            if {![string match $scan_unsafe_last [[lindex $candidate 0] getName]] && [lindex $candidate 3] eq [lindex $last 3]} {
-                set sequence [lreplace $sequence $position $position]
-                lappend sequence $candidate
-                break
-            }
+        # The last flop on a clock net feeds a lockup latch or the chain output, and a synchronizer's
+        # first stage must feed nothing but its second stage, so a safe flop closes each segment.
+        set position [expr {[llength $members] - 1}]
+        while {$position >= 0 && [string match $scan_unsafe_last [[lindex $members $position 0] getName]]} {
+            incr position -1
         }
-        if {[string match $scan_unsafe_last [[lindex [lindex $sequence end] 0] getName]]} {
-            stop "chain $index can only end on a synchronizer's first stage"
+        if {$position < 0} {
+            stop "chain $index: clock net [lindex $entry 0] holds only synchronizer first stages"
         }
+        lappend sequence {*}[lreplace $members $position $position] [lindex $members $position]
     }
 
     # stitch, with a lockup latch wherever the clock net changes: it holds the data until the
