@@ -106,7 +106,7 @@ Runs and tests
      - At the end of the run each error counter is cleared by its own SPI write. It must read 0 and every other counter must keep its count, so the parity run covers the parity and hard counters and the ECC run the two ECC counters.
    * - test_mode_pins
      - ``+test=idle``
-     - With the core asleep after its program, ``test_mode`` is raised for 8 ``clk_core`` cycles. No ``mem_dq`` pin may be driven, and ``mem_addr[3:0]`` must show the scan outputs, which are 0 while no chain is stitched in, in place of the last functional address (2). After ``test_mode`` falls the address returns and ``ID`` reads correctly.
+     - With the core asleep after its program, ``test_mode`` is raised for 8 ``clk_core`` cycles. No ``mem_dq`` pin may be driven, and of the bus outputs only ``mem_addr[3:0]``, which carry the scan outputs, may change. Their value is not checked, because once the chains are stitched they show each chain's last flip-flop, which has no reset. After ``test_mode`` falls the whole address returns and ``ID`` reads correctly.
    * - parity_next
      - ``+test=parity``
      - ``L1D_NEXT`` on a load of a fresh line gives ``COUNT_L1D_PARITY`` 1. ``L1I_NEXT`` on a fetch of a fresh one-instruction line gives ``COUNT_L1I_PARITY`` 1. ``L2_NEXT`` on a load, and again on a fetch of a fresh one-instruction line, gives ``COUNT_L2_PARITY`` 1 or 2 each time (one L1 refill reads two double words) and no L1 count. Each ``NEXT`` bit reads 0 afterwards, and the loaded values are correct.
@@ -167,6 +167,33 @@ Runs and tests
    * - store_into_fill_bus_reset
      - ``+test=bus_reset``
      - A code line stores into the second word of the next code line while the fetch is already filling it from memory, and ``bus_rst_n`` falls as that fill's first read appears. The stored word must survive the repeated fill: a later run of it and a load of it see the stored value.
+   * - misaligned_target
+     - ``+test=isa``
+     - A ``jal``, a ``jalr`` and a taken branch to a target that is not word aligned each trap at the jump, and the link register is not written. A branch not taken to such a target does not trap.
+   * - machine_information
+     - ``+test=isa``
+     - ``mcause`` written with 0x8000_000B and with 2 reads back. ``misa``, ``mvendorid``, ``marchid``, ``mimpid`` and ``mhartid`` read without a trap, ``mhartid`` reads 0 and ``misa`` reads 0 or 0x4000_0100.
+   * - counter_carry
+     - ``+test=isa``
+     - ``mcycle`` and ``minstret`` are set just below the wrap, with their high halves at 0x1234_5678. The high halves must then read exactly 0x1234_5679 and the low halves must be small.
+   * - store_into_cached_code
+     - ``+test=isa``
+     - Two stores go into one cached code line, then a loop running from the L1I keeps storing into it. A later run of that code executes the stored words.
+   * - store_before_code_fill
+     - ``+test=isa``
+     - A store goes into a code line that no cache holds, 0 to 7 instructions before the fetch reaches that line. A run more than seven instructions later and a load of the word see the stored value.
+   * - store_over_faulted_code
+     - ``+test=ecc``
+     - A word store over the code word whose fetch faulted on an uncorrectable error, and a later run of that word, which must execute the stored instruction.
+   * - store_after_uncached_load
+     - ``+test=parity``
+     - With ``L1D_STICKY`` a load is served uncached, a store goes to the same word and a second load follows. ``COUNT_L1D_PARITY`` rises by exactly 4, ``COUNT_HARD`` by exactly 2, and the second load returns the stored word.
+   * - parity_next_l2_ways
+     - ``+test=parity``
+     - ``L2_NEXT`` hits a fresh line of a set that already holds one line, then one that holds two. ``COUNT_L2_PARITY`` rises by 1 or 2 each time, ``INJECT`` reads 0 afterwards and the loaded values are correct.
+   * - bus_reset_queue_full
+     - ``+test=bus_reset``
+     - A checkpoint's acknowledge and seven stores fill all eight queue entries, and the request behind them is one of four: a load that needs a fill, a byte store to a word no cache holds, a store into a code line whose fill is waiting, and the uncached read after a second L1D parity error with ``L1D_STICKY``. Each runs once with the bus up and once while ``bus_rst_n`` is held low. While it is held there is no bus cycle and ``STATUS`` shows the store buffer not empty and the CPU awake. After release every write arrives in order with its value, and the counters read ``COUNT_L1D_PARITY`` 2 and ``COUNT_HARD`` 1.
 
 Not covered
 -----------

@@ -10,6 +10,7 @@ package programs;
   localparam bit [31:0] ECC_CODE = 32'h0000_8000;
   localparam bit [31:0] ECC_FAULT_CODE = 32'h0000_9000;
   localparam bit [31:0] PARITY_DATA = 32'h0004_0000;
+  localparam bit [31:0] PARITY_SET_DATA = 32'h0004_0C00;
   localparam bit [31:0] MERGE_DATA = 32'h0005_0000;
   localparam bit [31:0] REPLACE_DATA = 32'h0006_0000;
   localparam bit [31:0] ONE_SET_DATA = 32'h0007_0000;
@@ -24,6 +25,10 @@ package programs;
   localparam bit [31:0] REGISTER_WALK = 32'h000B_0000;
   localparam bit [31:0] COUNTER_LOG = 32'h000B_0400;
   localparam bit [31:0] SUBWORD_DATA = 32'h000C_0000;
+  localparam bit [31:0] QUEUE_DATA = 32'h000D_0000;
+  localparam bit [31:0] SNOOP_CODE = 32'h0000_2400;
+  localparam bit [31:0] RACE_CODE = 32'h0000_6400;
+  localparam bit [31:0] QUEUE_CODE = 32'h0000_7400;
 
   // single-instruction code lines for L1I injection; each is the last word of its line so
   // that the sequential fetch behind it leaves the line at once
@@ -40,6 +45,15 @@ package programs;
   localparam int FILL_RESETS = 9;
   localparam int COUNTER_HIGH_PATTERNS = 4;
   localparam int COUNTER_LOW_PATTERNS = 4;
+  localparam int RACE_VARIANTS = 8;
+  localparam int QUEUE_ROUNDS = 4;
+
+  // isa log words beyond the counter patterns
+  localparam bit [31:0] CARRY_LOG = COUNTER_LOG + 32'h40;
+  localparam bit [31:0] ID_CSR_LOG = COUNTER_LOG + 32'h60;
+  localparam bit [31:0] CARRY_HIGH = 32'h1234_5678;
+  localparam bit [31:0] CARRY_CYCLE_LOW = 32'hFFFF_FF80;
+  localparam bit [31:0] CARRY_INSTRET_LOW = 32'hFFFF_FFC0;
 
   int result_offset;
   int checkpoint_count;
@@ -360,6 +374,8 @@ package programs;
     bit [31:0] rehearsal_sections[2];
     prologue(p);
     fill_words(p, PARITY_DATA, 256, 400);
+    for (int line = 0; line < 3; line++)
+      for (int pass = 0; pass < 2; pass++) fill_words(p, PARITY_SET_DATA + 4096 * line + 64 * pass, 8, 1330 + 8 * line + 4 * pass);
     p.data(L1I_NEXT_SECTION, jalr(ZERO, S5, 0));
     p.data(L1I_STICKY_SECTION, jalr(ZERO, S5, 0));
     p.data(L1I_REHEARSAL_SECTION, jalr(ZERO, S5, 0));
@@ -465,6 +481,33 @@ package programs;
     p.emit(addi(T6, S7, 12));
     p.call("checkpoint");
 
+    // l1d sticky: store over the word served uncached
+    p.emit(lw(A0, S8, 512));
+    p.li(T1, pattern(1320));
+    p.emit(sw(T1, S8, 512));
+    filler(p, 4);
+    p.emit(lw(A1, S8, 512));
+    record(p, A0);
+    record(p, A1);
+    p.emit(addi(T6, S7, 13));
+    p.call("checkpoint");
+
+    // l2 next into ways 1 and 2 of one set, 64 bytes on a pass
+    p.emit(slli(T0, S9, 6));
+    p.li(S6, PARITY_SET_DATA);
+    p.emit(add(S6, S6, T0));
+    p.li(S4, 4096);
+    p.emit(lw(T2, S6, 0));
+    p.emit(addi(T6, S7, 14));
+    p.call("checkpoint");
+    for (int ways_held = 1; ways_held <= 2; ways_held++) begin
+      p.emit(add(S6, S6, S4));
+      p.emit(lw(A0, S6, 4 * ways_held));
+      record(p, A0);
+      p.emit(addi(T6, S7, 14 + ways_held));
+      p.call("checkpoint");
+    end
+
     p.emit(addi(S9, S9, 1));
     p.emit(addi(T0, ZERO, 2));
     p.branch(bne(S9, T0, 0), "parity_pass");
@@ -523,6 +566,14 @@ package programs;
     p.load_address(S10, "finish");
     record(p, A4);
 
+    // word store over the faulted code word, then run it
+    p.li(S7, ECC_FAULT_CODE + 28);
+    p.li(T0, addi(A4, ZERO, 42));
+    p.emit(sw(T0, S7, 0));
+    filler(p, 10);
+    p.emit(jalr(RA, S7, 0));
+    record(p, A4);
+
     // byte stores to uncached words: single error corrected, double error poisoned
     p.li(S5, ECC_LINES + 320);
     p.emit(addi(T1, ZERO, 17));
@@ -545,6 +596,7 @@ package programs;
     for (int i = 0; i < 4; i++) p.emit(nop());
     p.org(ECC_FAULT_CODE);
     for (int i = 0; i < 8; i++) p.emit(addi(A4, ZERO, i));
+    p.ret();
   endfunction
 
   // store merging in the load pipeline, merge parity, replacement and refill cases
@@ -813,6 +865,7 @@ package programs;
   function automatic void build_bus_reset(program_builder p);
     prologue(p);
     fill_words(p, FILL_LINES, 8 * 2 * FILL_RESETS, 1400);
+    for (int pass = 0; pass < 2; pass++) fill_words(p, QUEUE_DATA + 1024 * pass + 192, 8, 1610 + 8 * pass);
     p.li(S0, RESET_STREAM);
     store_loop(p, 10, 1450, "bus_stream_head");
     for (int j = 0; j < FILL_RESETS; j++) begin
@@ -840,7 +893,85 @@ package programs;
     record(p, A2);
 
     store_loop(p, 3, 1480, "bus_stream_tail");
+
+    // Queue rounds. The checkpoint's acknowledge and seven word stores fill the eight
+    // entries while the bench holds the bus in reset, so the read behind them waits: a fill
+    // for a load of a stored word, the read of a byte store to an uncached word, the fill of
+    // a code line that a store goes into, and the uncached read after a second L1D parity
+    // error (L1D_STICKY in the second pass). The first pass (s9 = 0) runs with the bus up
+    // and caches the code, and rounds 2 and 3 use fresh code lines on each pass.
+    p.emit(addi(S9, ZERO, 0));
+    p.label("queue_pass");
+    p.li(S4, QUEUE_DATA);
+    p.emit(slli(T0, S9, 10));
+    p.emit(add(S4, S4, T0));
+    p.emit(slli(T0, S9, 2));
+    p.emit(add(S7, T0, S9));
+    p.emit(slli(S5, S9, 6));
+    p.li(A0, pattern(1600));
+    for (int round = 0; round < QUEUE_ROUNDS; round++) begin
+      if (round == 2) begin
+        p.li(S6, QUEUE_CODE + 16);
+        p.emit(add(S6, S6, S5));
+        p.emit(lw(T2, S6, 0));
+        p.emit(addi(S3, S6, 16));
+        p.li(T1, addi(A6, ZERO, 34));
+      end
+      if (round == 3) begin
+        p.li(S6, QUEUE_CODE + 512);
+        p.emit(add(S6, S6, S5));
+        p.emit(jalr(RA, S6, 0));
+      end
+      p.emit(addi(T6, S7, 1 + round));
+      p.call("checkpoint");
+      for (int i = 0; i < 7; i++) begin
+        p.emit(sw(A0, S4, 128 * round + 4 * i));
+        p.emit(addi(A0, A0, 1));
+      end
+      case (round)
+        0: begin
+          p.emit(lw(A1, S4, 4));
+          record(p, A1);
+        end
+        1: begin
+          p.emit(sb(A0, S4, 128 + 64 + 1));
+          p.emit(lw(A1, S4, 128 + 64));
+          record(p, A1);
+        end
+        2: begin
+          p.emit(jalr(RA, S6, 0));
+          p.emit(addi(A6, ZERO, 0));
+          filler(p, 10);
+          p.emit(jalr(RA, S3, 0));
+          record(p, A6);
+          p.emit(lw(A1, S3, 4));
+          record(p, A1);
+        end
+        default: begin
+          p.emit(lw(A1, S6, 4));
+          record(p, A1);
+        end
+      endcase
+    end
+    p.emit(addi(T6, S7, 1 + QUEUE_ROUNDS));
+    p.call("checkpoint");
+    p.emit(addi(S9, S9, 1));
+    p.emit(addi(T0, ZERO, 2));
+    p.branch(bne(S9, T0, 0), "queue_pass");
     epilogue(p);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      p.org(QUEUE_CODE + 64 * pass + 16);
+      filler(p, 3);
+      p.emit(sw(T1, S3, 4));
+      p.emit(addi(A6, ZERO, 17));
+      p.emit(addi(A6, ZERO, 17));
+      p.ret();
+      p.emit(nop());
+      p.org(QUEUE_CODE + 512 + 64 * pass);
+      filler(p, 3);
+      p.ret();
+    end
 
     p.org(MERGE_FILL_CODE);
     p.label("merge_fill_code");
@@ -1055,6 +1186,105 @@ package programs;
     p.emit(lw(A2, S3, 4));
     record(p, A2);
 
+    // two stores into one cached code line
+    p.call("isa_snoop_site");
+    record(p, A0);
+    record(p, A1);
+    p.load_address(S2, "isa_snoop_site");
+    p.li(T0, addi(A0, ZERO, 301));
+    p.li(T1, addi(A1, ZERO, 302));
+    p.emit(sw(T0, S2, 0));
+    p.emit(sw(T1, S2, 4));
+    filler(p, 10);
+    p.call("isa_snoop_site");
+    record(p, A0);
+    record(p, A1);
+
+    // loop from the L1I storing into that line
+    p.li(T0, addi(A0, ZERO, 0));
+    p.li(T2, 32'h0010_0000);
+    p.emit(addi(S3, ZERO, 12));
+    p.align(16);
+    p.label("isa_snoop_loop");
+    p.emit(add(T0, T0, T2));
+    p.emit(sw(T0, S2, 0));
+    p.emit(addi(S3, S3, -1));
+    p.branch(bne(S3, ZERO, 0), "isa_snoop_loop");
+    filler(p, 10);
+    p.call("isa_snoop_site");
+    record(p, A0);
+
+    // A store into a code line that no cache holds, from zero to seven instructions before
+    // the fetch falls into that line. The first run may see either word, the run ten
+    // instructions later only the stored one.
+    for (int k = 0; k < RACE_VARIANTS; k++) begin
+      p.li(S3, RACE_CODE + 64 * k + 32);
+      p.li(T1, addi(A6, ZERO, 40 + k));
+      p.li(T0, RACE_CODE + 64 * k);
+      p.emit(jalr(RA, T0, 0));
+      p.emit(addi(A6, ZERO, 0));
+      filler(p, 10);
+      p.emit(jalr(RA, S3, 0));
+      record(p, A6);
+      p.emit(lw(A2, S3, 4));
+      record(p, A2);
+    end
+
+    // misaligned jump and branch targets
+    p.emit(addi(A3, ZERO, 0));
+    p.emit(addi(A4, ZERO, 77));
+    p.emit(jal(A4, 6));
+    p.emit(addi(A3, A3, 1));
+    p.load_address(T0, "isa_misaligned_return");
+    p.emit(jalr(A4, T0, 2));
+    p.label("isa_misaligned_return");
+    p.emit(addi(A3, A3, 2));
+    p.emit(beq(A3, A3, 10));
+    p.emit(addi(A3, A3, 4));
+    p.emit(bne(A3, A3, 6));
+    p.emit(addi(A3, A3, 8));
+    record(p, A3);
+    record(p, A4);
+
+    // mcause written, misa and id registers read
+    p.li(A0, 32'h8000_000B);
+    p.emit(csrrw(ZERO, CSR_MCAUSE, A0));
+    p.emit(csrrs(A2, CSR_MCAUSE, ZERO)); record(p, A2);
+    p.emit(csrrwi(A2, CSR_MCAUSE, 2)); record(p, A2);
+    p.emit(csrrs(A2, CSR_MCAUSE, ZERO)); record(p, A2);
+    p.li(S6, ID_CSR_LOG);
+    p.emit(csrrs(A2, CSR_MISA, ZERO));
+    p.emit(sw(A2, S6, 0));
+    p.emit(csrrs(A2, CSR_MVENDORID, ZERO));
+    p.emit(sw(A2, S6, 4));
+    p.emit(csrrs(A2, CSR_MARCHID, ZERO));
+    p.emit(sw(A2, S6, 8));
+    p.emit(csrrs(A2, CSR_MIMPID, ZERO));
+    p.emit(sw(A2, S6, 12));
+    p.emit(csrrs(A2, CSR_MHARTID, ZERO)); record(p, A2);
+
+    // carry from the low into the high half
+    p.li(A0, CARRY_HIGH);
+    p.emit(csrrw(ZERO, CSR_MCYCLEH, A0));
+    p.emit(csrrw(ZERO, CSR_MINSTRETH, A0));
+    p.li(A0, CARRY_CYCLE_LOW);
+    p.li(A1, CARRY_INSTRET_LOW);
+    p.emit(csrrw(ZERO, CSR_MCYCLE, A0));
+    p.emit(csrrw(ZERO, CSR_MINSTRET, A1));
+    p.emit(addi(T0, ZERO, 100));
+    p.label("isa_carry_loop");
+    p.emit(addi(T0, T0, -1));
+    p.branch(bne(T0, ZERO, 0), "isa_carry_loop");
+    p.emit(csrrs(A2, CSR_MCYCLEH, ZERO));
+    p.emit(csrrs(A3, CSR_MINSTRETH, ZERO));
+    p.emit(csrrs(A4, CSR_MCYCLE, ZERO));
+    p.emit(csrrs(A5, CSR_MINSTRET, ZERO));
+    p.li(S6, CARRY_LOG);
+    p.emit(sw(A2, S6, 0));
+    p.emit(sw(A3, S6, 4));
+    p.emit(sw(A4, S6, 8));
+    p.emit(sw(A5, S6, 12));
+
     // external interrupt taken out of WFI
     p.li(T0, MIE_MEIE);
     p.emit(csrrs(ZERO, CSR_MIE, T0));
@@ -1081,6 +1311,25 @@ package programs;
     p.label("isa_patch_site");
     p.emit(addi(A0, ZERO, 111));
     p.ret();
+
+    p.org(SNOOP_CODE);
+    p.label("isa_snoop_site");
+    p.emit(addi(A0, ZERO, 201));
+    p.emit(addi(A1, ZERO, 202));
+    p.ret();
+    p.emit(nop());
+
+    for (int k = 0; k < RACE_VARIANTS; k++) begin
+      p.org(RACE_CODE + 64 * k);
+      for (int i = 0; i < 8; i++) begin
+        if (i == k) p.emit(sw(T1, S3, 4));
+        else p.emit(addi(A7, A7, 1));
+      end
+      p.emit(addi(A6, ZERO, 17));
+      p.emit(addi(A6, ZERO, 17));
+      p.ret();
+      p.emit(nop());
+    end
 
     p.org(PATCH_CODE);
     p.emit(addi(A6, ZERO, 17));

@@ -202,15 +202,19 @@ module pyrite_tb;
   endfunction
 
   // low and high bound of every counter; they are equal wherever the chip's behaviour is fixed
-  task automatic check_counters(string where, counters_t low, counters_t high);
-    counters_t seen;
-    read_counters(seen);
+  function automatic void compare_counters(string where, counters_t seen, counters_t low, counters_t high);
     check_count(where, "COUNT_L1I_PARITY", seen.l1i_parity, low.l1i_parity, high.l1i_parity);
     check_count(where, "COUNT_L1D_PARITY", seen.l1d_parity, low.l1d_parity, high.l1d_parity);
     check_count(where, "COUNT_L2_PARITY", seen.l2_parity, low.l2_parity, high.l2_parity);
     check_count(where, "COUNT_HARD", seen.hard, low.hard, high.hard);
     check_count(where, "COUNT_ECC_CORRECTED", seen.ecc_corrected, low.ecc_corrected, high.ecc_corrected);
     check_count(where, "COUNT_ECC_UNCORRECTABLE", seen.ecc_uncorrectable, low.ecc_uncorrectable, high.ecc_uncorrectable);
+  endfunction
+
+  task automatic check_counters(string where, counters_t low, counters_t high);
+    counters_t seen;
+    read_counters(seen);
+    compare_counters(where, seen, low, high);
   endtask
 
   // clear the counters one at a time over SPI; each clear must leave the others alone
@@ -231,24 +235,29 @@ module pyrite_tb;
     end
   endtask
 
-  // test_mode high with the chip asleep: no mem_dq driver and the scan outputs on
-  // mem_addr[3:0], which are 0 while no chain is stitched in
+  // test_mode high with the chip asleep: no mem_dq driver, and only the scan outputs on
+  // mem_addr[3:0] may change
   task automatic check_test_mode_pins();
-    bit [3:0] functional_low;
+    bit [19:0] functional_address;
+    bit [1:0] functional_strobes;
     repeat (4) @(posedge clk_core);
-    functional_low = mem_addr[3:0];
+    functional_address = mem_addr;
+    functional_strobes = {mem_cs_n, mem_we_n};
     test_mode = 1;
     repeat (8) @(posedge clk_core);
     #1;
     if (mem_dq !== {39{1'b1}}) fail($sformatf("mem_dq 0x%010x in test mode, the chip must not drive it", mem_dq));
-    if (mem_addr[3:0] !== 4'b0000)
-      fail($sformatf("mem_addr[3:0] 0x%x in test mode (0x%x before), expected the scan outputs 0x0", mem_addr[3:0], functional_low));
-    $display("mem_addr[3:0] 0x%x before test mode", functional_low);
+    // The scan outputs are 0 in the RTL and show each chain's last flop once the flow has
+    // stitched the chains, so their value is not checked here.
+    if (mem_addr[19:4] !== functional_address[19:4] || {mem_cs_n, mem_we_n} !== functional_strobes)
+      fail($sformatf("mem_addr 0x%05x, mem_cs_n %b, mem_we_n %b in test mode, 0x%05x, %b, %b before",
+                     mem_addr, mem_cs_n, mem_we_n, functional_address, functional_strobes[1], functional_strobes[0]));
+    $display("mem_addr[3:0] 0x%x before test mode, 0x%x in it", functional_address[3:0], mem_addr[3:0]);
     test_mode = 0;
     repeat (8) @(posedge clk_core);
     #1;
-    if (mem_addr[3:0] !== functional_low)
-      fail($sformatf("mem_addr[3:0] 0x%x after test mode, 0x%x before", mem_addr[3:0], functional_low));
+    if (mem_addr !== functional_address)
+      fail($sformatf("mem_addr 0x%05x after test mode, 0x%05x before", mem_addr, functional_address));
     expect_register(REG_ID, ID_VALUE, "ID after test mode");
   endtask
 

@@ -141,6 +141,13 @@ package reference_model_pkg;
           value_unknown = 1;
           return 0;
         end
+        // misa and the vendor, architecture and implementation ids are the chip's choice
+        12'h301, 12'hF11, 12'hF12, 12'hF13: begin
+          value_unknown = 1;
+          return 0;
+        end
+        // a single hart, so hart 0
+        12'hF14: return 0;
         default: begin
           legal = 0;
           return 0;

@@ -36,6 +36,7 @@ package rv32_assembler;
 
   // csr numbers
   localparam bit [11:0] CSR_MSTATUS = 12'h300;
+  localparam bit [11:0] CSR_MISA = 12'h301;
   localparam bit [11:0] CSR_MIE = 12'h304;
   localparam bit [11:0] CSR_MTVEC = 12'h305;
   localparam bit [11:0] CSR_MSCRATCH = 12'h340;
@@ -49,6 +50,10 @@ package rv32_assembler;
   localparam bit [11:0] CSR_MINSTRETH = 12'hB82;
   localparam bit [11:0] CSR_CYCLE = 12'hC00;
   localparam bit [11:0] CSR_INSTRET = 12'hC02;
+  localparam bit [11:0] CSR_MVENDORID = 12'hF11;
+  localparam bit [11:0] CSR_MARCHID = 12'hF12;
+  localparam bit [11:0] CSR_MIMPID = 12'hF13;
+  localparam bit [11:0] CSR_MHARTID = 12'hF14;
 
   localparam bit [31:0] MSTATUS_MIE = 32'h0000_0008;
   localparam bit [31:0] MIE_MEIE = 32'h0000_0800;

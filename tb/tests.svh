@@ -288,8 +288,53 @@ task automatic test_parity();
 
     // one error for the byte store, none for the loads behind it
     checkpoint_sleep(base + 12);
-    if (pass == 1) start.l2_parity += 1;
+    if (pass == 1) begin
+      start.l2_parity += 1;
+      low.l2_parity += 1;
+      high.l2_parity += 1;
+    end
     check_counters($sformatf("pass %0d after a byte store into the bad half", pass), start, start);
+    if (pass == 1) spi.write_register(REG_INJECT, INJECT_L1D_STICKY);
+    wake();
+
+    // Both loads fail twice and are served uncached. The second must read memory after
+    // the store rather than take the word left by the first.
+    checkpoint_sleep(base + 13);
+    if (pass == 1) begin
+      start.l1d_parity += 4;
+      start.hard += 2;
+      low.l1d_parity += 4;
+      high.l1d_parity += 4;
+      low.hard += 2;
+      high.hard += 2;
+      expect_register(REG_INJECT, INJECT_L1D_STICKY, "INJECT keeps L1D_STICKY over the store");
+      spi.write_register(REG_INJECT, 0);
+      check_counters("pass 1 after a store between two uncached loads of its word", start, start);
+    end
+    wake();
+
+    // L2_NEXT with one and then two ways of the set held
+    checkpoint_sleep(base + 14);
+    for (int ways_held = 1; ways_held <= 2; ways_held++) begin
+      counters_t least;
+      counters_t most;
+      counters_t seen;
+      if (pass == 1) spi.write_register(REG_INJECT, INJECT_L2_NEXT);
+      wake();
+      checkpoint_sleep(base + 14 + ways_held);
+      if (pass == 1) begin
+        least = start;
+        most = start;
+        least.l2_parity += 1;
+        most.l2_parity += 2;
+        low.l2_parity += 1;
+        high.l2_parity += 2;
+        expect_register(REG_INJECT, 0, $sformatf("INJECT after L2_NEXT with %0d ways held", ways_held));
+        read_counters(seen);
+        compare_counters($sformatf("pass 1 after L2_NEXT with %0d ways held", ways_held), seen, least, most);
+        start = seen;
+      end
+    end
     wake();
   end
   finish_test(low, high);
@@ -404,6 +449,7 @@ endtask
 task automatic test_bus_reset();
   longint release_edge;
   int writes_at_release;
+  counters_t expected;
 
   for (int r = 0; r < 4; r++) begin
     while (memory.write_count < 20 + 30 * r) #20;
@@ -435,7 +481,43 @@ task automatic test_bus_reset();
     if (memory.sample_valid && !memory.sample_write && memory.sample_address == (MERGE_FILL_CODE[21:2] + 4)) break;
   end
   pulse_bus_reset(3.0, 4);
-  finish_test(zero_counts(), zero_counts());
+
+  // queue rounds with the bus up, then held in reset until the queue is full and the
+  // read behind it waits, with no bus cycle meanwhile
+  for (int round = 0; round <= QUEUE_ROUNDS; round++) begin
+    checkpoint_sleep(1 + round);
+    wake();
+  end
+  for (int round = 0; round < QUEUE_ROUNDS; round++) begin
+    bit [31:0] status;
+    checkpoint_sleep(2 + QUEUE_ROUNDS + round);
+    if (round == 3) spi.write_register(REG_INJECT, INJECT_L1D_STICKY);
+    fork
+      pulse_bus_reset(3.0, 400);
+      begin
+        repeat (3) @(posedge clk_bus);
+        memory.quiet_required = 1;
+        irq = 1;
+        #1_000;
+        irq = 0;
+        #1_500;
+        read_register(REG_STATUS, status);
+        if (status[STATUS_STORE_BUFFER_EMPTY] !== 1'b0 || status[STATUS_SLEEPING] !== 1'b0)
+          fail($sformatf("queue round %0d: STATUS 0x%08x with stores held by a bus reset", round, status));
+        memory.quiet_required = 0;
+      end
+    join
+  end
+
+  // round 3 load: two L1D errors, one uncached read
+  checkpoint_sleep(2 + 2 * QUEUE_ROUNDS);
+  expected = zero_counts();
+  expected.l1d_parity = 2;
+  expected.hard = 1;
+  check_counters("after the queue rounds", expected, expected);
+  spi.write_register(REG_INJECT, 0);
+  wake();
+  finish_test(expected, expected);
 endtask
 
 function automatic bit [31:0] log_word(bit [31:0] address);
@@ -453,7 +535,7 @@ task automatic test_isa();
   checkpoint_sleep(1);
   wake();
   finish_test(zero_counts(), zero_counts());
-  if (model.traps != 7) fail($sformatf("reference model took %0d traps, the program is laid out for 7", model.traps));
+  if (model.traps != 10) fail($sformatf("reference model took %0d traps, the program is laid out for 10", model.traps));
 
   // high halves read back exactly, low halves within a few counts of the write
   for (int i = 0; i < COUNTER_HIGH_PATTERNS; i++)
@@ -468,6 +550,20 @@ task automatic test_isa();
       seen = log_word(COUNTER_LOG + 16 * i + 8 + 4 * k);
       if (seen - written > 32'd64) fail($sformatf("%s written 0x%08x reads 0x%08x", names[2 + k], written, seen));
     end
+
+  // carry into the high halves
+  for (int k = 0; k < 2; k++) begin
+    seen = log_word(CARRY_LOG + 4 * k);
+    if (seen !== CARRY_HIGH + 1) fail($sformatf("%s reads 0x%08x after its low half wrapped, expected 0x%08x", names[k], seen, CARRY_HIGH + 1));
+  end
+  seen = log_word(CARRY_LOG + 8);
+  if (seen > 32'h0000_FFFF) fail($sformatf("mcycle reads 0x%08x a few hundred cycles after 0x%08x was written", seen, CARRY_CYCLE_LOW));
+  seen = log_word(CARRY_LOG + 12);
+  if (seen > 32'h0000_0100) fail($sformatf("minstret reads 0x%08x about 200 instructions after 0x%08x was written", seen, CARRY_INSTRET_LOW));
+
+  // misa is either not implemented (0) or says RV32 with the I extension alone
+  seen = log_word(ID_CSR_LOG);
+  if (seen !== 32'h0000_0000 && seen !== 32'h4000_0100) fail($sformatf("misa reads 0x%08x", seen));
 endtask
 
 task automatic run_test(string name);
