@@ -8,6 +8,108 @@ proc read_libs {} {
     }
 }
 
+# slow corner for setup, slow and fast for hold
+proc read_corner_libs {} {
+    define_corners slow fast
+    foreach lib $::slow_lib_files {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast [string map {
+            stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C
+            io_slow_1p08V_3p0V_125C io_fast_1p32V_3p6V_m40C
+            bist_slow_1p08V_125C bist_fast_1p32V_m55C} $lib]
+    }
+}
+
+proc wire_settings {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_estimate_layer
+    set_routing_layers -signal $::route_min_layer-$::route_max_layer -clock $::clock_layers
+}
+
+# Pads each leaf net whose sinks arrive more than the window before the latest sink of their
+# clock with a chain of buffers beside its driver, and returns the number added.
+proc leaf_groups {} {
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend groups [get_name [lindex $clocks 0]] $net $pin
+    }
+    return $groups
+}
+
+proc balance_clock_leaves {window prefix update} {
+    set padded 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set inserted 0
+        dict for {clock nets} [leaf_groups] {
+            set latest 0.0
+            set leaves [dict create]
+            set sinks [dict create]
+            foreach {net pin} $nets {
+                set arrival [get_property $pin arrival_max_rise]
+                set latest [expr {max($latest, $arrival)}]
+                if {![dict exists $leaves $net] || [dict get $leaves $net] < $arrival} {
+                    dict set leaves $net $arrival
+                }
+                dict lappend sinks $net $pin
+            }
+            dict for {net arrival} $leaves {
+                set deficit [expr {$latest - $window - $arrival}]
+                if {$deficit <= 0.0} continue
+                set loads [dict get $sinks $net]
+                set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+                if {[llength $driver] != 1} continue
+                set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+                set count [expr {max(1, int($deficit / $::clock_balance_step))}]
+                for {set index 0} {$index < $count} {incr index} {
+                    insert_buffer -buffer_cell $::clock_balance_cell -net [get_nets -of_objects [lindex $loads 0]] \
+                        -load_pins $loads -location [lmap value $location {microns $value}] \
+                        -buffer_name ${prefix}_${padded} -net_name ${prefix}_net
+                    incr padded
+                    incr inserted
+                }
+            }
+        }
+        puts "clock balance pass $pass: $inserted buffers"
+        if {$inserted == 0} break
+        eval $update
+    }
+    return $padded
+}
+
+# detailed routing, then rounds of antenna repair, each routed again; fill goes in last, without
+# decaps, so that the diodes find room
+proc route_and_fill {name} {
+    set arguments [list -output_drc $::scratch/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1]
+    detailed_route {*}$arguments
+    set round 0
+    while {$round < $::antenna_rounds && [check_antennas -report_file $::scratch/${name}_antenna_$round.rpt]} {
+        repair_antennas
+        detailed_route {*}$arguments
+        incr round
+    }
+    if {$::antenna_rounds > 0} {
+        check_antennas -report_file $::results/${name}_antenna.rpt
+    }
+    puts "antenna rounds: $round"
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    puts "$name drc: [exec sh -c "grep -c '^violation type' $::scratch/${name}_drc.rpt || true"]"
+}
+
+proc report_corners {stage} {
+    foreach corner {slow fast} {
+        foreach {check min_max} {setup max hold min} {
+            set wns [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
+            set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max]
+            puts [format "%s %s %s wns %.3f tns %.3f" $stage $corner $check [expr {min($wns, 0.0) * 1e9}] [expr {$tns * 1e9}]]
+        }
+    }
+}
+
 proc read_netlist {path} {
     foreach lef $::lef_files {
         read_lef $lef

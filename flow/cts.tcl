@@ -3,28 +3,28 @@ source flow/common.tcl
 
 # both corners, slow for setup and either for hold
 read_db $results/4_place.odb
-define_corners slow fast
-foreach lib $slow_lib_files {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {
-        stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C
-        io_slow_1p08V_3p0V_125C io_fast_1p32V_3p6V_m40C
-        bist_slow_1p08V_125C bist_fast_1p32V_m55C} $lib]
-}
+read_corner_libs
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $route_min_layer-$route_max_layer
+wire_settings
 set_dont_use $dont_use_cells
 
-proc report_corners {stage} {
-    foreach corner {slow fast} {
-        foreach {check min_max} {setup max hold min} {
-            set wns [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
-            set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max]
-            puts [format "%s %s %s wns %.3f tns %.3f" $stage $corner $check [expr {min($wns, 0.0) * 1e9}] [expr {$tns * 1e9}]]
-        }
-    }
+# test clock muxes beside their pads
+# Placed by their loads, the muxes sat up to 1 mm from the pads, and the weak pad output
+# driving that wire cost clk_bus 0.83 ns of insertion.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+proc inside_core {location} {
+    lassign $location x y
+    set x [expr {max([$::core xMin], min([$::core xMax] - [dbu 10], $x))}]
+    set y [expr {max([$::core yMin], min([$::core yMax] - [dbu 10], $y))}]
+    return [list $x $y]
 }
+foreach {mux port} {u_core.u_bus_clock_mux.u_cell clk_bus u_core.u_spi_clock_mux.u_cell clk_spi} {
+    set inst [$block findInst $mux]
+    $inst setLocation {*}[inside_core [[pad_of_port $port] getLocation]]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
 
 # tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by 8 and
@@ -45,8 +45,6 @@ clock_tree_synthesis \
 # The clock pads, the clock muxes and the root gates (sg13g2_slgcp_1) are weak, and the tree
 # builder puts their first buffer at the centre of the sinks. Their wires then cost 0.5 to
 # 0.7 ns each, so those buffers are moved beside their drivers and drive the wire themselves.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
 set drivers {}
 foreach clock {clk_core clk_bus clk_spi} {
     lappend drivers [[pad_of_port $clock] findITerm p2c]
@@ -56,9 +54,7 @@ while {$next < [llength $drivers]} {
     set driver [lindex $drivers $next]
     incr next
     set root [expr {![string match clkbuf* [[$driver getInst] getName]]}]
-    set location [[$driver getInst] getLocation]
-    set x [expr {max([$core xMin], min([$core xMax] - [dbu 10], [lindex $location 0]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [dbu 10], [lindex $location 1]))}]
+    lassign [inside_core [[$driver getInst] getLocation]] x y
     foreach iterm [[$driver getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
@@ -84,6 +80,14 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# leaf delays
+# The builder balances each gated tree on its own, so the ungated synchronizer and enable
+# registers near the roots were clocked up to 2.7 ns before the deepest gated leaves. Each
+# leaf net that arrives early gets a chain of buffers ahead of its sinks.
+balance_clock_leaves $clock_balance_window clkpad {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
 report_corners tree
 report_cts -out_file $results/5_cts_tree.rpt
 tee -file $results/5_cts_clock.rpt {report_clock_latency -scenes slow}
@@ -92,6 +96,8 @@ tee -append -file $results/5_cts_clock.rpt {report_clock_skew -setup -scenes slo
 tee -append -file $results/5_cts_clock.rpt {report_clock_skew -hold -scenes fast}
 
 # setup, then hold at both corners
+# the sharper edges of placement hold here too, since the kit's own limit is 2.5 ns
+set_max_transition $repair_max_transition [current_design]
 repair_design
 repair_timing -setup -repair_tns 100
 # The SRAM inputs need 0.62 to 1.04 ns of hold at the slow corner, so most hold buffers

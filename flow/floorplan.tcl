@@ -126,6 +126,10 @@ foreach {row orient channel wrappers} $macro_rows {
         set x [expr {$core_left + floor(($x - $core_left) / 0.48) * 0.48}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
+        # the gap carries Metal2 and Metal4 across the row, so no cell is placed in it
+        if {$right < $core_right - $east_band} {
+            create_blockage -region [list [expr {$x + $width}] $y [expr {$right + $macro_gap}] [expr {$y + [microns [$master getHeight]]}]]
+        }
         set right [expr {$x - $macro_gap}]
     }
     set top [expr {$top - $height}]

@@ -17,6 +17,44 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 pdn: $(FLOW_RESULTS)/3_pdn.odb
 place: $(FLOW_RESULTS)/4_place.odb
 
+# A stage reruns when the content of its inputs changes, not their dates: each stage depends
+# on a stamp of its sources' checksums that is rewritten only when they differ.
+STAMPS := $(FLOW_SCRATCH)/stamps
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/1_synth: $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/1_scan: flow/scan_replace.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/2_floorplan: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/3_pdn: flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/4_place: flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/5_cts: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_1_groute: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_2_droute: flow/droute.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_3_eco: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
 # Runs one stage and then the constraint checks in every mode. An endpoint may be untimed
 # in some modes, never in all. A stage that fails loses its checkpoint.
 define flow_stage
@@ -39,21 +77,21 @@ define flow_stage
 	    echo "FLOW FAIL: endpoints untimed in every mode:"; head -20 $(FLOW_SCRATCH)/check/$(2).untimed; rm -f $@; exit 1; fi
 endef
 
-$(FLOW_RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(FLOW_RESULTS)/1_synth.v: $(STAMPS)/1_synth
 	$(call flow_stage,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,1_synth)
 	@grep "^synth:" $(FLOW_SCRATCH)/1_synth.log
 	@grep "Chip area" $(FLOW_RESULTS)/synth_cells.txt
 
-$(FLOW_RESULTS)/1_scan.odb: $(FLOW_RESULTS)/1_synth.v flow/scan_replace.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(FLOW_RESULTS)/1_scan.odb: $(FLOW_RESULTS)/1_synth.v $(STAMPS)/1_scan
 	$(call flow_stage,$(OPENROAD) flow/scan_replace.tcl,1_scan)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_scan.odb flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_scan.odb $(STAMPS)/2_floorplan
 	$(call flow_stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
-$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/3_pdn
 	$(call flow_stage,$(OPENROAD) flow/pdn.tcl,3_pdn)
 
-$(FLOW_RESULTS)/4_place.odb: $(FLOW_RESULTS)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(FLOW_RESULTS)/4_place.odb: $(FLOW_RESULTS)/3_pdn.odb $(STAMPS)/4_place
 	$(call flow_stage,$(OPENROAD) flow/place.tcl,4_place)
 	@grep -E "^scan|^worst slack|^tns|^wns|^setup violating|^Design area" $(FLOW_SCRATCH)/4_place.log
 	@$(FLOW_ENV) $(OPENROAD) flow/image.tcl > $(FLOW_SCRATCH)/4_place_image.log 2>&1 || \
@@ -78,10 +116,24 @@ ci-flow: place check-floorplan
 cts: $(FLOW_RESULTS)/5_cts.odb
 groute: $(FLOW_RESULTS)/6_1_groute.odb
 
-$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/4_place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/4_place.odb $(STAMPS)/5_cts
 	$(call flow_stage,$(OPENROAD) flow/cts.tcl,5_cts)
 	@grep -E "^(tree|cts) (slow|fast)|violating endpoints|^Design area" $(FLOW_SCRATCH)/5_cts.log
 
-$(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/6_1_groute
 	$(call flow_stage,$(OPENROAD) flow/route.tcl,6_1_groute)
 	@grep -E "^groute (slow|fast)|violating endpoints|Total  " $(FLOW_SCRATCH)/6_1_groute.log
+
+.PHONY: droute eco
+droute: $(FLOW_RESULTS)/6_2_droute.odb
+eco: $(FLOW_RESULTS)/6_3_eco.odb
+
+$(FLOW_RESULTS)/6_2_droute.odb: $(FLOW_RESULTS)/6_1_groute.odb $(STAMPS)/6_2_droute
+	$(call flow_stage,$(OPENROAD) flow/droute.tcl,6_2_droute)
+	@grep -E "^6_2_droute drc|^antenna rounds|Number of violations|Design area" $(FLOW_SCRATCH)/6_2_droute.log | tail -6
+
+$(FLOW_RESULTS)/6_3_eco.odb: $(FLOW_RESULTS)/6_2_droute.odb $(STAMPS)/6_3_eco
+	$(call flow_stage,$(OPENROAD) flow/eco.tcl,6_3_eco)
+	@grep -E "^eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco.log
+
+include flow/final.mk

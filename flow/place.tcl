@@ -17,7 +17,12 @@ source flow/scan_stitch.tcl
 # 1.2 to 1.6 ns edges, each costing about a nanosecond. The flow asks for sharper ones.
 estimate_parasitics -placement
 set_max_transition $repair_max_transition [current_design]
+
+# The test pins are constant under case analysis, so repair_design would leave scan_en on one
+# pad driving all 5,571 flops. They are set free for the electrical repair only.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
 # repair_timing strings rebuffer cells in series on side branches, up to 30 of them (3 ns) on the

@@ -2,34 +2,52 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_db $results/5_cts.odb
-define_corners slow fast
-foreach lib $slow_lib_files {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {
-        stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C
-        io_slow_1p08V_3p0V_125C io_fast_1p32V_3p6V_m40C
-        bist_slow_1p08V_125C bist_fast_1p32V_m55C} $lib]
-}
+read_corner_libs
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+wire_settings
 set_dont_use $dont_use_cells
 
-proc report_corners {stage} {
-    foreach corner {slow fast} {
-        foreach {check min_max} {setup max hold min} {
-            set wns [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
-            set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max]
-            puts [format "%s %s %s wns %.3f tns %.3f" $stage $corner $check [expr {min($wns, 0.0) * 1e9}] [expr {$tns * 1e9}]]
+# antenna diodes at the macros
+# The SRAM abstracts carry no antenna areas, so check_antennas cannot see a long wire into a
+# macro input, nor the gates that a macro output drives. Each such pin gets a diode beside it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diode {net x y} {
+    global block diode_master diode_count
+    set diode [odb::dbInst_create $block $diode_master "macro_diode_$diode_count"]
+    incr diode_count
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net [$box xCenter] [$box yCenter]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
         }
     }
 }
+puts "antenna diodes at macros: $diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
 
 # global route
 # Metal2 carries the cell pins, and crowding it slows detailed routing most, so it gets
 # the largest adjustment.
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock Metal3-$route_max_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -38,6 +56,8 @@ global_route -congestion_iterations 50 -congestion_report_file $scratch/6_conges
 
 estimate_parasitics -global_routing
 report_corners groute
+# the sharper edges of placement hold here too, since the kit's own limit is 2.5 ns
+set_max_transition $repair_max_transition [current_design]
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100

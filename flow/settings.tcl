@@ -82,7 +82,9 @@ set placement_growth 1.11
 set east_band 60.0
 set south_band 60.0
 set macro_halo 10.0
-set macro_gap 20.0
+# Macros block Metal1 to Metal4 and Metal5 runs east-west, so vertical wires cross a row
+# only in the gaps between its macros
+set macro_gap 50.0
 set macro_rows {
     l2_data_north  R0 70.0   {u_core.u_l2.u_data0 u_core.u_l2.u_data1}
     l2_data_south  MX 150.0  {u_core.u_l2.u_data2 u_core.u_l2.u_data3}
@@ -117,6 +119,9 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_min_layer Metal2
 set route_max_layer Metal5
 
+# antenna repair rounds after detailed routing, each with a check and a routing pass
+set antenna_rounds 3
+
 # scan
 set scan_chain_count 4
 set scan_chain_inputs {mem_dq[0] mem_dq[1] mem_dq[2] mem_dq[3]}
@@ -124,6 +129,19 @@ set scan_chain_outputs {mem_addr[0] mem_addr[1] mem_addr[2] mem_addr[3]}
 set scan_enable_port scan_en
 set scan_lockup_cell sg13g2_dllrq_1
 set scan_unsafe_last {*first_stage*}
+
+# clock tree
+# Clock wires are routed on Metal4 and Metal5, so the tree is built on Metal4's resistance
+# rather than the platform's mixed-layer figure, which is four times higher.
+set clock_layers Metal4-Metal5
+set clock_estimate_layer Metal4
+# leaves may arrive this much before the latest sink of their clock, and each balancing buffer
+# adds about a step
+set clock_balance_window 0.25
+set clock_balance_step 0.12
+set clock_balance_cell sg13g2_buf_4
+# after routing, on extracted wires, for a skew of 0.5 ns against the limit of 0.6 ns
+set eco_balance_window 0.45
 
 # placement
 set place_density 0.62
