@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/pyrite.toml
 THREADS ?= 8
 
-.PHONY: all test ci bench mutants early model lint clean picture
+.PHONY: all test ci bench mutants early model lint clean picture signoff
 
 all: place
 
@@ -27,6 +27,23 @@ mutants:
 
 early: build/pyrite/4_place.odb
 	signoff run $(CONFIG) --early build/pyrite/4_place.odb
+
+# the whole design from a clean checkout to GDS, then the sign-off and the own checks, outside CI
+SIGNOFF_LOG := build/signoff_run.log
+signoff:
+	$(MAKE) gds views THREADS=$(THREADS)
+	@mkdir -p build
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG); \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/own_checks.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory check-floorplan > build/floorplan_check.log 2>&1 || status=1; \
+	tail -1 build/floorplan_check.log >> build/own_checks.log; \
+	echo "sign-off: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1)"; \
+	echo "own checks: $$(grep -E '^CHECK (PASS|FAIL) own-checks' build/own_checks.log | tail -1)"; \
+	echo "floorplan: $$(grep -E 'floorplan check' build/own_checks.log | tail -1)"; \
+	exit $$status
 
 # ordering protocol models, outside CI
 model:
