@@ -100,6 +100,35 @@ proc route_and_fill {name} {
     puts "$name drc: [exec sh -c "grep -c '^violation type' $::scratch/${name}_drc.rpt || true"]"
 }
 
+# The tree builder's root buffers of small trees drove 16 loads, over the kit's fanout limit of
+# 8. Their loads are regrouped by position in sets of 8, each behind a buffer of its own.
+proc split_clock_fanout {prefix} {
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $loads] <= 8} continue
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set group [lrange $loads $first [expr {$first + 7}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set pins [lmap load $group {get_pins "[[lindex $load 2] getName]/[lindex $load 3]"}]
+            insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list [microns $x] [microns $y]] -buffer_name ${prefix}_$split -net_name ${prefix}_net
+            incr split
+        }
+    }
+    puts "clock fanout: $split buffers added"
+    return $split
+}
+
 proc report_corners {stage} {
     foreach corner {slow fast} {
         foreach {check min_max} {setup max hold min} {

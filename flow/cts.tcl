@@ -41,6 +41,8 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+split_clock_fanout clkfan
+
 # root buffers beside their drivers
 # The clock pads, the clock muxes and the root gates (sg13g2_slgcp_1) are weak, and the tree
 # builder puts their first buffer at the centre of the sinks. Their wires then cost 0.5 to

@@ -31,6 +31,7 @@ global_route -start_incremental
 # leaf delays on the routed tree
 # Estimated wires put some leaves 0.4 ns early or late against the routed tree, which left
 # clk_core with 0.68 ns of skew in run F2. The leaves are balanced again on extracted wires.
+split_clock_fanout clkfaneco
 set padded [balance_clock_leaves $eco_balance_window clkeco {}]
 puts "eco: $padded clock balancing buffers"
 
@@ -61,6 +62,9 @@ foreach net [$block getNets] {
 global_route -end_incremental
 route_and_fill 6_3_eco
 
+# saved ahead of extraction, which drops the router's patches (7,941 Metal2 minimum-area
+# markers in run F2)
+save 6_3_eco
 extract 6_3_after
 report_corners eco_after
 puts "setup violating endpoints [sta::endpoint_violation_count max]"
@@ -68,4 +72,3 @@ puts "hold violating endpoints [sta::endpoint_violation_count min]"
 tee -file $results/6_3_eco_setup.rpt {report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3}
 tee -file $results/6_3_eco_hold.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3}
 report_design_area
-save 6_3_eco
