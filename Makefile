@@ -15,7 +15,7 @@ include scripts/checks.mk
 test: ci
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow THREADS=$(THREADS)
 	signoff run $(CONFIG) --early build/pyrite/4_place.odb
 

@@ -497,6 +497,11 @@ Sign-off level
 
 The chip is signed off as one flat level. No unit is hardened on its own, so there are no partition timing views, and the sign-off timing is the flat timing of the whole die with every macro by its Liberty, in each mode at each corner.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 219bd91, the last change to ``rtl/``. The bench covers 97.6% of its lines and 96.9% of its branches. A later change to the RTL must name, in its commit, the sign-off report line, review finding or failing test that calls for it.
+
 Store buffer depth
 ------------------
 
