@@ -411,7 +411,7 @@ module order_unit (
                 buffer[n] <= 32'd0;
             end
         end else begin
-            fill_merged[{store_address[4:2], 2'd0} +: 4] <= fill_merged[{store_address[4:2], 2'd0} +: 4] | store_merge;
+            fill_merged <= fill_merged | ({28'd0, store_merge} << {store_address[4:2], 2'd0});
             case (state)
                 S_IDLE: begin
                     if (repair_valid) begin
