@@ -500,7 +500,17 @@ The chip is signed off as one flat level. No unit is hardened on its own, so the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 219bd91, the last change to ``rtl/``. The bench covers 97.6% of its lines and 96.9% of its branches. A later change to the RTL must name, in its commit, the sign-off report line, review finding or failing test that calls for it.
+The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.9% of its branches. A later change to the RTL must name, in its commit, the sign-off report line, review finding or failing test that calls for it. Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - called for by
+   * - f671060
+     - ``order_unit`` merges the fill byte mask with a shift, proved equivalent
+     - the mutants check's base run, which failed ``bus_reset`` on the Yosys-read RTL because Verilator evaluates the written part-select with a negative start wrongly
 
 Store buffer depth
 ------------------
