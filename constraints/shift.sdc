@@ -14,8 +14,14 @@ set_case_analysis 1 [get_ports {core_rst_n bus_rst_n spi_rst_n}]
 source [file join [file dirname [info script]] environment.tcl]
 
 # memory bus pads, which carry the chain inputs and outputs
-set_input_delay -clock clk_core -max 10.0 [get_ports mem_dq*]
-set_input_delay -clock clk_core -min 0.0 [get_ports mem_dq*]
+set_input_delay -clock clk_core -max 10.0 [get_ports {mem_dq[0] mem_dq[1] mem_dq[2] mem_dq[3]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {mem_dq[0] mem_dq[1] mem_dq[2] mem_dq[3]}]
+# the tester holds the bus inputs above the chain inputs low while the chains shift
+set data_inputs {}
+for {set bit 4} {$bit < 39} {incr bit} {
+    lappend data_inputs "mem_dq\[$bit\]"
+}
+set_case_analysis 0 [get_ports $data_inputs]
 set_output_delay -clock clk_core -max 10.0 [get_ports {mem_dq* mem_addr* mem_cs_n mem_we_n}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {mem_dq* mem_addr* mem_cs_n mem_we_n}]
 

@@ -288,7 +288,7 @@ Modes
      - All three clocks at their periods
    * - ``shift``
      - ``test_mode`` and ``scan_en`` high
-     - A test clock mux at the root of the bus and SPI domains selects ``clk_core``, and every register shifts on ``clk_core`` at 40 ns in four balanced chains. Chain inputs are ``mem_dq[3:0]`` and outputs ``mem_addr[3:0]``. Every ``mem_dq`` output enable is held off. Reset synchronizers are bypassed and clock gates are held open through their test enable.
+     - A test clock mux at the root of the bus and SPI domains selects ``clk_core``, and every register shifts on ``clk_core`` at 40 ns in four balanced chains. Chain inputs are ``mem_dq[3:0]`` and outputs ``mem_addr[3:0]``. Every ``mem_dq`` output enable is held off, and the tester holds ``mem_dq[38:4]`` low, since they reach only data pins that capture nothing while the chains shift. Reset synchronizers are bypassed and clock gates are held open through their test enable.
    * - ``bist``
      - ``test_mode`` and ``scan_en`` low
      - Functional clocks with the BIST engine selected (case analysis on the macro BIST enables), so every macro's BIST port is timed at 115 MHz

@@ -122,4 +122,4 @@ tee -file $results/5_cts_hold.rpt {report_checks -path_delay min -group_path_cou
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
-save 5_cts
+save 5_1_cts

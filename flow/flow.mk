@@ -43,7 +43,10 @@ $(STAMPS)/3_pdn: flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 $(STAMPS)/4_place: flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
-$(STAMPS)/5_cts: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+$(STAMPS)/5_1_cts: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/5_cts: flow/shift_hold.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
 $(STAMPS)/6_1_groute: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
@@ -116,9 +119,13 @@ ci-flow: place check-floorplan
 cts: $(FLOW_RESULTS)/5_cts.odb
 groute: $(FLOW_RESULTS)/6_1_groute.odb
 
-$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/4_place.odb $(STAMPS)/5_cts
-	$(call flow_stage,$(OPENROAD) flow/cts.tcl,5_cts)
-	@grep -E "^(tree|cts) (slow|fast)|violating endpoints|^Design area" $(FLOW_SCRATCH)/5_cts.log
+$(FLOW_RESULTS)/5_1_cts.odb: $(FLOW_RESULTS)/4_place.odb $(STAMPS)/5_1_cts
+	$(call flow_stage,$(OPENROAD) flow/cts.tcl,5_1_cts)
+	@grep -E "^(tree|cts) (slow|fast)|violating endpoints|^Design area" $(FLOW_SCRATCH)/5_1_cts.log
+
+$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/5_1_cts.odb $(STAMPS)/5_cts
+	$(call flow_stage,$(OPENROAD) flow/shift_hold.tcl,5_cts)
+	@grep -E "^shift_repaired|violating endpoints in shift" $(FLOW_SCRATCH)/5_cts.log
 
 $(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/6_1_groute
 	$(call flow_stage,$(OPENROAD) flow/route.tcl,6_1_groute)
