@@ -64,7 +64,9 @@ proc balance_clock_leaves {window prefix update} {
                 set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
                 set count [expr {max(1, int($deficit / $::clock_balance_step))}]
                 for {set index 0} {$index < $count} {incr index} {
-                    insert_buffer -buffer_cell $::clock_balance_cell -net [get_nets -of_objects [lindex $loads 0]] \
+                    # the last buffer inserted drives the leaf's own wire
+                    set cell [expr {$index == $count - 1 ? $::clock_balance_leaf_cell : $::clock_balance_cell}]
+                    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] \
                         -load_pins $loads -location [lmap value $location {microns $value}] \
                         -buffer_name ${prefix}_${padded} -net_name ${prefix}_net
                     incr padded

@@ -140,6 +140,9 @@ set clock_estimate_layer Metal4
 set clock_balance_window 0.25
 set clock_balance_step 0.12
 set clock_balance_cell sg13g2_buf_4
+# A buf_4 at the end of a chain drove a spread leaf with edges up to 433 ps at the typical
+# corner in run F2, against sign-off's 150 ps; the leaves' own buffers are buf_16.
+set clock_balance_leaf_cell sg13g2_buf_16
 # after routing, on extracted wires, for a skew of 0.5 ns against the limit of 0.6 ns
 set eco_balance_window 0.45
 
