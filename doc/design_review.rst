@@ -76,6 +76,17 @@ Plan review
      - The limit is 1.8 ns. The derivation is in the Specification, section Timing budgets.
      - sign-off: timing, hold at the fast corner on ``mem_dq`` inputs
 
+Outcome of R11
+--------------
+
+The electrical check of the first sign-off reading on a routed layout (run F2x, repeated in
+the sign-off run S1) reads 10.29 pF on the pad pin of each ``mem_dq`` pad at the slow corner,
+the board's 10 pF with the pad's own 0.27 pF and the wire to it, against delay tables that end
+at 10 pF. All 39 pins are over, by 2.9%. The output-only pads (``mem_addr``, ``mem_cs_n``,
+``mem_we_n``, ``spi_miso``) stay inside their 15 pF tables. A different pad does not help: the
+kit's bidirectional pads of 4, 16 and 30 mA all have tables that end at 10 pF. The 39 pins stay
+open in signoff/pending with this figure, and the board load stays as the requirement gives it.
+
 Not changed: a byte or halfword store to a word that no cache holds costs a read-modify-write on the bus, about five bus cycles. The workload uses word stores, and the Specification states the cost.
 
 Second review

@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow run of the full design. Timing is setup in ``func`` at the slow corner
 (1.08 V, 125 C) with 5% derates and 3% uncertainty, ideal clocks, on the placed database.
-Hold and overflow figures start with the clock tree and global route stages (C1, G1). No run has reached detailed routing, so the DRC column is empty.
+Hold and overflow figures start with the clock tree and global route stages (C1, G1). From F1 on, timing is read with propagated clocks, at the stage named in the WNS column, and the DRC column gives the router's own count and, where it was run, the sign-off routing check's.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,36 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      -
      -
      -
+   * - F1
+     - 219bd91
+     - detailed route, stopped in the antenna check
+     - -0.96 (global route)
+     - -8.55
+     - 0 (slow and fast)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - F2
+     - 219bd91
+     - GDS and views (F2x), no antenna repair
+     - -1.48 (extracted, after the ECO)
+     - -30.8
+     - 0 (slow and fast)
+     - 0
+     - 0 (router); 9,597 in the sign-off routing check
+     - 799,170
+     - 57%
+   * - F3
+     - 219bd91
+     - detailed route and antenna repair, ECO stopped
+     - -1.25 (extracted, before the ECO)
+     - -163.7
+     - -0.10 (fast)
+     - 0
+     - 0 (router), 1 antenna net
+     - 804,607
+     - 57%
 
 The records below cover the runs that decided something.
 
@@ -118,3 +148,4 @@ The records below cover the runs that decided something.
    store_buffer_depth
    own_checks
    clock_tree_and_global_route
+   routing
