@@ -139,3 +139,32 @@ stopped in legalization, because fill was placed before routing:
 
 Fill now goes in after the last antenna round. On extracted wires, F3 read -1.25 ns of setup
 (559 endpoints) and -0.10 ns of hold at the fast corner before its ECO.
+
+Own checks on the routed F2
+---------------------------
+
+The project's own checks were run on F2 after its ECO, with the extracted parasitics. The
+scan shift (four chains of 1,392 and 1,393 flops), the four-state reset simulation and the
+clock check passed. The power check failed on the partial load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - standard cells (mW)
+     - macros (mW)
+   * - full
+     - 77.03
+     - 12.79
+   * - idle
+     - 1.02
+     - 0.003
+   * - partial
+     - 51.66
+     - 3.99
+
+Idle is 1.3% of full load (limit 15%), and partial load, cells and macros, is 62.0% (limit
+60%). At placement, with ideal clocks, the same check read 53.1%. The clock network now takes
+41.8 mW of the full load, and most of it keeps running in the partial load: about 1,000 tree
+buffers and 3,160 balancing buffers, mostly ``sg13g2_buf_4`` in chains, each switching at
+115 MHz. Fewer and slower delay elements per chain would cut that share, and is the next step.
