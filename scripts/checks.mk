@@ -14,9 +14,10 @@ SCAN_CHECK := scripts/check_scan.py $(CHECK_SOURCES) --work $(CHECKS_DIR)/scan
 XPROP_CHECK := scripts/check_xprop.py --work $(CHECKS_DIR)/xprop
 CLOCKS_CHECK := scripts/check_clocks.py --database $(DATABASE) --spef $(SPEF) --work $(CHECKS_DIR)/clocks
 POWER_CHECK := scripts/check_power.py $(CHECK_SOURCES) --spef $(SPEF) --work $(CHECKS_DIR)/power
+LAYERS_CHECK := DATABASE=$(DATABASE) openroad -exit -no_init scripts/check_signal_layers.tcl
 RUN_CHECK := CHECK_THREADS=$(CHECK_THREADS) PYTHONDONTWRITEBYTECODE=1 python3
 
-.PHONY: own-checks check-scan check-xprop check-clocks check-power own-checks-cases
+.PHONY: own-checks check-scan check-xprop check-clocks check-power check-layers own-checks-cases
 
 check-scan:
 	@$(RUN_CHECK) $(SCAN_CHECK)
@@ -30,21 +31,26 @@ check-clocks:
 check-power:
 	@$(RUN_CHECK) $(POWER_CHECK)
 
+check-layers:
+	@$(LAYERS_CHECK) | grep "^CHECK "
+
 # every check runs, and the verdict names those that failed
 own-checks:
-	@failed=""; \
+	@mkdir -p $(CHECKS_DIR); failed=""; \
 	$(RUN_CHECK) $(SCAN_CHECK) || failed="$$failed scan"; \
 	$(RUN_CHECK) $(XPROP_CHECK) $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) || failed="$$failed xprop"; \
 	$(RUN_CHECK) $(CLOCKS_CHECK) || failed="$$failed clocks"; \
 	$(RUN_CHECK) $(POWER_CHECK) || failed="$$failed power"; \
+	$(LAYERS_CHECK) > $(CHECKS_DIR)/layers.log 2>&1 || failed="$$failed layers"; \
+	grep "^CHECK " $(CHECKS_DIR)/layers.log || echo "CHECK FAIL layers could not run, see $(CHECKS_DIR)/layers.log"; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL own-checks failed:$$failed"; exit 1; fi; \
-	echo "CHECK PASS own-checks passed: scan xprop clocks power"
+	echo "CHECK PASS own-checks passed: scan xprop clocks power layers"
 
 # each case breaks one input, and its check must fail on it rather than fail to run
 own-checks-cases:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@status=0; \
-	for input in tests/cases/scan_*.py tests/cases/xprop_*.py tests/cases/clocks_*.tcl tests/cases/power_*.py; do \
+	for input in tests/cases/scan_*.py tests/cases/xprop_*.py tests/cases/clocks_*.tcl tests/cases/power_*.py tests/cases/layers_*.tcl; do \
 	    name=$$(basename $$input); name=$${name%.*}; \
 	    case $$name in \
 	        scan_*) command="$(SCAN_CHECK)";; \
@@ -52,7 +58,10 @@ own-checks-cases:
 	        clocks_*) command="$(CLOCKS_CHECK) --work $(CHECKS_DIR)/cases/$$name";; \
 	        power_*) command="$(POWER_CHECK)";; \
 	    esac; \
-	    $(RUN_CHECK) $$command --case $$input > $(CHECKS_DIR)/cases/$$name.log 2>&1; \
+	    case $$name in \
+	        layers_*) CASE=$$input $(LAYERS_CHECK) > $(CHECKS_DIR)/cases/$$name.log 2>&1;; \
+	        *) $(RUN_CHECK) $$command --case $$input > $(CHECKS_DIR)/cases/$$name.log 2>&1;; \
+	    esac; \
 	    verdict=$$(grep "^CHECK " $(CHECKS_DIR)/cases/$$name.log | tail -1); \
 	    if echo "$$verdict" | grep -q "no clock tree"; then \
 	        echo "$$input: not judged, $(DATABASE) has no clock tree to break"; status=1; \
