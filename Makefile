@@ -62,6 +62,9 @@ lint:
 clean:
 	rm -rf build/pyrite build/signoff
 
-# committed layout picture, reduced from the placement stage's own picture
+# committed layout pictures, reduced from the stages' own pictures
 picture: build/pyrite/4_place.png
 	convert $< -resize 640x640 -colors 64 doc/images/placement.png
+	@if [ -f build/pyrite/6_final.odb ]; then \
+	    $(FLOW_ENV) IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl > $(FLOW_SCRATCH)/6_final_image.log 2>&1 && \
+	    convert build/pyrite/6_final.png -resize 640x640 -colors 64 doc/images/layout.png; fi

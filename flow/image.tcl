@@ -1,7 +1,8 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_checkpoint 4_place
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
+read_checkpoint $stage
 
-# cells and macros, with the supply nets hidden
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/4_place.png
+# cells, macros and signal wires, with the supply nets hidden
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/$stage.png
