@@ -138,6 +138,16 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router), 1 antenna net
      - 804,607
      - 57%
+   * - S1
+     - 219bd91
+     - GDS, views and the whole sign-off (``make signoff`` at 5d0eb21)
+     - -1.45 (sign-off, slow corner)
+     - -280.7
+     - met in func and bist; -3.16 in shift (slow)
+     - 0
+     - 0 (router), 0 (sign-off routing rules); 27 fill windows (DRC)
+     - 817,760
+     - 58%
 
 The records below cover the runs that decided something.
 
@@ -149,3 +159,4 @@ The records below cover the runs that decided something.
    own_checks
    clock_tree_and_global_route
    routing
+   signoff_s1
