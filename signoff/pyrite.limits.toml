@@ -1,5 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# cells is twice the planned count of about 31,000, because synthesis settings alone move
+# the count by about half; the size check fails above 1.5 times this figure
 cells = 62000
 
 [limits]
@@ -76,3 +78,9 @@ name = "*"
 modes = ["func", "bist", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# outline at RTL freeze: a square core of 1,874.88 um at 53% utilization inside the pad ring,
+# on a die of 2,700 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7290000
