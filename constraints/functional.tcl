@@ -19,9 +19,9 @@ set_input_delay -clock clk_bus -min 2.0 [get_ports mem_dq*]
 set_output_delay -clock clk_bus -max 8.0 [get_ports {mem_dq* mem_addr* mem_cs_n mem_we_n}]
 set_output_delay -clock clk_bus -min 0.0 [get_ports {mem_dq* mem_addr* mem_cs_n mem_we_n}]
 
-# spi target on clk_spi
-set_input_delay -clock clk_spi -max 36.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+# spi target on clk_spi, in mode 0: the host changes its outputs after the falling edge
+set_input_delay -clock clk_spi -clock_fall -max 36.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock clk_spi -max 36.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
