@@ -79,13 +79,58 @@ Plan review
 Outcome of R11
 --------------
 
-The electrical check of the first sign-off reading on a routed layout (run F2x, repeated in
-the sign-off run S1) reads 10.29 pF on the pad pin of each ``mem_dq`` pad at the slow corner,
-the board's 10 pF with the pad's own 0.27 pF and the wire to it, against delay tables that end
-at 10 pF. All 39 pins are over, by 2.9%. The output-only pads (``mem_addr``, ``mem_cs_n``,
-``mem_we_n``, ``spi_miso``) stay inside their 15 pF tables. A different pad does not help: the
-kit's bidirectional pads of 4, 16 and 30 mA all have tables that end at 10 pF. The 39 pins stay
-open in signoff/pending with this figure, and the board load stays as the requirement gives it.
+The electrical check of the first sign-off reading on a routed layout (run F2x, repeated in the sign-off run S1) reads 10.29 pF on the pad pin of each ``mem_dq`` pad at the slow corner, against delay tables that end at 10 pF. All 39 pins are over, by 2.9%. In S1 the figure is made up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Part
+     - pF
+     - Source
+   * - Board load
+     - 10.000
+     - ``set_load 10.0`` on every output and bidirectional port in the environment constraints
+   * - Pad pin of ``sg13g2_IOPadInOut16mA``
+     - 0.292
+     - Slow Liberty (1.08 V, 3.0 V, 125 C), upper end of the pin's rise capacitance range of 0.240 to 0.292 pF (fall 0.250 to 0.288 pF). The timer takes the upper end for a maximum check, not the nominal 0.272 pF.
+   * - Wire from the pad pin to the bond pad
+     - 0
+     - The bond pad abuts the pad pin, so none of the 39 nets has a routed wire, and the sign-off SPEF holds no net for them at any corner. The slow SPEF's capacitance unit of 1.12 pF therefore scales nothing here.
+   * - Sum
+     - 10.292
+     - Equal to the 10,292.16 fF that the sign-off timer reports
+
+The typical and fast corners follow in the same way, with 10 + 0.284 = 10.284 pF and 10 + 0.278 = 10.278 pF, as reported. The plan's 10.27 pF took the nominal pin capacitance, and the difference of 0.02 pF is the capacitance range, not wire. The bond pad is a cover cell without a Liberty model and is not extracted, so its own plate (a 70 um square on Metal2 to TopMetal2, about 0.1 pF by the technology LEF's Metal2 area and edge capacitance) is in none of these figures.
+
+A different pad does not help, because every bidirectional pad of the kit has the same load index:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 16 16 18
+
+   * - Pad cell
+     - Load index (pF)
+     - Pin capacitance, slow (pF)
+     - Upper end of its range, slow (pF)
+     - Pin load at 10 pF on the board (pF)
+   * - ``sg13g2_IOPadInOut4mA``
+     - 1, 2, 3, 4, 7, 10
+     - 0.190
+     - 0.213
+     - 10.21
+   * - ``sg13g2_IOPadInOut16mA``
+     - 1, 2, 3, 4, 7, 10
+     - 0.272
+     - 0.292
+     - 10.29
+   * - ``sg13g2_IOPadInOut30mA``
+     - 1, 2, 3, 4, 7, 10
+     - 0.366
+     - 0.388
+     - 10.39
+
+The index is that of every delay and transition table of the arcs to the pad pin (from ``c2p`` and ``c2p_en``), in the slow (1.08 V, 3.0 V, 125 C), typical (1.2 V, 3.3 V, 25 C) and fast (1.32 V, 3.6 V, −40 C) Liberty files alike. The ``max_capacitance`` of the three pad pins in the slow Liberty is lower still (0.60, 2.19 and 0.67 pF). The output-only 16 mA pads (``mem_addr``, ``mem_cs_n``, ``mem_we_n``, ``spi_miso``) are tabulated from 1 to 15 pF and carry no pin capacitance of their own, so they read 10.00 pF. A board load of 9.7 pF or less on ``mem_dq`` would keep the 16 mA pad inside its tables. The 39 pins stay open in signoff/pending with this figure, and the board load stays as the requirement gives it.
 
 Not changed: a byte or halfword store to a word that no cache holds costs a read-modify-write on the bus, about five bus cycles. The workload uses word stores, and the Specification states the cost.
 
@@ -128,3 +173,33 @@ The fixed plan, with the ordering rules and the reset of one domain alone writte
      - A bus reset comes after the bus side has pushed the last word of a fill and retired the read, while the core still holds the fill as partial. The synchronized reset flag makes the core drop the fill, the bus never issues the read again, and the core waits forever.
      - Only the bus side repeats reads. A read retires when its last word is pushed into the return FIFO, and the core restarts the line whenever word index 0 arrives, keeping the store bytes merged into it.
      - testplan: reset_bus_during_fill (reset at every word of the fill)
+
+Register file clock gating
+--------------------------
+
+After run S1 left partial-load power at 61.6% of full load, a root clock gate for each CPU register was proposed (Specification, Power modes and clock gating). The change was reviewed before its RTL was written, in the same way, by working stalls, exceptions, interrupts, replays, WFI, back-to-back writes, a core reset alone, BIST, SPI and scan shift through it, and by retiming the enable and clock paths on run S1's database. In every case a register captures on the same edges as before. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The Specification registers every root gate's enable beside its gate. The 31 new enables are a decode of writeback registers in the CPU region, several hundred micrometres from the gates, and no budget covered that path. Retimed on S1, the gate enable is required at 9.06 ns and the writeback registers launch at 3.38 to 3.79 ns, which leaves 5.27 ns at the slow corner. Hold at the fast corner has 0.9 ns.
+     - The Specification gives the enables their own budget (Timing budgets, register file gate enable) and states that they are not registered ahead.
+     - sign-off: timing, clock gating checks in ``func`` at the slow and fast corners
+   * - C2
+     - low
+     - The proposal claimed 13 mW. On S1 the 992 register flops cost 12.46 mW of clock in both loads, of which 3.89 mW were buf_4 balancing chains that the delay-cell balancing cuts anyway, and an open gate's tree and 31 closed gates add back 0.2 to 0.5 mW. The net saving is about 9.5 to 10 mW, for a partial-load ratio of about 57% on S1's figures.
+     - The saving is stated against a run with delay-cell balancing.
+     - own power check on the first routed run with the change
+   * - C3
+     - low
+     - Each register's 32 bits lie over up to 360 by 580 um in S1's placement, so with clusters of 8 within 100 um the new trees need about 282 leaves, not 124, each with its own balancing chain.
+     - Leaf and chain counts are taken from the first clock tree run with the change, and insertion is checked there against 3.5 ns, since one more buffer level ahead of the root gates costs 0.17 to 0.29 ns.
+     - own clocks check (insertion and skew) on the first routed run with the change

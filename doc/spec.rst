@@ -298,7 +298,7 @@ A BIST run starts from ``BIST_CONTROL``. ``mbist`` first holds fetch and ``order
 Power modes and clock gating
 ----------------------------
 
-Each unit group has its own root clock gate, a wrapper around ``sg13g2_slgcp_1`` whose test enable is ``test_mode``. The gates sit at the root, so their enables are registered one cycle ahead in ``clock_control`` on the ungated clock, with each enable register placed beside its gate.
+Each unit group has its own root clock gate, a wrapper around ``sg13g2_slgcp_1`` whose test enable is ``test_mode``. The gates sit at the root, so their enables are registered one cycle ahead in ``clock_control`` on the ungated clock, with each enable register placed beside its gate. The CPU's 31 registers (``x1`` to ``x31``) have a root gate each as well, because a register is written at most once a cycle while its 32 clock pins and their tree would otherwise switch every cycle. Those enables are not registered ahead, and their budget is given under Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,9 @@ Each unit group has its own root clock gate, a wrapper around ``sg13g2_slgcp_1``
    * - ``u_gate_bus``
      - ``bus_if``
      - its own registered busy state: queue not empty, read in flight or reset handling
+   * - ``gen_register_gate[i].u_gate``
+     - register ``xi`` of ``cpu_regfile``
+     - the enable of ``u_gate_cpu``, and the writeback stage holds a valid instruction that writes ``xi``
 
 ``cpu_sleep`` means the CPU is in WFI with its pipeline drained and no request outstanding. ``cpu_wake`` is a pending, enabled interrupt, taken from the synchronized ``irq`` on the ungated clock. ``memory_busy`` means a store buffer entry or any fill or operation is outstanding. The SPI shift register and frame control stay on the ungated SPI root, because a gate opened by ``spi_cs_n`` would lose the first bit of a frame. A request sent to another unit is held until accepted, and a unit whose clock may be off never asserts ready from its state alone. ``memory_request`` is a refill request or a store held by an L1, so the memory side sleeps through a loop that runs from the L1s. Its ready signals toward the L1s are taken together with the enable of ``u_gate_order``, so a request is accepted only on an edge that the gate passes, and a request that finds the memory side asleep waits one cycle. ``mcycle`` and ``minstret`` stop while the CPU's clock is gated in WFI.
 
@@ -475,11 +478,13 @@ Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fas
    * - SPI output
      - ``spi_miso`` is launched on the rising edge that follows the host's sampling edge and is sampled on the next one, a whole period later, so it has 80 − 36 − 2.4 = 41.6 ns. Insertion, register and pad take about 8.8 ns. The host's hold after its sampling edge is the chip's shortest clock-to-output, about 2 ns at the fast corner.
    * - SPI input
-     - The host changes its outputs after the falling edge and takes up to 36 ns, which leaves 40 − 36 − 2.4 = 1.6 ns to the rising edge, plus the capture clock's insertion, for the input pad (up to 1.1 ns), wire and register setup. The input registers therefore sit beside the west pads on a clock branch that is not shorter than 2 ns at the slow corner. Hold has 40 ns.
+     - The host changes its outputs after the falling edge and takes up to 36 ns, which leaves 40 − 36 − 2.4 = 1.6 ns to the rising edge, plus the capture clock's insertion, for the input pad (up to 1.1 ns), the frame logic and register setup. The frame logic behind ``spi_cs_n`` takes about 3 ns, so the whole ``clk_spi`` tree is delayed at its root to an insertion of 3.1 ns at the slow corner. The 80 ns period leaves room for that on every other ``clk_spi`` path, because the crossings are bounded without clock latency and ``spi_miso`` keeps more than 30 ns of its 41.6 ns. Hold has 40 ns.
    * - Scan inputs
      - In ``shift`` the input delay on ``mem_dq[3:0]`` may be 0 ns against ``clk_core``, so those inputs need delay cells covering the ``clk_core`` insertion at the fast corner, about 1.6 ns. In ``func`` this costs about 4 ns of the 9.4 ns bus input budget.
    * - Root clock gate enable
      - The enable register sits beside its gate at the root, so the path from register to gate is short. Its inputs come from leaf registers with up to 3.5 ns of insertion, which leaves 8.695 − 0.261 − 3.5 − 0.45 − 0.3 = 4.2 ns for the enable logic.
+   * - Register file gate enable
+     - The enable is the CPU gate's enable register and a decode of the writeback stage's valid, write and ``rd`` registers, which are ``clock_cpu`` leaves. Against a gate clock pin that sees about 0.9 ns of insertion, the decode and the wire to the gate have 8.695 + 0.9 − 0.261 − 3.5 − 0.45 − 0.3 = 5.1 ns. The register keeps its own load enable, whose commit term arrives too late for a gate at the root, so the gate passes only edges on which the old design could load it.
    * - Clock tree
      - Insertion below 3.5 ns from the pad, skew below 0.6 ns, macro clock pins included
 
@@ -511,6 +516,9 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - f671060
      - ``order_unit`` merges the fill byte mask with a shift, proved equivalent
      - the mutants check's base run, which failed ``bus_reset`` on the Yosys-read RTL because Verilator evaluates the written part-select with a negative start wrongly
+   * - see the commit log
+     - ``cpu_regfile`` clocks each register from a root gate of its own, opened by the writeback stage's ``rd``
+     - the own power check on run S1, partial load at 61.6% of full load against 60%, with 12.5 mW of the register file's clock in both loads; reviewed as findings C1 to C3 of the Design review
 
 Store buffer depth
 ------------------

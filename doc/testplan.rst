@@ -28,6 +28,8 @@ Bench parts
      - Instruction-set model with the machine-mode traps, SEC-DED memory and L2 fill tracking
    * - ``tb/bench_pkg.sv``
      - Register addresses, mailbox addresses and the SEC-DED code
+   * - ``tb/probes.sv``
+     - Probes bound into kit cells for the probe build (see Probe build)
 
 Clocks and checks
 -----------------
@@ -106,7 +108,10 @@ Runs and tests
      - At the end of the run each error counter is cleared by its own SPI write. It must read 0 and every other counter must keep its count, so the parity run covers the parity and hard counters and the ECC run the two ECC counters.
    * - test_mode_pins
      - ``+test=idle``
-     - With the core asleep after its program, ``test_mode`` is raised for 8 ``clk_core`` cycles. No ``mem_dq`` pin may be driven, and of the bus outputs only ``mem_addr[3:0]``, which carry the scan outputs, may change. Their value is not checked, because once the chains are stitched they show each chain's last flip-flop, which has no reset. After ``test_mode`` falls the whole address returns and ``ID`` reads correctly.
+     - With the core asleep at a checkpoint, ``test_mode`` is raised for 1,000 ``clk_core`` cycles. After 8 cycles and at the end no ``mem_dq`` pin may be driven, and of the bus outputs only ``mem_addr[3:0]``, which carry the scan outputs, may change. Their value is not checked, because once the chains are stitched they show each chain's last flip-flop, which has no reset. After ``test_mode`` falls the whole address returns and ``ID`` reads correctly.
+   * - test_mode_clock_gates
+     - ``+test=idle``
+     - The program reads ``mcycle`` before and after the checkpoint of test_mode_pins. The CPU clock is gated in WFI except through the gate's test enable, so the difference must cover the 1,000 cycles of test mode but not the SPI frames before and after them, which allows 1,000 to 1,400 cycles.
    * - parity_next
      - ``+test=parity``
      - ``L1D_NEXT`` on a load of a fresh line gives ``COUNT_L1D_PARITY`` 1. ``L1I_NEXT`` on a fetch of a fresh one-instruction line gives ``COUNT_L1I_PARITY`` 1. ``L2_NEXT`` on a load, and again on a fetch of a fresh one-instruction line, gives ``COUNT_L2_PARITY`` 1 or 2 each time (one L1 refill reads two double words) and no L1 count. Each ``NEXT`` bit reads 0 afterwards, and the loaded values are correct.
@@ -158,6 +163,9 @@ Runs and tests
    * - reset_core_during_fill
      - ``+test=core_reset``
      - ``core_rst_n`` is pulsed for 6 cycles as the first read of a fill appears on the bus, and once more as its sixth read appears, when the first words are already in the return FIFO, and in two more runs as its seventh and its eighth read appear, so that the last words of the fill are still to be drained when the reset ends. The filled line holds stores to a word that no program writes, so a first fetch that took the old fill data would write it. The program restarts and completes each time.
+   * - reset_core_stale_words
+     - ``+test=core_reset``
+     - Every word of the trap line of reset_core_during_fill holds a single error. After each of the four resets during its fill, ``COUNT_ECC_CORRECTED`` is read over SPI and must be 0, because the reset clears the counters and the words of the interrupted fill must leave the return FIFO uncounted. The read must end before the restarted program fills the trap line again, and the bench prints the margin. The last run fills the line once and ends with ``COUNT_ECC_CORRECTED`` 8.
    * - reset_bus_alone
      - ``+test=bus_reset``
      - ``bus_rst_n`` falls four times in a stream of stores, 1, 6, 11 and 16 ns after a ``clk_bus`` edge, for 5 cycles. Every write must be the next expected one or a repeat of an unretired one, so no other word of memory changes, and none is lost.
@@ -173,6 +181,9 @@ Runs and tests
    * - machine_information
      - ``+test=isa``
      - ``mcause`` written with 0x8000_000B and with 2 reads back. ``misa``, ``mvendorid``, ``marchid``, ``mimpid`` and ``mhartid`` read without a trap, ``mhartid`` reads 0 and ``misa`` reads 0 or 0x4000_0100.
+   * - unimplemented_csr
+     - ``+test=isa``
+     - ``csrrw`` to CSR 0x243, which is not implemented and differs from ``mtval`` in address bit 8, takes an illegal-instruction trap. The trap log must show ``mcause`` 2 and the instruction's address, as in the reference, and ``mtval`` read after the trap must not hold the written data (0x6B1D_0243).
    * - counter_carry
      - ``+test=isa``
      - ``mcycle`` and ``minstret`` are set just below the wrap, with their high halves at 0x1234_5678. The high halves must then read exactly 0x1234_5679 and the low halves must be small.
@@ -195,7 +206,30 @@ Runs and tests
      - ``+test=bus_reset``
      - A checkpoint's acknowledge and seven stores fill all eight queue entries, and the request behind them is one of four: a load that needs a fill, a byte store to a word no cache holds, a store into a code line whose fill is waiting, and the uncached read after a second L1D parity error with ``L1D_STICKY``. Each runs once with the bus up and once while ``bus_rst_n`` is held low. While it is held there is no bus cycle and ``STATUS`` shows the store buffer not empty and the CPU awake. After release every write arrives in order with its value, and the counters read ``COUNT_L1D_PARITY`` 2 and ``COUNT_HARD`` 1.
 
+Probe build
+-----------
+
+Some faults cannot be seen at the pins of a fault-free chip, so the bench has a second build with ``tb/probes.sv`` added before ``tb/pyrite_tb.sv`` and ``BENCH_PROBES`` defined. Its probes are bound to kit cells by cell name and select their instance by path, which flattened netlists keep in their instance names. Because the probes reach inside the design, this build is not among the runs listed in ``design.json``.
+
+The SRAM macros stay instances in every netlist, so bist_fault also runs at gate level. The gate-level netlists of the sign-off simulation replace the clock gate cell by its logic, so there l1i_clock_idle finds no probe and fails. It is meant for the RTL and for the mutants' netlist, which keeps the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Test
+     - Run
+     - What it checks
+   * - bist_fault
+     - ``+test=bist_fault``
+     - The program of the bist run executes while BIST runs with one cell of ``u_l1i/u_way0`` (row 0x5A, bit 17) held at 0 whenever the macro is on its BIST port. ``BIST_STATUS`` must end at 0x0001_0002 (done, no pass, fail bit 16 alone). A second run with the cell released must end at 6, and the program must complete with the reference's writes and image.
+   * - l1i_clock_idle
+     - ``+test=idle``
+     - The output of the L1I root clock gate (``u_gate_l1i``) has no rising edge during the 10 us idle window, and at least one between the wake and the next checkpoint.
+
 Not covered
 -----------
 
 A store that saves an L2 way, followed by an L2 parity error that moves its line to another way before the next store, cannot be made from the pins: injection marks a line as it is filled, and the L1 refill that asked for the fill reads it at once, so the line is invalidated before any store can hit it. The saved way is exercised by replacement (store_after_replacement) and by BIST (fetch_after_bist for the L1I known way) instead. Counter saturation at 0xFFFF, scan shift and the ``shift`` and ``bist`` modes are outside this bench. A frame that finds the previous register request unacknowledged cannot occur with the bench's 2-cycle gap.
+
+The CSR write port takes its address only from instructions whose CSR is implemented, so a write decode of ``mtval`` that ignored address bit 8 would behave exactly as the real one. unimplemented_csr checks the trap for CSR 0x243 instead.

@@ -37,7 +37,11 @@ module cpu (
     input sweep_busy_l2,
     output cpu_quiet,
     output reg cpu_sleep,
-    output cpu_wake
+    output cpu_wake,
+
+    input [31:1] register_clocks,
+    output regfile_request,
+    output [4:0] regfile_index
 );
 
     localparam CAUSE_FETCH_MISALIGNED = 4'd0;
@@ -547,8 +551,12 @@ module cpu (
     wire [4:0] d_rd = d_instruction[11:7];
     wire [31:0] regfile_a;
     wire [31:0] regfile_b;
+    // the register clock gates open for the register that the writeback stage names
+    assign regfile_request = w_valid & w_writes_rd;
+    assign regfile_index = w_rd;
+
     cpu_regfile u_regfile (
-        .clock(clock),
+        .register_clocks(register_clocks),
         .reset_n(reset_n),
         .read_index_a(d_rs1),
         .read_index_b(d_rs2),

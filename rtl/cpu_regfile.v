@@ -1,5 +1,5 @@
 module cpu_regfile (
-    input clock,
+    input [31:1] register_clocks,
     input reset_n,
     input [4:0] read_index_a,
     input [4:0] read_index_b,
@@ -10,20 +10,29 @@ module cpu_regfile (
     input [31:0] write_data
 );
 
-    reg [31:0] registers [1:31];
-    integer i;
+    wire [31:0] registers [0:31];
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (i = 1; i < 32; i = i + 1) begin
-                registers[i] <= 32'd0;
+    assign registers[0] = 32'd0;
+
+    // each register on its own gated clock, which runs only while the writeback stage names it
+    genvar index;
+    generate
+        for (index = 1; index < 32; index = index + 1) begin : gen_register
+            reg [31:0] value;
+
+            always @(posedge register_clocks[index] or negedge reset_n) begin
+                if (!reset_n) begin
+                    value <= 32'd0;
+                end else if (write_enable && write_index == index) begin
+                    value <= write_data;
+                end
             end
-        end else if (write_enable && write_index != 5'd0) begin
-            registers[write_index] <= write_data;
-        end
-    end
 
-    assign read_data_a = (read_index_a == 5'd0) ? 32'd0 : registers[read_index_a];
-    assign read_data_b = (read_index_b == 5'd0) ? 32'd0 : registers[read_index_b];
+            assign registers[index] = value;
+        end
+    endgenerate
+
+    assign read_data_a = registers[read_index_a];
+    assign read_data_b = registers[read_index_b];
 
 endmodule

@@ -214,6 +214,25 @@ module pyrite_core #(
     wire        store_empty;
     wire        cpu_quiet;
 
+    // register file clock gates
+    // Each CPU register has a root gate of its own, open only while the CPU gate is open and the
+    // writeback stage holds an instruction that writes that register. Its enable is not
+    // registered ahead like the unit gates' enables, so it has a budget of its own.
+    wire regfile_request;
+    wire [4:0] regfile_index;
+    wire [31:1] register_clocks;
+    genvar register;
+    generate
+        for (register = 1; register < 32; register = register + 1) begin : gen_register_gate
+            clock_gate u_gate (
+                .clock(clk_core),
+                .enable(enable_cpu & regfile_request & (regfile_index == register)),
+                .test_enable(test_mode),
+                .gated_clock(register_clocks[register])
+            );
+        end
+    endgenerate
+
     cpu u_cpu (
         .clock             (clock_cpu),
         .reset_n           (core_reset_n),
@@ -250,7 +269,10 @@ module pyrite_core #(
         .sweep_busy_l2     (sweep_busy_l2),
         .cpu_quiet         (cpu_quiet),
         .cpu_sleep         (cpu_sleep),
-        .cpu_wake          (cpu_wake)
+        .cpu_wake          (cpu_wake),
+        .register_clocks   (register_clocks),
+        .regfile_request   (regfile_request),
+        .regfile_index     (regfile_index)
     );
 
     // l1 refill, store and snoop ports

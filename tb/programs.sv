@@ -51,6 +51,8 @@ package programs;
   // isa log words beyond the counter patterns
   localparam bit [31:0] CARRY_LOG = COUNTER_LOG + 32'h40;
   localparam bit [31:0] ID_CSR_LOG = COUNTER_LOG + 32'h60;
+  localparam bit [31:0] UNIMPLEMENTED_CSR_LOG = COUNTER_LOG + 32'h80;
+  localparam bit [31:0] UNIMPLEMENTED_CSR_DATA = 32'h6B1D_0243;
   localparam bit [31:0] CARRY_HIGH = 32'h1234_5678;
   localparam bit [31:0] CARRY_CYCLE_LOW = 32'hFFFF_FF80;
   localparam bit [31:0] CARRY_INSTRET_LOW = 32'hFFFF_FFC0;
@@ -313,6 +315,13 @@ package programs;
     record(p, A0);
     p.emit(csrrs(A1, CSR_MEPC, ZERO));
     record(p, A1);
+
+    // cycles across a checkpoint, during whose sleep the bench raises test_mode
+    p.emit(rdcycle(S5));
+    checkpoint(p, 2);
+    p.emit(rdcycle(S6));
+    p.emit(sub(A2, S6, S5));
+    record(p, A2);
     epilogue(p);
   endfunction
 
@@ -846,10 +855,14 @@ package programs;
     epilogue(p);
   endfunction
 
-  // core reset: a restartable program; the trap line holds stores that no run expects
+  // Core reset: a restartable program. The trap line holds stores that no run expects, and
+  // each of its words has a single error, so stale words of an interrupted fill would count.
   function automatic void build_core_reset(program_builder p);
     prologue(p);
-    for (int i = 0; i < 8; i++) p.data(RESET_TRAP_LINE + 4 * i, sw(ZERO, ZERO, 256));
+    for (int i = 0; i < 8; i++) begin
+      p.data(RESET_TRAP_LINE + 4 * i, sw(ZERO, ZERO, 256));
+      p.corrupt(RESET_TRAP_LINE + 4 * i, single_error(2 + 5 * i));
+    end
     p.li(S0, RESET_STREAM);
     store_loop(p, 3, 1300, "reset_stream_head");
     p.li(S1, RESET_TRAP_LINE);
@@ -1113,6 +1126,14 @@ package programs;
     p.emit(csrrw(ZERO, CSR_MTVAL, ZERO));
     p.emit(csrrs(A2, CSR_MTVAL, ZERO)); record(p, A2);
 
+    // 0x243 differs from mtval in one address bit and is not implemented, so the write
+    // traps as illegal; the bench checks that mtval did not take its data
+    p.li(A0, UNIMPLEMENTED_CSR_DATA);
+    p.emit(csrrw(A2, 12'h243, A0));
+    p.emit(csrrs(A2, CSR_MTVAL, ZERO));
+    p.li(S6, UNIMPLEMENTED_CSR_LOG);
+    p.emit(sw(A2, S6, 0));
+
     // counter halves written and read back; the bench checks the log
     p.li(S6, COUNTER_LOG);
     for (int i = 0; i < COUNTER_HIGH_PATTERNS; i++) begin
@@ -1348,7 +1369,7 @@ package programs;
       "parity": build_parity(p);
       "ecc": build_ecc(p);
       "store_merge": build_store_merge(p);
-      "bist": build_bist(p);
+      "bist", "bist_fault": build_bist(p);
       "core_reset": build_core_reset(p);
       "bus_reset": build_bus_reset(p);
       "isa": build_isa(p);

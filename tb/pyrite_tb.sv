@@ -235,8 +235,12 @@ module pyrite_tb;
     end
   endtask
 
-  // test_mode high with the chip asleep: no mem_dq driver, and only the scan outputs on
-  // mem_addr[3:0] may change
+  // test_mode high with the chip asleep at a checkpoint: no mem_dq driver, of the bus
+  // outputs only the scan outputs on mem_addr[3:0] may change, and every clock gate passes
+  // clk_core through its test enable
+  localparam int TEST_MODE_CYCLES = 1000;
+  localparam int CHECKPOINT_CYCLES = 400;
+
   task automatic check_test_mode_pins();
     bit [19:0] functional_address;
     bit [1:0] functional_strobes;
@@ -244,14 +248,18 @@ module pyrite_tb;
     functional_address = mem_addr;
     functional_strobes = {mem_cs_n, mem_we_n};
     test_mode = 1;
-    repeat (8) @(posedge clk_core);
-    #1;
-    if (mem_dq !== {39{1'b1}}) fail($sformatf("mem_dq 0x%010x in test mode, the chip must not drive it", mem_dq));
-    // The scan outputs are 0 in the RTL and show each chain's last flop once the flow has
-    // stitched the chains, so their value is not checked here.
-    if (mem_addr[19:4] !== functional_address[19:4] || {mem_cs_n, mem_we_n} !== functional_strobes)
-      fail($sformatf("mem_addr 0x%05x, mem_cs_n %b, mem_we_n %b in test mode, 0x%05x, %b, %b before",
-                     mem_addr, mem_cs_n, mem_we_n, functional_address, functional_strobes[1], functional_strobes[0]));
+    for (int cycle = 1; cycle <= TEST_MODE_CYCLES; cycle++) begin
+      @(posedge clk_core);
+      #1;
+      if (cycle == 8 || cycle == TEST_MODE_CYCLES) begin
+        if (mem_dq !== {39{1'b1}}) fail($sformatf("mem_dq 0x%010x in test mode, the chip must not drive it", mem_dq));
+        // The scan outputs are 0 in the RTL and show each chain's last flop once the flow has
+        // stitched the chains, so their value is not checked here.
+        if (mem_addr[19:4] !== functional_address[19:4] || {mem_cs_n, mem_we_n} !== functional_strobes)
+          fail($sformatf("mem_addr 0x%05x, mem_cs_n %b, mem_we_n %b in test mode, 0x%05x, %b, %b before",
+                         mem_addr, mem_cs_n, mem_we_n, functional_address, functional_strobes[1], functional_strobes[0]));
+      end
+    end
     $display("mem_addr[3:0] 0x%x before test mode, 0x%x in it", functional_address[3:0], mem_addr[3:0]);
     test_mode = 0;
     repeat (8) @(posedge clk_core);
@@ -259,6 +267,15 @@ module pyrite_tb;
     if (mem_addr !== functional_address)
       fail($sformatf("mem_addr 0x%05x after test mode, 0x%05x before", mem_addr, functional_address));
     expect_register(REG_ID, ID_VALUE, "ID after test mode");
+  endtask
+
+  // The CPU clock is gated in WFI, so mcycle counts the test-mode window and the
+  // instructions around the sleep, but neither the polls before it nor the ID read after it.
+  task automatic check_test_mode_cycles(int cycles);
+    $display("mcycle advanced by %0d across the checkpoint with %0d cycles in test mode", cycles, TEST_MODE_CYCLES);
+    if (cycles < TEST_MODE_CYCLES || cycles > TEST_MODE_CYCLES + CHECKPOINT_CYCLES)
+      fail($sformatf("mcycle advanced by %0d across a sleep with %0d cycles in test mode, expected %0d to %0d",
+                     cycles, TEST_MODE_CYCLES, TEST_MODE_CYCLES, TEST_MODE_CYCLES + CHECKPOINT_CYCLES));
   endtask
 
   function automatic counters_t zero_counts();

@@ -31,6 +31,7 @@ package reference_model_pkg;
     bit [31:0] mepc;
     bit [31:0] mcause;
     bit [31:0] mtval;
+    bit mtval_unknown;
     bus_write_t writes[$];
     int ecc_corrected;
     int ecc_uncorrectable;
@@ -55,6 +56,7 @@ package reference_model_pkg;
       mepc = 0;
       mcause = 0;
       mtval = 0;
+      mtval_unknown = 0;
       ecc_corrected = 0;
       ecc_uncorrectable = 0;
       traps = 0;
@@ -115,8 +117,10 @@ package reference_model_pkg;
       end
     endfunction
 
+    // what a trap leaves in mtval is the chip's choice
     function void trap(bit [31:0] cause, bit [31:0] return_pc);
       traps++;
+      mtval_unknown = 1;
       mepc = return_pc;
       mcause = cause;
       mstatus_mpie = mstatus_mie;
@@ -134,7 +138,10 @@ package reference_model_pkg;
         12'h340: return mscratch;
         12'h341: return mepc;
         12'h342: return mcause;
-        12'h343: return mtval;
+        12'h343: begin
+          value_unknown = mtval_unknown;
+          return mtval;
+        end
         // irq is low whenever the model reads mip, because the bench lowers it on the acknowledge
         12'h344: return 0;
         12'hB00, 12'hB02, 12'hC00, 12'hC02, 12'hB80, 12'hB82, 12'hC80, 12'hC82: begin
@@ -166,7 +173,10 @@ package reference_model_pkg;
         12'h340: mscratch = value;
         12'h341: mepc = {value[31:2], 2'b00};
         12'h342: mcause = value;
-        12'h343: mtval = value;
+        12'h343: begin
+          mtval = value;
+          mtval_unknown = 0;
+        end
         default: ;
       endcase
     endfunction

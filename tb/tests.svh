@@ -42,19 +42,35 @@ task automatic test_idle();
   #500;
   idle_start = $realtime;
   memory.quiet_required = 1;
+`ifdef BENCH_PROBES
+  watch_l1i_clock();
+`endif
   #10_000;
+`ifdef BENCH_PROBES
+  check_l1i_clock(0, "while the core sleeps");
+`endif
   memory.quiet_required = 0;
   idle_end = $realtime;
   $display("FIGURE idle_start_ns %0.1f", idle_start);
   $display("FIGURE idle_end_ns %0.1f", idle_end);
 
+`ifdef BENCH_PROBES
+  watch_l1i_clock();
+`endif
   wake();
   wake_time = $realtime - idle_end;
   $display("wake to acknowledge on the bus: %0.1f ns", wake_time);
   if (wake_time > 5_000) fail($sformatf("wake took %0.1f ns", wake_time));
+
+  checkpoint_sleep(2);
+`ifdef BENCH_PROBES
+  check_l1i_clock(1, "between the wake and the next checkpoint");
+`endif
+  check_test_mode_pins();
+  wake();
   finish_test(model_counts(), model_counts());
   if (model.interrupts != 1) fail("reference model took no interrupt");
-  check_test_mode_pins();
+  check_test_mode_cycles(result_word(2));
 endtask
 
 // partial load: between the two markers the bus carries nothing once the loop runs
@@ -396,6 +412,50 @@ task automatic test_bist();
   expect_register(REG_STATUS, 32'h3, "STATUS after BIST in WFI");
 endtask
 
+`ifdef BENCH_PROBES
+// the probe on the L1I clock gate, which must pass no edge while the core sleeps and some
+// edges while it runs
+task automatic watch_l1i_clock();
+  if (probe_pkg::l1i_clock_probes != 1) fail($sformatf("%0d probes on the L1I clock gate", probe_pkg::l1i_clock_probes));
+  probe_pkg::l1i_clock_edges = 0;
+  probe_pkg::l1i_clock_watch = 1;
+endtask
+
+task automatic check_l1i_clock(bit running, string where);
+  probe_pkg::l1i_clock_watch = 0;
+  if (!running && probe_pkg::l1i_clock_edges != 0) fail($sformatf("%0d L1I clock edges %s", probe_pkg::l1i_clock_edges, where));
+  if (running && probe_pkg::l1i_clock_edges == 0) fail($sformatf("no L1I clock edge %s", where));
+endtask
+
+// BIST with a stuck-at-0 cell in L1I way 0 while the program runs, then a clean run
+task automatic test_bist_fault();
+  bit [31:0] value;
+
+  if (probe_pkg::stuck_cell_probes != 1) fail($sformatf("%0d stuck-cell probes in L1I way 0", probe_pkg::stuck_cell_probes));
+  while (memory.write_count < 60) #100;
+  probe_pkg::stuck_cell_armed = 1;
+  spi.write_register(REG_BIST_CONTROL, 1);
+  wait_bist_done("BIST with a stuck cell", value);
+  probe_pkg::stuck_cell_armed = 0;
+
+  // done, no pass, and the fail bit of L1I way 0 alone
+  if (value !== 32'h0001_0002) fail($sformatf("BIST with a stuck cell in L1I way 0 ends with BIST_STATUS 0x%08x, expected 0x00010002", value));
+
+  spi.write_register(REG_BIST_CONTROL, 1);
+  wait_bist_done("BIST after the fault", value);
+  if (value !== 32'h0000_0006) fail($sformatf("BIST after the fault is removed ends with BIST_STATUS 0x%08x", value));
+  finish_test(zero_counts(), zero_counts());
+endtask
+
+task automatic wait_bist_done(string what, output bit [31:0] value);
+  realtime deadline;
+  deadline = $realtime + 200_000;
+  do read_register(REG_BIST_STATUS, value);
+  while (value[0] && $realtime < deadline);
+  if (value[0]) fail($sformatf("%s still busy after 200 us", what));
+endtask
+`endif
+
 // core reset alone in mid-stream with SPI frames during it, then during a fill
 task automatic test_core_reset();
   spi.write_register(REG_SCRATCH, 32'h55AA_55AA);
@@ -411,38 +471,60 @@ task automatic test_core_reset();
   expect_register(REG_SCRATCH, 0, "SCRATCH after a core reset");
 
   // reset while the fill of the trap line is on the bus
-  forever begin
-    @(memory.sampled);
-    if (memory.sample_valid && !memory.sample_write && memory.sample_address == RESET_TRAP_LINE[21:2]) break;
-  end
+  wait_trap_read(0);
   pulse_core_reset(6);
+  check_stale_words("a reset at the first read of the fill");
 
   // again in the next run, once the first words of its fill have reached the return fifo
-  forever begin
-    @(memory.sampled);
-    if (memory.sample_valid && !memory.sample_write && memory.sample_address == RESET_TRAP_LINE[21:2]) break;
-  end
-  forever begin
-    @(memory.sampled);
-    if (memory.sample_valid && !memory.sample_write && memory.sample_address == RESET_TRAP_LINE[21:2] + 5) break;
-  end
+  wait_trap_read(5);
   pulse_core_reset(6);
+  check_stale_words("a reset at the sixth read of the fill");
 
   // and as the last two reads of the fill are issued, so that stale words up to the last
   // one are still in the return fifo when the reset ends and must be drained
   for (int last = 6; last < 8; last++) begin
-    forever begin
-      @(memory.sampled);
-      if (memory.sample_valid && !memory.sample_write && memory.sample_address == RESET_TRAP_LINE[21:2]) break;
-    end
-    forever begin
-      @(memory.sampled);
-      if (memory.sample_valid && !memory.sample_write && memory.sample_address == RESET_TRAP_LINE[21:2] + last) break;
-    end
+    wait_trap_read(last);
     pulse_core_reset(6);
+    check_stale_words($sformatf("a reset at read %0d of the fill", last + 1));
   end
-  finish_test(zero_counts(), zero_counts());
+
+  // the last run fills the trap line once, with its eight corrected words
+  finish_test(model_counts(), model_counts());
+  if (model.ecc_corrected != 8) fail($sformatf("reference model counts %0d corrected words, the trap line holds 8", model.ecc_corrected));
   if (memory.restarts != 5) fail($sformatf("%0d program restarts seen on the bus, expected 5", memory.restarts));
+endtask
+
+task automatic wait_trap_read(int word);
+  forever begin
+    @(memory.sampled);
+    if (memory.sample_valid && !memory.sample_write && memory.sample_address == RESET_TRAP_LINE[21:2] + word) break;
+  end
+endtask
+
+// The reset clears the counters, and the words of the interrupted fill must leave the
+// return fifo without being counted. The read must end before the restarted program fills
+// the trap line again, which also ends this task.
+task automatic check_stale_words(string where);
+  bit [31:0] count;
+  realtime read_end;
+  realtime fill_start;
+  fork
+    begin
+      #300;
+      read_register(REG_COUNT_ECC_CORRECTED, count);
+      read_end = $realtime;
+    end
+    begin
+      wait_trap_read(0);
+      fill_start = $realtime;
+    end
+  join
+  if (read_end > fill_start) begin
+    fail($sformatf("COUNT_ECC_CORRECTED read after %s ended %0.1f ns into the next fill of the trap line", where, read_end - fill_start));
+  end else begin
+    $display("COUNT_ECC_CORRECTED read %0.1f ns before the next fill, after %s", fill_start - read_end, where);
+    if (count !== 0) fail($sformatf("COUNT_ECC_CORRECTED reads %0d after %s, expected 0", count, where));
+  end
 endtask
 
 // bus reset alone: across the bus cycle in the store stream, then at every word of a fill
@@ -535,7 +617,7 @@ task automatic test_isa();
   checkpoint_sleep(1);
   wake();
   finish_test(zero_counts(), zero_counts());
-  if (model.traps != 10) fail($sformatf("reference model took %0d traps, the program is laid out for 10", model.traps));
+  if (model.traps != 11) fail($sformatf("reference model took %0d traps, the program is laid out for 11", model.traps));
 
   // high halves read back exactly, low halves within a few counts of the write
   for (int i = 0; i < COUNTER_HIGH_PATTERNS; i++)
@@ -564,6 +646,10 @@ task automatic test_isa();
   // misa is either not implemented (0) or says RV32 with the I extension alone
   seen = log_word(ID_CSR_LOG);
   if (seen !== 32'h0000_0000 && seen !== 32'h4000_0100) fail($sformatf("misa reads 0x%08x", seen));
+
+  // the trap of the write to 0x243 is in the trap log, which the reference checks
+  seen = log_word(UNIMPLEMENTED_CSR_LOG);
+  if (seen === UNIMPLEMENTED_CSR_DATA) fail($sformatf("mtval reads 0x%08x, the data of the write to CSR 0x243", seen));
 endtask
 
 task automatic run_test(string name);
@@ -576,6 +662,9 @@ task automatic run_test(string name);
     "ecc": test_ecc();
     "store_merge": test_store_merge();
     "bist": test_bist();
+`ifdef BENCH_PROBES
+    "bist_fault": test_bist_fault();
+`endif
     "core_reset": test_core_reset();
     "bus_reset": test_bus_reset();
     "isa": test_isa();
