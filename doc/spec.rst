@@ -516,7 +516,7 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - f671060
      - ``order_unit`` merges the fill byte mask with a shift, proved equivalent
      - the mutants check's base run, which failed ``bus_reset`` on the Yosys-read RTL because Verilator evaluates the written part-select with a negative start wrongly
-   * - see the commit log
+   * - 776bcda
      - ``cpu_regfile`` clocks each register from a root gate of its own, opened by the writeback stage's ``rd``
      - the own power check on run S1, partial load at 61.6% of full load against 60%, with 12.5 mW of the register file's clock in both loads; reviewed as findings C1 to C3 of the Design review
 
