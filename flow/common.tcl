@@ -3,6 +3,7 @@ set scratch $::env(SCRATCH_DIR)
 set_thread_count $::env(THREADS)
 
 proc read_libs {} {
+    set ::corner_names {}
     foreach lib $::slow_lib_files {
         read_liberty $lib
     }
@@ -10,6 +11,7 @@ proc read_libs {} {
 
 # slow corner for setup, slow and fast for hold
 proc read_corner_libs {} {
+    set ::corner_names {slow fast}
     define_corners slow fast
     foreach lib $::slow_lib_files {
         read_liberty -corner slow $lib
@@ -20,10 +22,81 @@ proc read_corner_libs {} {
     }
 }
 
+# the platform's layer figures with capacitance scaled for each corner; a session with the slow
+# libraries alone takes the slow scale
 proc wire_settings {} {
-    source $::platform_dir/setRC.tcl
-    set_wire_rc -clock -layer $::clock_estimate_layer
+    set file [open $::platform_dir/setRC.tcl]
+    set text [read $file]
+    close $file
+    set layers [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
+    set signal [regexp -inline {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text]
+    if {![llength $layers] || ![llength $signal]} {
+        stop "no layer or wire figures in $::platform_dir/setRC.tcl"
+    }
+    foreach corner [expr {[llength $::corner_names] ? $::corner_names : {slow}}] {
+        set scale [dict get $::corner_cap_scale $corner]
+        set options [expr {[llength $::corner_names] ? [list -corner $corner] : {}}]
+        foreach {match layer resistance capacitance} $layers {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$options
+        }
+        foreach {match via resistance} [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+            set_layer_rc -via $via -resistance $resistance {*}$options
+        }
+        lassign $signal match resistance capacitance
+        set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$options
+        set_wire_rc -clock -layer $::clock_estimate_layer {*}$options
+    }
     set_routing_layers -signal $::route_min_layer-$::route_max_layer -clock $::clock_layers
+}
+
+# extraction as sign-off makes it: its cut resistances, and one file for each corner that
+# differs only in the capacitance unit
+proc extract {name} {
+    set tech [[ord::get_db] getTech]
+    dict for {via ohms} $::cut_resistance {
+        [$tech findLayer $via] setResistance $ohms
+    }
+    if {![info exists ::process_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner X
+    }
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::scratch/$name.spef
+    set file [open $::scratch/$name.spef]
+    set text [read $file]
+    close $file
+    foreach corner $::corner_names {
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $::corner_cap_scale $corner] PF"]
+        if {$scaled eq $text} {
+            stop "no capacitance unit in $::scratch/$name.spef"
+        }
+        set file [open $::scratch/${name}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $::scratch/${name}_$corner.spef
+    }
+}
+
+# repair_timing strings rebuffer cells in series, up to 30 of them (3 ns) on the worst path of
+# the first full run and 20 on a path that stayed 1.4 ns short in run S1. Those chains go, and
+# a second pass only sizes gates.
+proc repair_setup {update} {
+    repair_timing -setup -repair_tns 100
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+                lappend chained [$inst getName]
+            }
+        }
+    }
+    puts "rebuffers in series: [llength $chained]"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        eval $update
+        repair_timing -setup -skip_buffering -repair_tns 100
+    }
 }
 
 # Pads each leaf net whose sinks arrive more than the window before the latest sink of their
@@ -62,10 +135,17 @@ proc balance_clock_leaves {window prefix update} {
                 set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
                 if {[llength $driver] != 1} continue
                 set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
-                set count [expr {max(1, int($deficit / $::clock_balance_step))}]
-                for {set index 0} {$index < $count} {incr index} {
-                    # the last buffer inserted drives the leaf's own wire
-                    set cell [expr {$index == $count - 1 ? $::clock_balance_leaf_cell : $::clock_balance_cell}]
+                set chain {}
+                set rest [expr {$deficit - $::clock_balance_step}]
+                foreach {cell step} $::clock_balance_cells {
+                    while {$rest >= $step} {
+                        lappend chain $cell
+                        set rest [expr {$rest - $step}]
+                    }
+                }
+                # the last cell inserted drives the leaf's own wire
+                lappend chain $::clock_balance_leaf_cell
+                foreach cell $chain {
                     insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] \
                         -load_pins $loads -location [lmap value $location {microns $value}] \
                         -buffer_name ${prefix}_${padded} -net_name ${prefix}_net

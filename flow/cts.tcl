@@ -88,6 +88,41 @@ estimate_parasitics -placement
 # registers near the roots were clocked up to 2.7 ns before the deepest gated leaves. Each
 # leaf net that arrives early gets a chain of buffers ahead of its sinks.
 balance_clock_leaves $clock_balance_window clkpad {estimate_parasitics -placement}
+
+# spi capture delay
+# The host changes spi_cs_n and spi_mosi up to 36 ns after the falling edge, so they reach the
+# pads 4 ns ahead of the sampling edge, and the frame logic behind the pads takes longer. The
+# clk_spi tree is delayed at its root to the insertion below. The 80 ns period allows that
+# everywhere else, since its crossings are bounded without latency and spi_miso has 41.6 ns.
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+    if {[get_name [get_property $pin clocks]] eq "clk_spi"} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+}
+set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
+set rest [expr {$spi_clock_insertion - $latest}]
+set chain {}
+foreach {cell step} $clock_balance_cells {
+    while {$rest >= $step} {
+        lappend chain $cell
+        set rest [expr {$rest - $step}]
+    }
+}
+set index 0
+foreach cell $chain {
+    set net [[$spi_mux findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+        -location [lmap value [$spi_mux getLocation] {microns $value}] -buffer_name clkspi_[incr index] -net_name clkspi_net
+}
+estimate_parasitics -placement
+puts "spi capture delay: [llength $chain] cells from [format %.2f $latest] ns toward $spi_clock_insertion ns"
 detailed_placement
 estimate_parasitics -placement
 report_corners tree
@@ -101,7 +136,7 @@ tee -append -file $results/5_cts_clock.rpt {report_clock_skew -hold -scenes fast
 # the sharper edges of placement hold here too, since the kit's own limit is 2.5 ns
 set_max_transition $repair_max_transition [current_design]
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup {estimate_parasitics -placement}
 # The SRAM inputs need 0.62 to 1.04 ns of hold at the slow corner, so most hold buffers
 # go on macro address and data pins. The margin covers the step from estimated to extracted wires.
 repair_timing -hold -hold_margin 0.1 -repair_tns 100

@@ -1,74 +1,120 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_db $results/6_2_droute.odb
+# An ECO round on the routed design in one mode: func repairs slew, capacitance, setup and hold,
+# shift repairs hold only. Only new and resized cells move, and only the nets that they or the
+# repair touch are routed again.
+set mode $::env(ECO_MODE)
+read_db $results/$::env(ECO_INPUT).odb
 read_corner_libs
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 wire_settings
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set stage $::env(ECO_STAGE)
 
-proc extract {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::scratch/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::scratch/$name.spef
+# The estimate comes first so that the repair has a source for the nets that it changes. Read
+# after it, the extraction serves every other net. Without it, changed nets had no wire at all
+# (EST-0027), and the ECO of run S1 left X1 buffers on 250 fF with 1.6 ns edges.
+estimate_parasitics -placement
+extract ${stage}_before
+report_corners ${stage}_before
+puts "$stage before: setup violating endpoints [sta::endpoint_violation_count max], hold violating endpoints [sta::endpoint_violation_count min]"
+
+proc cell_state {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
+    return $cells
 }
-define_process_corner -ext_model_index 0 X
-extract 6_3_before
-report_corners eco_before
-puts "eco before: setup violating endpoints [sta::endpoint_violation_count max], hold violating endpoints [sta::endpoint_violation_count min]"
+proc net_state {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    return $nets
+}
 
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
 remove_fillers
+set cells_before [cell_state]
+set nets_before [net_state]
 global_route -start_incremental
 
 # leaf delays on the routed tree
 # Estimated wires put some leaves 0.4 ns early or late against the routed tree, which left
 # clk_core with 0.68 ns of skew in run F2. The leaves are balanced again on extracted wires.
-split_clock_fanout clkfaneco
-set padded [balance_clock_leaves $eco_balance_window clkeco {}]
-puts "eco: $padded clock balancing buffers"
+if {$mode eq "func"} {
+    split_clock_fanout ${stage}_clkfan
+    puts "$stage: [balance_clock_leaves $eco_balance_window ${stage}_clk {}] clock balancing buffers"
+}
 
-# timing on extracted wires
+# repair on extracted wires
 set_max_transition $repair_max_transition [current_design]
-repair_design
-repair_timing -setup -repair_tns 100
+if {$mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_setup {}
+    repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
-detailed_placement
 
-# Every signal wire is routed again on the updated guides. Rerouting only the nets of changed
-# cells stopped the router on wires left at cells that detailed placement had moved (DRT-1010).
-set changed 0
+# new and resized cells are legalized around the others, which stay where they were routed
+set changed_cells {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        incr changed
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed_cells $name
     }
 }
-puts "eco: $changed cells added, resized or moved"
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
+detailed_placement -max_displacement $eco_max_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "$stage: [llength $changed_cells] cells added or resized"
+
+# wires of every net whose pins changed or moved are routed again
+set cells_after [cell_state]
+set changed {}
+foreach name $changed_cells {
+    dict set changed $name 1
+}
+set rerouted 0
+dict for {name pins} [net_state] {
+    set differs [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $changed [lindex $pin 0]]} {
+            set differs 1
+        }
+    }
+    if {!$differs} continue
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    incr rerouted
 }
+puts "$stage: $rerouted nets routed again"
 global_route -end_incremental
-route_and_fill 6_3_eco
+route_and_fill $stage
 
 # saved ahead of extraction, which drops the router's patches (7,941 Metal2 minimum-area
-# markers in run F2)
-save 6_3_eco
-extract 6_3_after
-report_corners eco_after
+# markers in run F2); nothing changes after this measurement
+save $stage
+extract ${stage}_after
+report_corners ${stage}_after
 puts "setup violating endpoints [sta::endpoint_violation_count max]"
 puts "hold violating endpoints [sta::endpoint_violation_count min]"
-tee -file $results/6_3_eco_setup.rpt {report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3}
-tee -file $results/6_3_eco_hold.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3}
+tee -file $results/${stage}_setup.rpt {report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3}
+tee -file $results/${stage}_hold.rpt {report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3}
+report_check_types -max_slew -max_capacitance -violators
 report_design_area

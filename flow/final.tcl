@@ -8,25 +8,22 @@ read_libs
 # Only the plain fill cells are used, because the kit's decap cells can break M1.b beside
 # routed wires. A routed input that already has fill only gets its remaining gaps filled.
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set block [ord::get_db_block]
-set input_fill 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_decap_* $master]} {
-        stop "decap cell [$inst getName] in the input"
+proc fill_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_decap_* $master]} {
+            stop "decap cell [$inst getName] in the design"
+        }
+        if {$master in $::fill_masters} {
+            incr count
+        }
     }
-    if {$master in $fill_masters} {
-        incr input_fill
-    }
+    return $count
 }
+set input_fill [fill_count]
 filler_placement $fill_masters
-set fill 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_masters} {
-        incr fill
-    }
-}
-puts "fill: $input_fill cells in the input, [expr {$fill - $input_fill}] added"
+puts "fill: $input_fill cells in the input, [expr {[fill_count] - $input_fill}] added"
 check_placement -verbose
 global_connect
 check_macros

@@ -58,6 +58,9 @@ $(STAMPS)/6_2_droute: flow/droute.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 $(STAMPS)/6_3_eco: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
+$(STAMPS)/6_4_eco: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
 # Runs one stage and then the constraint checks in every mode. An endpoint may be untimed
 # in some modes, never in all. A stage that fails loses its checkpoint.
 define flow_stage
@@ -133,14 +136,19 @@ $(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/6_1_groute
 
 .PHONY: droute eco
 droute: $(FLOW_RESULTS)/6_2_droute.odb
-eco: $(FLOW_RESULTS)/6_3_eco.odb
+eco: $(FLOW_RESULTS)/6_4_eco.odb
 
 $(FLOW_RESULTS)/6_2_droute.odb: $(FLOW_RESULTS)/6_1_groute.odb $(STAMPS)/6_2_droute
 	$(call flow_stage,$(OPENROAD) flow/droute.tcl,6_2_droute)
 	@grep -E "^6_2_droute drc|^antenna rounds|Number of violations|Design area" $(FLOW_SCRATCH)/6_2_droute.log | tail -6
 
+# ECO rounds on the routed design: func first, then hold in shift
 $(FLOW_RESULTS)/6_3_eco.odb: $(FLOW_RESULTS)/6_2_droute.odb $(STAMPS)/6_3_eco
-	$(call flow_stage,$(OPENROAD) flow/eco.tcl,6_3_eco)
-	@grep -E "^eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco.log
+	$(call flow_stage,ECO_MODE=func ECO_INPUT=6_2_droute ECO_STAGE=6_3_eco $(OPENROAD) flow/eco.tcl,6_3_eco)
+	@grep -E "^6_3_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco.log
+
+$(FLOW_RESULTS)/6_4_eco.odb: $(FLOW_RESULTS)/6_3_eco.odb $(STAMPS)/6_4_eco
+	$(call flow_stage,ECO_MODE=shift ECO_INPUT=6_3_eco ECO_STAGE=6_4_eco $(OPENROAD) flow/eco.tcl,6_4_eco)
+	@grep -E "^6_4_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_4_eco.log
 
 include flow/final.mk

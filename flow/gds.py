@@ -26,8 +26,19 @@ allow_empty = re.compile(
     r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 
 # layers by GDS number
-ACTIV, GATPOLY, METAL1, EDGESEAL = 1, 5, 8, 39
+ACTIV, GATPOLY, EDGESEAL = 1, 5, 39
 FILLER = 22
+
+# metal fill in the core: layer, width, height, x and y pitch in um
+METAL_FILL = [
+    (8, 1.0, 2.2, 2.5, 3.78),
+    (10, 1.0, 1.0, 1.45, 1.45),
+    (30, 1.0, 1.0, 1.45, 1.45),
+    (50, 1.0, 1.0, 1.45, 1.45),
+    (67, 1.0, 1.0, 1.45, 1.45),
+]
+
+# the kit's global density limits: name, layer, datatypes, minimum, maximum
 DENSITY_LAYERS = [
     ("Activ", 1, [0, 20, 22], 0.35, 0.55),
     ("GatPoly", 5, [0, 22], 0.15, 1.0),
@@ -68,19 +79,14 @@ die = [int(value) / units for value in re.search(
     r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text).groups()]
 design = re.search(r"^DESIGN\s+(\S+)", def_text, re.M).group(1)
 
-via_names = set(re.findall(r"^\s*-\s+(\S+)", def_text.split("\nVIAS", 1)[1].split("END VIAS")[0], re.M)) \
-    if "\nVIAS" in def_text else set()
-for lef in args.lef:
-    with open(lef) as handle:
-        via_names.update(re.findall(r"^VIA\s+(\S+)", handle.read(), re.M | re.I))
-
-# Every via placed in the wiring is counted, stacked ones too and arrays by their DO x BY y, so that vias which
-# the reader drops for want of a definition (it only warns) show up as a shortfall.
+# Every via placed in the wiring is counted, arrays by their DO x BY y. A via follows a
+# point, and the reader drops one that no LEF or DEF defines with only a warning, so a
+# shortfall in the layout shows it.
 def_vias = 0
 for section in re.findall(r"\n(?:SPECIAL)?NETS\s+\d+\s*;(.*?)\nEND (?:SPECIAL)?NETS", def_text, re.S):
     tokens = section.split()
-    for index, token in enumerate(tokens):
-        if token in via_names:
+    for index, token in enumerate(tokens[1:], 1):
+        if tokens[index - 1] == ")" and re.match(r"[A-Za-z_]", token) and token not in ("NEW", "RECT", "VIRTUAL", "MASK"):
             if index + 4 < len(tokens) and tokens[index + 1] == "DO" and tokens[index + 3] == "BY":
                 def_vias += int(tokens[index + 2]) * int(tokens[index + 4])
             else:
@@ -153,98 +159,130 @@ command, env = kit_script("sealring.py",
                           ("input", merged_file), ("output", sealed_file))
 subprocess.run(command, env=env, check=True, stdout=subprocess.DEVNULL)
 
-sealed = db.Layout()
-sealed.read(sealed_file)
-top = sealed.cell(args.top)
-seal_cells = [sealed.cell(instance.cell_index) for instance in top.each_inst()
-              if sealed.cell(instance.cell_index).name.startswith("sealring")]
-if len(sealed.top_cells()) != 1 or len(seal_cells) != 1:
+layout = db.Layout()
+layout.read(sealed_file)
+top = layout.cell(args.top)
+dbu = layout.dbu
+seal_cells = [layout.cell(instance.cell_index) for instance in top.each_inst()
+              if layout.cell(instance.cell_index).name.startswith("sealring")]
+if len(layout.top_cells()) != 1 or len(seal_cells) != 1:
     fail(f"the seal ring was not added to {args.top}")
-die_box = db.DBox(*die).to_itype(sealed.dbu)
-seal = db.Region(seal_cells[0].begin_shapes_rec(sealed.layer(EDGESEAL, 0)))
-seal_holes = seal.holes()
-seal_box = seal_cells[0].dbbox()
-if not seal_cells[0].bbox().inside(die_box):
+if not seal_cells[0].bbox().inside(db.DBox(*die).to_itype(dbu)):
     fail("the seal ring leaves the die")
+seal_holes = db.Region(seal_cells[0].begin_shapes_rec(layout.layer(EDGESEAL, 0))).holes()
 inside = db.Region()
 for instance in top.each_inst():
     if instance.cell_index != seal_cells[0].cell_index():
         inside.insert(instance.bbox())
 outside = inside - seal_holes
 if not outside.is_empty():
-    fail(f"the seal ring crosses cells at {outside.bbox().to_dtype(sealed.dbu)}")
-del sealed
-step(f"wrote {sealed_file}, seal ring {seal_box}")
+    fail(f"the seal ring crosses cells at {outside.bbox().to_dtype(dbu)}")
+step(f"wrote {sealed_file}, seal ring {seal_cells[0].dbbox()}")
 
-# metal fill
-# The kit's fill runs for Metal1 to TopMetal2 only. Its Activ and GatPoly step takes far too
-# long on the whole die, so those two layers are filled below.
-metal_file = os.path.join(args.scratch, "6_metal_fill.gds")
-command, env = kit_script("filler.py", ("output_file", metal_file), ("no_activ", 1))
-subprocess.run(command + [sealed_file], env=env, check=True, stdout=subprocess.DEVNULL)
-step(f"wrote {metal_file}")
+# own fill
+# Activ and GatPoly, and the metals in the core, are filled here before the kit's metal fill,
+# which then fills the open areas around them.
+store = db.DeepShapeStore()
+store.threads = args.threads
+frame = seal_holes.sized(round(-2.0 / dbu))
 
 # Activ and GatPoly fill
-# Each fill cell holds a 3.7 x 4.1 um Activ rectangle crossed by a 4.1 x 2.4 um GatPoly bar
-# that overhangs it by 0.2 um (GFil.j), on a 5 um pitch: 61% Activ and 39% GatPoly where it
-# is placed. The kit's own pattern (46% Activ) left global Activ at 35.5%, just over its 35%
-# minimum. Fill goes only where no instance is, since no device layer may lie over a cell,
-# and keeps 1.5 um from every instance (AFil.i, the widest of the fill spacings) and 2 um
-# inside the seal ring.
-layout = db.Layout()
-layout.read(metal_file)
-top = layout.cell(args.top)
-dbu = layout.dbu
-
-fill_cell = layout.create_cell("pyrite_feol_fill")
-fill_cell.shapes(layout.layer(ACTIV, FILLER)).insert(db.DBox(0.65, 0.45, 4.35, 4.55))
-fill_cell.shapes(layout.layer(GATPOLY, FILLER)).insert(db.DBox(0.45, 1.3, 4.55, 3.7))
-pitch = db.DVector(5.0, 0.0).to_itype(dbu), db.DVector(0.0, 5.0).to_itype(dbu)
-fill_box = db.DBox(0.0, 0.0, 5.0, 5.0).to_itype(dbu)
-
-frame = db.Region(top.begin_shapes_rec(layout.layer(EDGESEAL, 0))).holes()
-frame.size(int(-2.0 / dbu))
+# The kit's own step takes far too long on the whole die. Each fill cell here holds a
+# 3.7 x 4.1 um Activ rectangle crossed by a 4.1 x 2.4 um GatPoly bar that overhangs it by
+# 0.2 um (GFil.j), on a 5 um pitch: 61% Activ and 39% GatPoly where it is placed. The kit's
+# pattern (46% Activ) left global Activ just over its 35% minimum. Fill goes only where no
+# instance is, since no device layer may lie over a cell, and keeps 1.5 um from every
+# instance (AFil.i, the widest of the fill spacings) and 2 um inside the seal ring.
+feol_cell = layout.create_cell("pyrite_feol_fill")
+feol_cell.shapes(layout.layer(ACTIV, FILLER)).insert(db.DBox(0.65, 0.45, 4.35, 4.55))
+feol_cell.shapes(layout.layer(GATPOLY, FILLER)).insert(db.DBox(0.45, 1.3, 4.55, 3.7))
 keep_out = db.Region()
 for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
-    if name.startswith("VIA_") or name.startswith("sealring") or "FILL_CELL" in name:
-        continue
-    keep_out.insert(instance.bbox())
+    if not name.startswith(("VIA_", "sealring")):
+        keep_out.insert(instance.bbox())
 keep_out.merge()
-keep_out.size(int(1.5 / dbu))
-step(f"fill region from {keep_out.count()} keep-out polygons")
-
-top.fill_region(frame, fill_cell.cell_index(), fill_box, pitch[0], pitch[1],
+keep_out.size(round(1.5 / dbu))
+top.fill_region(frame, feol_cell.cell_index(), db.DBox(0.0, 0.0, 5.0, 5.0).to_itype(dbu),
+                db.DVector(5.0, 0.0).to_itype(dbu), db.DVector(0.0, 5.0).to_itype(dbu),
                 db.Point(0, 0), None, db.Vector(), None, db.Box(), keep_out)
-fills = sum(instance.size() for instance in top.each_inst() if instance.cell_index == fill_cell.cell_index())
+fills = sum(instance.size() for instance in top.each_inst() if instance.cell_index == feol_cell.cell_index())
 step(f"{fills} Activ and GatPoly fill cells")
 
-# Metal1 fill in the rows
-# The kit's Metal1 squares rarely fit between the rails of a fill cell, and the core's
-# windows stayed just under the 25% minimum of M1Fil.h. Each fill cell gets 1.0 x 2.2 um bars
-# on a 2.5 um pitch between its rails, 0.5 um clear of any Metal1.
-store = db.DeepShapeStore()
-store.threads = args.threads
+# metal fill in the core
+# The kit's metal fill keeps 1.5 to 2 um between its squares, so it rarely fits between the
+# wires of the routed core, and 800 um windows there stayed under the 25% minimum of MnFil.h
+# on Metal2 to Metal5. The core outside the macros gets small shapes in every free area
+# 0.45 um clear of the layer's own shapes: 1.0 x 2.2 um bars between the Metal1 rails, and
+# 1.0 um squares 0.45 um apart above.
 boundary = layout.find_layer(189, 4)
+row_height = round(3.78 / dbu)
 rows = db.Region()
+macros = db.Region()
 for instance in top.each_inst():
     cell = layout.cell(instance.cell_index)
-    if cell.name.startswith("sg13g2_fill_"):
-        rows.insert(cell.bbox_per_layer(boundary).transformed(instance.cplx_trans))
-metal1 = db.Region()
-for datatype in (0, 2, FILLER):
-    metal1 += db.Region(top.begin_shapes_rec(layout.find_layer(METAL1, datatype)), store)
-free = rows - metal1.sized(int(0.5 / dbu))
+    if cell.name.startswith(("VIA_", "sealring")) or cell.cell_index() == feol_cell.cell_index():
+        continue
+    box = cell.bbox_per_layer(boundary)
+    if box.height() == row_height:
+        rows.insert(box.transformed(instance.cplx_trans))
+    else:
+        macros.insert(instance.bbox())
+if rows.is_empty():
+    fail("no standard cells found for the metal fill")
+core = (db.Region(rows.bbox()) & frame) - macros.sized(round(1.0 / dbu))
+for number, width, height, x_pitch, y_pitch in METAL_FILL:
+    metal = db.Region()
+    for datatype in (0, 2):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            metal += db.Region(top.begin_shapes_rec(index), store)
+    free = core - metal.sized(round(0.45 / dbu))
+    shape_cell = layout.create_cell(f"pyrite_metal_fill_{number}_shape")
+    shape_cell.shapes(layout.layer(number, FILLER)).insert(db.DBox(0.0, 0.0, width, height))
+    work = layout.create_cell("work")
+    work.fill_region(free, shape_cell.cell_index(), db.DBox(0.0, 0.0, width, height).to_itype(dbu),
+                     db.DVector(x_pitch, 0.0).to_itype(dbu), db.DVector(0.0, y_pitch).to_itype(dbu),
+                     None, None, db.Vector(), None, db.Box())
 
-bar_cell = layout.create_cell("pyrite_metal1_fill")
-bar_cell.shapes(layout.layer(METAL1, FILLER)).insert(db.DBox(0.0, 0.0, 1.0, 2.2))
-top.fill_region(free, bar_cell.cell_index(), db.DBox(0.0, 0.0, 1.0, 2.2).to_itype(dbu),
-                db.DVector(2.5, 0.0).to_itype(dbu), db.DVector(0.0, 3.78).to_itype(dbu),
-                None, None, db.Vector(), None, db.Box())
-bars = sum(instance.size() for instance in top.each_inst() if instance.cell_index == bar_cell.cell_index())
-step(f"{bars} Metal1 fill bars over the fill cells")
+    # The fill tool picks its origin for each part of the free area, so shapes in parts that
+    # meet at a narrow neck can come closer than MnFil.b allows. Those shapes are dropped.
+    shapes = db.Region()
+    shapes.merged_semantics = False
+    shapes.insert(work.begin_shapes_rec(layout.layer(number, FILLER)))
+    crowded = {(polygon.bbox().left, polygon.bbox().bottom) for polygon in
+               shapes.interacting(shapes.space_check(round(0.45 / dbu)).polygons(1)).each()}
+    metal_cell = layout.create_cell(f"pyrite_metal_fill_{number}")
+    for instance in work.each_inst():
+        places = list(instance.cell_inst.each_trans())
+        if any((trans.disp.x, trans.disp.y) in crowded for trans in places):
+            for trans in places:
+                if (trans.disp.x, trans.disp.y) not in crowded:
+                    metal_cell.insert(db.CellInstArray(shape_cell.cell_index(), trans))
+        else:
+            metal_cell.insert(instance.cell_inst)
+    layout.delete_cell(work.cell_index())
+    top.insert(db.CellInstArray(metal_cell.cell_index(), db.Trans()))
+    step(f"{shapes.count() - len(crowded)} fill shapes on layer {number} in the core, {len(crowded)} dropped")
+
+own_file = os.path.join(args.scratch, "6_own_fill.gds")
+layout.write(own_file)
+del layout
+step(f"wrote {own_file}")
+
+# kit fill
+# The kit's metal fill runs for Metal1 to TopMetal2, inside the seal ring.
+kit_file = os.path.join(args.scratch, "6_kit_fill.gds")
+command, env = kit_script("filler.py", ("output_file", kit_file), ("no_activ", 1))
+subprocess.run(command + [own_file], env=env, check=True, stdout=subprocess.DEVNULL)
+step(f"wrote {kit_file}")
 
 # densities over the die, for the log
+layout = db.Layout()
+layout.read(kit_file)
+top = layout.cell(args.top)
+store = db.DeepShapeStore()
+store.threads = args.threads
 die_area = (die[2] - die[0]) * (die[3] - die[1])
 print(f"{'layer':10} {'density':>8} {'limits':>12}")
 for name, number, datatypes, low, high in DENSITY_LAYERS:

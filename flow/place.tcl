@@ -3,12 +3,13 @@ source flow/common.tcl
 
 read_checkpoint 3_pdn
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $route_min_layer-$route_max_layer
+wire_settings
 set_dont_use $dont_use_cells
 
-# timing-driven placement stays off: the scan chains are not stitched yet
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+# The timing-driven pass may keep the buffers of its trial repairs, which would split the
+# nets between the test muxes and their pads; it keeps none here.
+global_placement -density $place_density -routability_driven -timing_driven -keep_resize_below_overflow 0 \
+    -pad_left 1 -pad_right 1
 save 4_1_global
 
 source flow/scan_stitch.tcl
@@ -23,25 +24,7 @@ set_max_transition $repair_max_transition [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100
-
-# repair_timing strings rebuffer cells in series on side branches, up to 30 of them (3 ns) on the
-# worst path of the first full run. Those chains go, and a second pass only sizes gates.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-            lappend chained [$inst getName]
-        }
-    }
-}
-puts "rebuffers in series: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_timing -setup -skip_buffering -repair_tns 100
-}
+repair_setup {estimate_parasitics -placement}
 detailed_placement
 optimize_mirroring
 global_connect

@@ -58,8 +58,13 @@ estimate_parasitics -global_routing
 report_corners groute
 # the sharper edges of placement hold here too, since the kit's own limit is 2.5 ns
 set_max_transition $repair_max_transition [current_design]
-repair_design
-repair_timing -setup -repair_tns 100
+# The SRAM inputs allow 0.6 ns edges and their outputs 64 fF, so the margins cover the step to
+# extracted wires.
+repair_design -slew_margin 15 -cap_margin 15
+repair_setup {estimate_parasitics -global_routing}
+# timing repair can leave a resized gate on a long wire, such as a nand2_2 with 1.09 ns edges
+# on 221 fF in run R1
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
 global_route -start_incremental
 detailed_placement

@@ -114,6 +114,18 @@ set grid_macro_straps {
 }
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 
+# wire parasitics
+# Sign-off extracts with the kit's OpenRCX rules at 20 ohm a cut on Via1 to Via4, and scales
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, which the estimates take
+# too. Against the slow extraction of run S1, placement estimates on that scale read nets up
+# to 120 fF within 6% and longer ones 1.5 to 1.8 times light. The router's guides carry more
+# vias than the routed wires, so the estimates keep the platform's 2 ohm a cut; at 20 ohm
+# global-route estimates read twice the resistance, and scaling capacitance for the long nets
+# tripled it on short ones and cost 7 ns of setup at global route (run R1).
+set extraction_rules $platform_dir/rcx_patterns.rules
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_cap_scale {slow 1.12 fast 0.88}
+
 # routing
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_min_layer Metal2
@@ -135,20 +147,27 @@ set scan_unsafe_last {*first_stage*}
 # rather than the platform's mixed-layer figure, which is four times higher.
 set clock_layers Metal4-Metal5
 set clock_estimate_layer Metal4
-# leaves may arrive this much before the latest sink of their clock, and each balancing buffer
-# adds about a step
+# Leaves may arrive this much before the latest sink of their clock. An early leaf gets a chain
+# of delay cells, each with its delay at the slow corner, and a buffer of about a step that
+# drives the leaf. A chain of buf_4 cost about 45 uW for each nanosecond at the typical corner,
+# and the 3,300 of them drew 20 mW of the 42.7 mW clock network in run S1. The delay cells
+# cost 14 and 23 uW for each nanosecond.
 set clock_balance_window 0.25
 set clock_balance_step 0.12
-set clock_balance_cell sg13g2_buf_4
+set clock_balance_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.21}
 # A buf_4 at the end of a chain drove a spread leaf with edges up to 433 ps at the typical
 # corner in run F2, against sign-off's 150 ps; the leaves' own buffers are buf_16.
 set clock_balance_leaf_cell sg13g2_buf_16
+# clk_spi insertion at the slow corner after its root delay, against the limit of 3.5 ns
+set spi_clock_insertion 3.1
 # after routing, on extracted wires, for a skew of 0.5 ns against the limit of 0.6 ns
 set eco_balance_window 0.45
 
 # placement
 set place_density 0.62
 set repair_max_transition 0.75
+# displacement allowed to a cell that an ECO adds or resizes, in um
+set eco_max_displacement {40 20}
 
 # a file of overrides, for trial runs outside the committed settings
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {

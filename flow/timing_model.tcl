@@ -31,7 +31,7 @@ set sdc [open $model_sdc w]
 puts $sdc [join [lsearch -all -inline -not -glob $lines set_driving_cell*] \n]
 close $sdc
 read_sdc $model_sdc
-read_spef $results/6_final.spef
+read_spef $results/6_final_$corner.spef
 
 # write_timing_model puts the source latency into the model
 set_clock_latency -source 0 [all_clocks]
