@@ -15,11 +15,12 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stage $::env(ECO_STAGE)
 
-# The estimate comes first so that the repair has a source for the nets that it changes. Read
-# after it, the extraction serves every other net. Without it, changed nets had no wire at all
-# (EST-0027), and the ECO of run S1 left X1 buffers on 250 fF with 1.6 ns edges.
-estimate_parasitics -placement
+# The extraction serves every net, and the placement estimate every net that the repair
+# changes. Without a source for those, they had no wire at all (EST-0027), and the ECO of run
+# S1 left X1 buffers on 250 fF with 1.6 ns edges. An estimate made before the extraction was
+# read left the estimator inconsistent at the first inserted buffer (EST-0104).
 extract ${stage}_before
+est::set_parasitics_src placement
 report_corners ${stage}_before
 puts "$stage before: setup violating endpoints [sta::endpoint_violation_count max], hold violating endpoints [sta::endpoint_violation_count min]"
 
