@@ -44,7 +44,6 @@ proc net_state {} {
 remove_fillers
 set cells_before [cell_state]
 set nets_before [net_state]
-global_route -start_incremental
 
 # leaf delays on the routed tree
 # Estimated wires put some leaves 0.4 ns early or late against the routed tree, which left
@@ -105,7 +104,15 @@ dict for {name pins} [net_state] {
     incr rerouted
 }
 puts "$stage: $rerouted nets routed again"
-global_route -end_incremental
+
+# The router keeps the wires of the other nets. An incremental global route stopped on the
+# repair's removed buffers (GRT-0703, a net's old wire without a segment at its new pin), so
+# every net gets new guides.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $scratch/${stage}_congestion.rpt
 route_and_fill $stage
 
 # saved ahead of extraction, which drops the router's patches (7,941 Metal2 minimum-area
