@@ -160,3 +160,5 @@ The records below cover the runs that decided something.
    clock_tree_and_global_route
    routing
    signoff_s1
+   clock_power_s1
+   estimates_and_eco

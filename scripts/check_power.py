@@ -16,10 +16,15 @@ SCOPE = "power_trace_top/bench/dut"
 ANNOTATED_SHARE = 0.9
 
 
-def arguments():
+def source_parser():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", default="")
     parser.add_argument("--netlist", default="", help="simulated netlist, by default written from the database")
+    return parser
+
+
+def arguments():
+    parser = source_parser()
     parser.add_argument("--spef", default="auto", help="auto, or the typical parasitics ({corner} is typ)")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--work", default="build/checks/power")
@@ -74,16 +79,17 @@ def instance_power(report):
     return total, count
 
 
-def analyse(name, database, activity, spef, sdc, work):
+def analyse(name, database, activity, spef, sdc, work, liberty=None, instances=None):
     env = {
         "DATABASE": str(database),
-        "LIBERTY": " ".join(str(file) for file in own_check.liberty_files("typ")),
+        "LIBERTY": " ".join(str(file) for file in liberty or own_check.liberty_files("typ")),
         "SDC": str(sdc),
         "SPEF": str(spef) if spef else "",
         "RC_SETTINGS": str(Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "ihp-sg13g2" / "setRC.tcl"),
         "ACTIVITY": str(activity),
         "SCOPE": SCOPE,
         "REPORT": str(work / name),
+        "INSTANCES": str(instances) if instances else "",
     }
     if not spef:
         own_check.need_file(env["RC_SETTINGS"], "layer RC settings of the platform")
@@ -104,6 +110,7 @@ def analyse(name, database, activity, spef, sdc, work):
                            f" {counts.group(1)} and {counts.group(2)} in the database")
     share = int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
     return {
+        "groups": groups,
         "cells": groups["Total"] - macros - pads,
         "macros": macros,
         "pads": pads,
@@ -111,6 +118,29 @@ def analyse(name, database, activity, spef, sdc, work):
         "estimated": "PARASITICS estimated" in text,
         "ideal": "CLOCKS ideal" in text,
     }
+
+
+def trace(binary, period, name, test, work):
+    # the first run finds the window, and the second dumps the activity over it
+    log = work / f"{name}.run.log"
+    own_check.run([str(binary), f"+test={test}", f"+period_ns={period}"], log, timeout=3600)
+    start, end, passed = window(log, test)
+    if start is None or end is None or end <= start:
+        raise CheckFailure(f"could not run: +test={test} printed no window ({test}_start_ns, {test}_end_ns), see {log}")
+    activity = work / f"{name}.vcd"
+    trace_log = work / f"{name}.trace.log"
+    own_check.run([str(binary), f"+test={test}", f"+period_ns={period}", f"+trace_from_ns={start}",
+                   f"+trace_to_ns={end}", f"+trace_file={activity}"], trace_log, timeout=3600)
+    if f"TRACE {start:.1f} {end:.1f}" not in trace_log.read_text(errors="replace") or not activity.exists():
+        raise CheckFailure(f"could not run: no activity over {start} to {end} ns from +test={test}, see {trace_log}")
+    return start, end, passed, activity
+
+
+def ratios(results):
+    full, idle, partial = results["full"], results["idle"], results["partial"]
+    idle_ratio = idle["cells"] / full["cells"]
+    partial_ratio = (partial["cells"] + partial["macros"]) / (full["cells"] + full["macros"])
+    return idle_ratio, partial_ratio
 
 
 def check():
@@ -137,19 +167,9 @@ def check():
     problems = []
     results = {}
     for name, test in WORKLOADS:
-        log = work / f"{name}.run.log"
-        own_check.run([str(binary), f"+test={test}", f"+period_ns={period}"], log, timeout=3600)
-        start, end, passed = window(log, test)
-        if start is None or end is None or end <= start:
-            raise CheckFailure(f"could not run: +test={test} printed no window ({test}_start_ns, {test}_end_ns), see {log}")
+        start, end, passed, activity = trace(binary, period, name, test, work)
         if not passed:
-            problems.append(f"+test={test} fails on {label}, see {log}")
-        activity = work / f"{name}.vcd"
-        trace_log = work / f"{name}.trace.log"
-        own_check.run([str(binary), f"+test={test}", f"+period_ns={period}", f"+trace_from_ns={start}",
-                       f"+trace_to_ns={end}", f"+trace_file={activity}"], trace_log, timeout=3600)
-        if f"TRACE {start:.1f} {end:.1f}" not in trace_log.read_text(errors="replace") or not activity.exists():
-            raise CheckFailure(f"could not run: no activity over {start} to {end} ns from +test={test}, see {trace_log}")
+            problems.append(f"+test={test} fails on {label}, see {work / f'{name}.run.log'}")
         result = analyse(name, database, activity, spef, sdc, work)
         result["window"] = (start, end)
         results[name] = result
@@ -169,8 +189,7 @@ def check():
               f" {result['pads'] * 1e3:10.4f} {result['annotated']:10.1%}")
 
     full, idle, partial = results["full"], results["idle"], results["partial"]
-    idle_ratio = idle["cells"] / full["cells"]
-    partial_ratio = (partial["cells"] + partial["macros"]) / (full["cells"] + full["macros"])
+    idle_ratio, partial_ratio = ratios(results)
     for label_name, value in [("full load, standard cells", full["cells"]),
                               ("full load, cells and macros", full["cells"] + full["macros"]),
                               ("idle, standard cells", idle["cells"]),

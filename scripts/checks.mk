@@ -17,7 +17,7 @@ POWER_CHECK := scripts/check_power.py $(CHECK_SOURCES) --spef $(SPEF) --work $(C
 LAYERS_CHECK := DATABASE=$(DATABASE) openroad -exit -no_init scripts/check_signal_layers.tcl
 RUN_CHECK := CHECK_THREADS=$(CHECK_THREADS) PYTHONDONTWRITEBYTECODE=1 python3
 
-.PHONY: own-checks check-scan check-xprop check-clocks check-power check-layers own-checks-cases
+.PHONY: own-checks check-scan check-xprop check-clocks check-power check-layers own-checks-cases power-reports ir-map
 
 check-scan:
 	@$(RUN_CHECK) $(SCAN_CHECK)
@@ -33,6 +33,26 @@ check-power:
 
 check-layers:
 	@$(LAYERS_CHECK) | grep "^CHECK "
+
+# one report per workload for the hand-off, at the sign-off power corner
+POWER_REPORTS_DIR ?= build/power_reports
+# workload=file.vcd, in place of the bench's own trace (scope power_trace_top/bench/dut)
+POWER_ACTIVITY ?=
+POWER_REPORTS := scripts/power_reports.py $(CHECK_SOURCES) --spef $(SPEF) --work $(POWER_REPORTS_DIR) \
+    $(foreach item,$(POWER_ACTIVITY),--activity $(item))
+
+power-reports:
+	@$(RUN_CHECK) $(POWER_REPORTS)
+
+# static drop per supply rail at 1.25 times the full load of power-reports, fed at the supply pads
+IR_MAP_DIR ?= build/ir_map
+IR_POWER ?= $(POWER_REPORTS_DIR)/full.instances.tsv
+# a case file that breaks the power table, such as tests/cases/ir_tenfold_power.py
+IR_CASE ?=
+
+ir-map:
+	@$(RUN_CHECK) scripts/ir_map.py --database $(DATABASE) --instances $(IR_POWER) --work $(IR_MAP_DIR) \
+	    $(if $(IR_CASE),--case $(IR_CASE))
 
 # every check runs, and the verdict names those that failed
 own-checks:
@@ -72,3 +92,18 @@ own-checks-cases:
 	    fi; \
 	done; \
 	exit $$status
+
+# the bench's memory test on the routed netlist, from several starts, with a faulted run that must
+# end in a BIST failure. Verilator ignores SDF and Icarus cannot read the bench, so the run is
+# zero-delay.
+BIST_TESTS ?= bist bist_fault
+BIST_FAULTED ?= bist_fault
+BIST_STARTS ?= 1 2 3 ones
+# a case file that breaks the netlist, such as tests/cases/bist_forced_fail.py
+BIST_CASE ?=
+
+.PHONY: bist-netlist
+bist-netlist:
+	@$(RUN_CHECK) scripts/bist_netlist.py --netlist $(or $(NETLIST),$(FLOW_RESULTS)/6_final.v) \
+	    --tests "$(BIST_TESTS)" --faulted "$(BIST_FAULTED)" --starts "$(BIST_STARTS)" \
+	    --work $(CHECKS_DIR)/bist_netlist $(if $(BIST_CASE),--case $(BIST_CASE))
