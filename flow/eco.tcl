@@ -63,31 +63,39 @@ if {$mode eq "func"} {
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
 # new and resized cells are legalized around the others, which stay where they were routed
-set changed_cells {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed_cells $name
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-detailed_placement -max_displacement $eco_max_displacement
+# Clock balancing cells go in beside their leaf drivers, and in run R1 61 of 2,314 new cells
+# found no site within the limit there. The others may then move as well.
+if {[catch {detailed_placement -max_displacement $eco_max_displacement} message]} {
+    puts "$stage: legalization around fixed cells failed, so every cell may move ($message)"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-puts "$stage: [llength $changed_cells] cells added or resized"
 
-# wires of every net whose pins changed or moved are routed again
-set cells_after [cell_state]
+# wires of every net whose pins changed, or whose cells are new, resized or moved, are routed
+# again
 set changed {}
-foreach name $changed_cells {
-    dict set changed $name 1
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        dict set changed $name 1
+    }
 }
+puts "$stage: [dict size $changed] cells added, resized or moved"
 set rerouted 0
 dict for {name pins} [net_state] {
     set differs [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
