@@ -121,7 +121,20 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 50 -congestion_report_file $scratch/${stage}_congestion.rpt
-route_and_fill $stage
+# In run R1 the router stopped on 90 kept wires with diagonal segments at cells that the
+# legalizer had moved (DRT-1010). Every signal net is then routed again.
+if {[catch {route_and_fill $stage} message]} {
+    puts "$stage: the router refused the kept wires, so every signal net is routed again ($message)"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $scratch/${stage}_congestion.rpt
+    route_and_fill $stage
+}
 
 # saved ahead of extraction, which drops the router's patches (7,941 Metal2 minimum-area
 # markers in run F2); nothing changes after this measurement
