@@ -61,7 +61,9 @@ set_max_transition $repair_max_transition [current_design]
 # The SRAM inputs allow 0.6 ns edges and their outputs 64 fF, so the margins cover the step to
 # extracted wires.
 repair_design -slew_margin 15 -cap_margin 15
-repair_setup {estimate_parasitics -global_routing}
+# Chains of rebuffer cells stay here: removing 23 of them crashed the estimate of the merged
+# nets (signal 11 in the first attempt of run S2). The ECO takes them out on extracted wires.
+repair_timing -setup -repair_tns 100
 # timing repair can leave a resized gate on a long wire, such as a nand2_2 with 1.09 ns edges
 # on 221 fF in run R1
 repair_design -slew_margin 15 -cap_margin 15
