@@ -68,9 +68,11 @@ repair_timing -setup -repair_tns 100
 # on 221 fF in run R1
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
-global_route -start_incremental
+# The repaired design is routed globally again in full: the incremental route of run S2's
+# first attempts spent over 25 minutes in maze routing on its dirty nets, where a full route
+# takes about two.
 detailed_placement
-global_route -end_incremental -congestion_report_file $scratch/6_congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $scratch/6_congestion_repair.rpt
 check_placement -verbose
 
 global_connect
