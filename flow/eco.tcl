@@ -96,6 +96,14 @@ foreach inst [$block getInsts] {
     }
 }
 puts "$stage: [dict size $changed] cells added, resized or moved"
+
+# The router's own wires to pad and macro pins carry diagonal steps that it refuses to read
+# back (DRT-1010 on 90 nets in run R1), so the nets of pads and macros are routed again too.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+        dict set changed [$inst getName] 1
+    }
+}
 set rerouted 0
 dict for {name pins} [net_state] {
     set differs [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
@@ -121,8 +129,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 50 -congestion_report_file $scratch/${stage}_congestion.rpt
-# In run R1 the router stopped on 90 kept wires with diagonal segments at cells that the
-# legalizer had moved (DRT-1010). Every signal net is then routed again.
+# Should the router refuse a kept wire all the same, every signal net is routed again.
 if {[catch {route_and_fill $stage} message]} {
     puts "$stage: the router refused the kept wires, so every signal net is routed again ($message)"
     foreach net [$block getNets] {

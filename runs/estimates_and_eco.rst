@@ -171,3 +171,76 @@ Fixes
   and routes again only the nets whose pins changed or moved. It is saved before its final
   extraction, and nothing changes after that measurement. A second round repairs hold in
   ``shift`` in the same way.
+
+Run R1
+------
+
+R1 took the flow of commit b4c7468 through the ECO on the RTL before the register file gates,
+with the constraints of the falling SPI edge. Its placement and clock tree ran with the coupling
+factor of 1.2 that was dropped afterwards, and its global route was restarted with the
+corner scale alone. The ECO was then run by hand, one fault at a time, and each fix went into
+the flow before run S2 reached that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS slow / fast (ns)
+     - note
+   * - placement
+     - -0.21 (clk_core)
+     -
+     -
+     - ideal clocks; ``spi_cs_n`` read -2.21 ns before the ``clk_spi`` root delay exists
+   * - clock tree
+     - -0.016
+     - -0.08
+     - 0 / 0
+     - 2,117 balancing cells, 390 hold buffers
+   * - global route, before repair
+     - -3.79
+     - -3,533
+     - -0.33 / -0.34
+     - the coupling factor's run read -7.0 ns here and was stopped
+   * - global route, repaired
+     - -0.76
+     - -47.1
+     - 0 / -0.04
+     - 168 endpoints
+   * - detailed route, extracted
+     - -1.94
+     - -246.6
+     - -0.38 / -0.29
+     - 488 endpoints, as sign-off extracts
+   * - after the ``func`` ECO, extracted
+     - -1.98
+     - -222.5
+     - -0.13 / -0.08
+     - 198 endpoints
+   * - before the ``shift`` ECO, extracted, in ``shift``
+     -
+     -
+     - -0.59 / -0.54
+     - 82 endpoints
+
+The faults that the ECO met, in order:
+
+- ``EST-0104``, inconsistent parasitics, at the first clock balancing buffer, because an
+  estimate had been made before the extraction was read. The estimate is now named as the
+  source after the extraction (``est::set_parasitics_src placement``).
+- ``GRT-0703`` in an incremental global route after the repair had removed buffers. The ECO
+  now routes globally in full after the repair.
+- ``DPL-0036``: 61 of 2,314 new cells, most of them clock balancing cells beside their leaf
+  drivers, and later hold buffers beside SRAM pins, found no site within 40 by 20 um of fixed
+  neighbours. Legalization now falls back to moving every cell.
+- ``DRT-1010``: the detailed router refused 90 of its own kept wires, with diagonal steps at the
+  pad pins, so every signal net was routed again. The nets of the pads are now routed again
+  with the changed ones.
+
+The ``func`` ECO added 2,150 clock balancing cells, because the routed tree's leaves spread
+wider than the estimate of the clock tree stage had shown. Its setup repair ended at +0.009 ns
+in the resizer's own view, with 17 buffers added and 21 cells resized, while the extraction after
+the full reroute read -1.98 ns. The repair's view is therefore not the extracted one for the
+nets that it touches, and the reroute changed the wires of every net. Both remain open.
