@@ -72,18 +72,25 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# Clock balancing cells go in beside their leaf drivers, and in run R1 61 of 2,314 new cells
-# found no site within the limit there. The others may then move as well.
-if {[catch {detailed_placement -max_displacement $eco_max_displacement} message]} {
-    puts "$stage: legalization around fixed cells failed, so every cell may move ($message)"
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+# Clock balancing cells go in beside their leaf drivers, and hold buffers beside SRAM pins,
+# where 61 of 2,314 new cells found no site within the limit in run R1, so a wider limit is
+# tried next. Moving the other cells as well breaks their kept wires (461,115 violations in the
+# first pass of run S2's router), so then every signal net is routed again.
+set reroute_all 0
+set legal 0
+foreach limit [list $eco_max_displacement {300 150}] {
+    if {![catch {detailed_placement -max_displacement $limit} message]} {
+        set legal 1
+        break
     }
-    set locked {}
-    detailed_placement
+    puts "$stage: legalization within $limit um of fixed cells failed ($message)"
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+    detailed_placement
+    set reroute_all 1
 }
 
 # wires of every net whose pins changed, or whose cells are new, resized or moved, are routed
@@ -112,7 +119,7 @@ dict for {name pins} [net_state] {
             set differs 1
         }
     }
-    if {!$differs} continue
+    if {!$differs && !$reroute_all} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
