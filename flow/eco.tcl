@@ -2,8 +2,8 @@ source flow/settings.tcl
 source flow/common.tcl
 
 # An ECO round on the routed design in one mode: func repairs slew, capacitance, setup and hold,
-# shift repairs hold only. Only new and resized cells move, and only the nets that they or the
-# repair touch are routed again.
+# shift repairs hold only. New and resized cells are legalized around the others where they
+# fit, and every signal net is then routed again.
 set mode $::env(ECO_MODE)
 read_db $results/$::env(ECO_INPUT).odb
 read_corner_libs
@@ -31,19 +31,9 @@ proc cell_state {} {
     }
     return $cells
 }
-proc net_state {} {
-    set nets [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-    }
-    return $nets
-}
 
 remove_fillers
 set cells_before [cell_state]
-set nets_before [net_state]
 
 # leaf delays on the routed tree
 # Estimated wires put some leaves 0.4 ns early or late against the routed tree, which left
@@ -74,9 +64,7 @@ foreach inst [$block getInsts] {
 }
 # Clock balancing cells go in beside their leaf drivers, and hold buffers beside SRAM pins,
 # where 61 of 2,314 new cells found no site within the limit in run R1, so a wider limit is
-# tried next. Moving the other cells as well breaks their kept wires (461,115 violations in the
-# first pass of run S2's router), so then every signal net is routed again.
-set reroute_all 0
+# tried next before every cell may move.
 set legal 0
 foreach limit [list $eco_max_displacement {300 150}] {
     if {![catch {detailed_placement -max_displacement $limit} message]} {
@@ -90,11 +78,8 @@ foreach inst $locked {
 }
 if {!$legal} {
     detailed_placement
-    set reroute_all 1
 }
 
-# wires of every net whose pins changed, or whose cells are new, resized or moved, are routed
-# again
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -104,51 +89,25 @@ foreach inst [$block getInsts] {
 }
 puts "$stage: [dict size $changed] cells added, resized or moved"
 
-# The router's own wires to pad and macro pins carry diagonal steps that it refuses to read
-# back (DRT-1010 on 90 nets in run R1), so the nets of pads and macros are routed again too.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
-        dict set changed [$inst getName] 1
-    }
-}
-set rerouted 0
-dict for {name pins} [net_state] {
-    set differs [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    foreach pin $pins {
-        if {[dict exists $changed [lindex $pin 0]]} {
-            set differs 1
-        }
-    }
-    if {!$differs && !$reroute_all} continue
-    set wire [[$block findNet $name] getWire]
+# Every signal net is routed again. The router refused its own kept wires to pad and macro
+# pins, with diagonal steps (DRT-1010 on 90 nets in run R1). With those nets routed again too,
+# the kept wires of the others clashed with the new and moved cells: 461,115 violations in the
+# first pass of run S2's first ECO, 611,168 in run R1's shift round, which then stopped on a
+# broken net (DRT-0206).
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr rerouted
 }
-puts "$stage: $rerouted nets routed again"
-
-# The router keeps the wires of the other nets. An incremental global route stopped on the
-# repair's removed buffers (GRT-0703, a net's old wire without a segment at its new pin), so
-# every net gets new guides.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50 -congestion_report_file $scratch/${stage}_congestion.rpt
-# Should the router refuse a kept wire all the same, every signal net is routed again.
-if {[catch {route_and_fill $stage} message]} {
-    puts "$stage: the router refused the kept wires, so every signal net is routed again ($message)"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -congestion_iterations 50 -congestion_report_file $scratch/${stage}_congestion.rpt
-    route_and_fill $stage
-}
+# run R1's shift round stopped here on congestion (GRT-0116), which the detailed router can settle
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $scratch/${stage}_congestion.rpt
+route_and_fill $stage
 
 # saved ahead of extraction, which drops the router's patches (7,941 Metal2 minimum-area
 # markers in run F2); nothing changes after this measurement
