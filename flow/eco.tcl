@@ -39,8 +39,8 @@ set cells_before [cell_state]
 # Estimated wires put some leaves 0.4 ns early or late against the routed tree, which left
 # clk_core with 0.68 ns of skew in run F2. The leaves are balanced again on extracted wires.
 if {$mode eq "func"} {
-    split_clock_fanout ${stage}_clkfan
-    puts "$stage: [balance_clock_leaves $eco_balance_window ${stage}_clk {}] clock balancing buffers"
+    split_clock_fanout eco_${mode}_clkfan
+    puts "$stage: [balance_clock_leaves $eco_balance_window eco_${mode}_clk {}] clock balancing buffers"
 }
 
 # repair on extracted wires
