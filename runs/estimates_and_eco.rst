@@ -235,12 +235,31 @@ The faults that the ECO met, in order:
 - ``DPL-0036``: 61 of 2,314 new cells, most of them clock balancing cells beside their leaf
   drivers, and later hold buffers beside SRAM pins, found no site within 40 by 20 um of fixed
   neighbours. Legalization now falls back to moving every cell.
-- ``DRT-1010``: the detailed router refused 90 of its own kept wires, with diagonal steps at the
-  pad pins, so every signal net was routed again. The nets of the pads are now routed again
-  with the changed ones.
+- ``DRT-1010``: the detailed router refused 90 of its own kept wires, with diagonal steps at pad
+  and macro pins, so every signal net was routed again. With the nets of pads and macros routed
+  again as well, the shift round of R1 (124 hold buffers, 186 cells placed or moved, 3,347 nets)
+  got past that, but its kept wires then clashed with the new and moved cells: 611,168
+  violations after the first pass, and the router stopped on a broken net (``DRT-0206``). The
+  first ECO of run S2 met the same with 461,115 violations. The ECO therefore routes every
+  signal net again after its repair, as S1's did, and only places the new cells around the old
+  ones where they fit.
 
 The ``func`` ECO added 2,150 clock balancing cells, because the routed tree's leaves spread
 wider than the estimate of the clock tree stage had shown. Its setup repair ended at +0.009 ns
 in the resizer's own view, with 17 buffers added and 21 cells resized, while the extraction after
 the full reroute read -1.98 ns. The repair's view is therefore not the extracted one for the
-nets that it touches, and the reroute changed the wires of every net. Both remain open.
+nets that it touches, and the reroute changed the wires of every net. Both remain open, and so
+the ECO is not yet the real one that was the aim: it repairs on extracted wires, but the wires
+that are signed off are routed after that repair. Nothing changes after its final extraction.
+
+After the ``func`` ECO the worst 100 endpoints of R1 group as follows (slow extraction):
+
+::
+
+   start                    end                       paths  worst_ns longest_um    mean_um
+   u_l1i                    u_l1i                         6    -1.982        234        106
+   u_l1i                    top                          20    -1.965        472        355
+   u_l1i                    u_cpu                        74    -1.912        976        862
+
+The L1I-to-CPU group of S1 is still three quarters of them, now 862 um long on average, and the
+worst paths start at the L1I's own fetch registers.

@@ -149,6 +149,27 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 817,760
      - 58%
 
+   * - R1
+     - 219bd91 with the order_unit change
+     - the first ECO round, by hand
+     - -1.98 (extracted, after the ``func`` ECO)
+     - -222.5
+     - -0.13 (slow)
+     - 0
+     - 0 (router)
+     -
+     - 61%
+   * - S2
+     - 776bcda
+     - the ECO, then ``signoff run --only timing``
+     - -0.82 (sign-off, slow corner, after the ``func`` ECO)
+     - -74.1
+     - -0.17 (fast, func)
+     - 0
+     - 0 (router)
+     -
+     - 61%
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -162,3 +183,4 @@ The records below cover the runs that decided something.
    signoff_s1
    clock_power_s1
    estimates_and_eco
+   closure_s2
