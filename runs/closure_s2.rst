@@ -37,13 +37,18 @@ tree, whose results are those of b4c7468.
      - superseded by b073b85 before it reached the router
    * - 5
      - b073b85
-     - see below
-     -
+     - ``shift`` ECO, in its first antenna round
+     - the ``func`` ECO ended, and the ``shift`` round placed 121 hold buffers and routed every
+       net clean, but its global route had left one gcell over capacity (21 tracks of 20 at
+       2,052 um, 885 um, allowed by ``-allow_congestion``), and after ``repair_antennas`` added
+       60 diodes the detailed router refused the guides (``DRT-0352``, input route guides are
+       congested). Not fixed in this session.
 
-The sign-off run of ``make signoff`` did not take place in this session, since the GDS step
-and the whole ``signoff run`` (about an hour together) did not fit after the fifth attempt
-reached the ECO. The figures below come from the flow's own reports and from
-``signoff run --only timing`` and the own checks on the ECO's database, each named.
+The ``shift`` round's failure left no final database, so ``make signoff`` reached neither its
+GDS nor ``signoff run``. The figures below come from the flow's own reports, and from
+``signoff run --only timing`` and the own checks on a final database made from the ``func``
+ECO's output (``make final`` with that input), each named. Hold in ``shift`` is therefore the
+figure before the ``shift`` round.
 
 Flow
 ----

@@ -13,8 +13,9 @@ error injection and the memory BIST start. The chip is implemented flat, pad rin
 The design is not signed off. It went through a whole sign-off run once (run S1, `make signoff`
 at 5d0eb21, SIGNOFF FAIL). Run S2 took the closure fixes since then through the flow to the
 ECO from a clean clone (started at b4c7468, fifth attempt at b073b85, `runs/closure_s2.rst`), and
-was judged with `signoff run --only timing` and the own checks; its GDS and the rest of the
-sign-off were not run. The RTL is frozen at 219bd91; the two changes since are listed in the
+was judged after its `func` ECO with `signoff run --only timing` and the own checks. Its `shift`
+ECO round stopped in the detailed router (DRT-0352), so its GDS and the rest of the sign-off
+were not run. The RTL is frozen at 219bd91; the two changes since are listed in the
 specification, section RTL freeze.
 
 ## Targets and results
@@ -87,8 +88,10 @@ Each miss stands in `signoff/pending` with its figure and cause. `runs/signoff_s
 S1's misses by class, `runs/estimates_and_eco.rst` and `runs/closure_s2.rst` the closure work
 since. In short:
 
-- No whole sign-off run has been made since S1. S2's GDS, DRC, LVS and the other layout checks
-  were not run.
+- No whole sign-off run has been made since S1. S2's `shift` ECO round stopped when the
+  detailed router refused congested guides after an antenna repair (DRT-0352; its global route
+  had left one gcell over capacity), so hold in `shift` is S2's figure before that round, and
+  S2's GDS, DRC, LVS and the other layout checks were not run.
 - Setup misses by 0.82 ns at the slow corner in S2 (342 endpoints), three quarters of the worst
   paths from the L1I's fetch registers to the CPU or to the fetch retry address. Global route
   reads 0.94 ns better than the extraction.
@@ -101,6 +104,8 @@ since. In short:
   violations), so the wires that are measured are routed after the repair. Its setup repair
   also reads placement estimates on the nets that it touches.
 - Hold in func and bist misses by up to 0.17 ns at the fast corner after the ECO's reroute.
+- Both power ratios hold in S2, but the clock network draws 57.7 mW at full load (42.7 mW in
+  S1), because of the ECO's 2,145 balancing cells.
 - 54 SRAM input pins exceed their slew limits, and 6 clock pins their edge limit.
 - Review finding R11: the 39 `mem_dq` pad pins see 10.29 pF (the 10 pF board load and the pad
   pin's 0.292 pF) against pad tables that end at 10 pF. No bidirectional pad of the kit
