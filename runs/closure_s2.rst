@@ -50,6 +50,13 @@ GDS nor ``signoff run``. The figures below come from the flow's own reports, and
 ECO's output (``make final`` with that input), each named. Hold in ``shift`` is therefore the
 figure before the ``shift`` round.
 
+The ``shift`` round was started once more by hand on the ``func`` ECO's database, with the
+ECO's global route given more room on Metal2 and Metal3 (adjustments of 0.5 and 0.4 in place of
+0.65 and 0.5) and without ``-allow_congestion``. Its global route then ended without overflow,
+and the detailed router went from 19,931 violations after its first pass to 5,235 after its
+second, where the trial was stopped unfinished. The committed ECO keeps the settings that
+failed.
+
 Flow
 ----
 
