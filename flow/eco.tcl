@@ -100,15 +100,19 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# leaf delays on the routed tree
+# clock balance on the routed tree
 # Estimated wires put some leaves 0.4 ns early or late against the routed tree, which left
-# clk_core with 0.68 ns of skew in run F2. The leaves are balanced again on extracted wires, in
-# the first func round only. Balanced again in the second round, run S6 added 2,795 cells to
-# the first round's 2,911, and that round's global route overflowed and its detailed route
-# stopped on congested guides (DRT-0352).
+# clk_core with 0.68 ns of skew in run F2, and nets across the SRAM rows up to 0.7 ns late in
+# run S6. The tree is balanced again on extracted wires in both func rounds. Run S6 padded each
+# early leaf on its own, toward the latest sink, and added 2,911 cells in its first round.
 if {$mode eq "func" && $::env(ECO_BALANCE)} {
+    source flow/balance.tcl
     split_clock_fanout eco_${mode}_clkfan
-    puts "$stage: [balance_clock_leaves $eco_balance_window eco_${mode}_clk {}] clock balancing buffers"
+    # arrivals without derates, as the insertion and skew limits read them
+    unset_timing_derate
+    puts "$stage: [balance_clock_tree $eco_balance_window $eco_balance_quantile eco_${mode}_clk] clock balancing cells"
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
 }
 
 # repair on extracted wires
@@ -165,32 +169,121 @@ proc move_off_macros {cells_before} {
 
 # new and resized cells are legalized around the others, which stay where they were routed
 # Clock balancing cells go in beside their leaf drivers, and hold buffers beside SRAM pins,
-# where 61 of 2,314 new cells found no site within the limit in run R1, so a wider limit is
-# tried next before every cell may move.
+# where 61 of 2,314 new cells found no site within the limit in run R1. Resized register file
+# flops in run S6 found none even within 300 by 150 um, and every cell was then free to move.
+# The routed cells near the cells that fail are unlocked instead, within 15 um and then
+# 40 um, so that only they make room. Clock tree cells stay locked.
 proc legalize_changes {cells_before} {
     move_off_macros $cells_before
-    set locked {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+
+    # unchanged cells locked and binned
+    set clock_cells [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set clock_cells [[$iterm getInst] getName] 1
+            }
         }
     }
+    set bin [dbu 20]
+    set bins [dict create]
+    set locked {}
+    set changed {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend changed $inst
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        if {![dict exists $clock_cells $name]} {
+            set box [$inst getBBox]
+            dict lappend bins "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]" $inst
+        }
+    }
+
+    # bounded attempts, then neighbours unlocked around the cells that failed
+    # A failed attempt leaves the cells that it did place on their new sites, and the next
+    # attempt starts from there. The register file stands at 98% utilization over 160 um, and
+    # neighbours unlocked within the 40 by 20 um limit moved 617 cells in a trial on run S6's
+    # second func round, against 292 for a free legalization, so new cells go farther first.
+    set report $::scratch/${::stage}_legalize.json
+    set failed $changed
     set legal 0
-    foreach limit [list $::eco_max_displacement {300 150}] {
-        if {![catch {detailed_placement -max_displacement $limit} message]} {
+    foreach {radius limit} [list 0 $::eco_max_displacement 0 {300 150} 15 {300 150} 40 {300 150}] {
+        if {$radius > 0} {
+            unlock_near $failed [dbu $radius] $bin $bins
+        }
+        file delete $report
+        if {![catch {detailed_placement -max_displacement $limit -report_file_name $report} message]} {
+            puts "$::stage: legalization with cells within $radius um unlocked, limit $limit um: legal"
             set legal 1
             break
         }
-        puts "$::stage: legalization within $limit um of fixed cells failed ($message)"
+        set failed [placement_failures $report $changed]
+        puts "$::stage: legalization with cells within $radius um unlocked, limit $limit um: [llength $failed] cells failed ($message)"
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     if {!$legal} {
+        puts "$::stage: legalization with every cell free"
         detailed_placement
+    }
+
+    set moved 0
+    set largest 0
+    foreach inst $locked {
+        lassign [lindex [dict get $cells_before [$inst getName]] 1] x y
+        lassign [$inst getLocation] new_x new_y
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {$distance} {
+            incr moved
+            set largest [expr {max($largest, $distance)}]
+        }
+    }
+    puts "$::stage: $moved unchanged cells moved, the farthest by [format %.2f [microns $largest]] um"
+}
+
+# the cells that the last legalization failed to place, from its report; every changed cell
+# when the report lists none
+proc placement_failures {report changed} {
+    set failed {}
+    if {[file exists $report]} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+        foreach {match name} [regexp -all -inline {"name": "([^"]*)"} $text] {
+            set inst [$::block findInst [string map {\\\\ \\} $name]]
+            if {$inst ne "NULL"} {
+                lappend failed $inst
+            }
+        }
+    }
+    expr {[llength $failed] ? $failed : $changed}
+}
+
+proc unlock_near {cells radius bin bins} {
+    foreach cell $cells {
+        set box [$cell getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set bx [expr {($x - $radius) / $bin}]} {$bx <= ($x + $radius) / $bin} {incr bx} {
+            for {set by [expr {($y - $radius) / $bin}]} {$by <= ($y + $radius) / $bin} {incr by} {
+                if {![dict exists $bins "$bx $by"]} continue
+                foreach inst [dict get $bins "$bx $by"] {
+                    set near [$inst getBBox]
+                    set dx [expr {max(0, [$near xMin] - $x, $x - [$near xMax])}]
+                    set dy [expr {max(0, [$near yMin] - $y, $y - [$near yMax])}]
+                    if {$dx * $dx + $dy * $dy <= $radius * $radius} {
+                        $inst setPlacementStatus PLACED
+                    }
+                }
+            }
+        }
     }
 }
 legalize_changes $cells_before

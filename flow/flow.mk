@@ -55,10 +55,10 @@ $(STAMPS)/6_1_groute: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 $(STAMPS)/6_2_droute: flow/droute.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
-$(STAMPS)/6_3_eco: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+$(STAMPS)/6_3_eco: flow/eco.tcl flow/balance.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
-$(STAMPS)/6_4_eco: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+$(STAMPS)/6_4_eco: flow/eco.tcl flow/balance.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
 # Runs one stage and then the constraint checks in every mode. An endpoint may be untimed
@@ -151,7 +151,7 @@ $(FLOW_RESULTS)/6_3_eco_1.odb: $(FLOW_RESULTS)/6_2_droute.odb $(STAMPS)/6_3_eco
 	@grep -E "^6_3_eco_1|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco_1.log
 
 $(FLOW_RESULTS)/6_3_eco.odb: $(FLOW_RESULTS)/6_3_eco_1.odb $(STAMPS)/6_3_eco
-	$(call flow_stage,ECO_MODE=func ECO_BALANCE=0 ECO_INPUT=6_3_eco_1 ECO_STAGE=6_3_eco $(OPENROAD) flow/eco.tcl,6_3_eco)
+	$(call flow_stage,ECO_MODE=func ECO_BALANCE=1 ECO_INPUT=6_3_eco_1 ECO_STAGE=6_3_eco $(OPENROAD) flow/eco.tcl,6_3_eco)
 	@grep -E "^6_3_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco.log
 
 $(FLOW_RESULTS)/6_4_eco_1.odb: $(FLOW_RESULTS)/6_3_eco.odb $(STAMPS)/6_4_eco

@@ -1,0 +1,264 @@
+# The target is a high quantile of the arrivals rather than the latest sink, which in run S6
+# was one of three L2 registers 0.2 ns behind the rest and set the target for 846 of 884
+# leaves. The ceiling keeps it under the insertion limit of 3.5 ns.
+set eco_balance_quantile 0.995
+set clock_balance_ceiling 3.45
+set clock_balance_late 0.05
+# A late sink moves to a leaf at most this far away, in um, that arrives this much earlier, in ns.
+set clock_rehang_reach 200.0
+set clock_rehang_gain 0.15
+
+# the input of a cell on a clock path that carries the clock through it, or "" at a root
+proc clock_input {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+        return ""
+    }
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+        return [$inst findITerm CLK]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc chain_for {delay} {
+    set rest [expr {$delay - $::clock_balance_step}]
+    if {$rest < 0.0} {
+        return {}
+    }
+    set chain {}
+    foreach {cell step} $::clock_balance_cells {
+        while {$rest >= $step} {
+            lappend chain $cell
+            set rest [expr {$rest - $step}]
+        }
+    }
+    lappend chain $::clock_balance_leaf_cell
+}
+
+proc chain_delay {chain} {
+    set delay 0.0
+    foreach cell $chain {
+        set delay [expr {$delay + ($cell eq $::clock_balance_leaf_cell ? $::clock_balance_step : [dict get $::clock_balance_cells $cell])}]
+    }
+    return $delay
+}
+
+# A sink that was cut from its leaf leaves the balancing cells of that leaf without a load, and
+# those cells go too.
+proc remove_unloaded {net} {
+    while {[llength [net_loads $net]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return
+        }
+        set inst [$driver getInst]
+        set input [clock_input $inst]
+        if {$input eq "" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return
+        }
+        set above [$input getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+# Balances each clock's sinks into a window below a target, the given quantile of their
+# arrivals, on whatever parasitics the session holds. An early subtree gets one chain of delay
+# cells at the highest net whose latest sink leaves room for it, so that one chain serves a
+# whole gated branch rather than a chain on each of its leaves. A sink later than the target is
+# moved to a nearby leaf of the same gated branch that has room. Returns the cells added.
+proc balance_clock_tree {window quantile prefix} {
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set inserted 0
+        set moved 0
+        dict for {clock pairs} [leaf_groups] {
+            set arrival [dict create]
+            set parent [dict create]
+            set children [dict create]
+            set sink_net [dict create]
+            set values {}
+            foreach {net pin} $pairs {
+                set iterm [sta::sta_to_db_pin $pin]
+                set value [get_property $pin arrival_max_rise]
+                dict set arrival $iterm $value
+                lappend values $value
+                set node [$iterm getNet]
+                dict set sink_net $iterm $node
+                while {![dict exists $parent $node]} {
+                    set driver [net_driver $node]
+                    set input [expr {$driver eq "" ? "" : [clock_input [$driver getInst]]}]
+                    if {$input eq "" || [$input getNet] eq "NULL"} {
+                        dict set parent $node ""
+                        break
+                    }
+                    set above [$input getNet]
+                    dict set parent $node $above
+                    dict lappend children $above $node
+                    set node $above
+                }
+            }
+            set values [lsort -real $values]
+            set target [lindex $values [expr {int([llength $values] * $quantile)}]]
+            set target [expr {min($target, $::clock_balance_ceiling)}]
+
+            # earliest and latest sink below each net, leaves first
+            set low [dict create]
+            set high [dict create]
+            set order {}
+            dict for {node above} $parent {
+                if {$above eq ""} {
+                    lappend order $node
+                }
+            }
+            for {set index 0} {$index < [llength $order]} {incr index} {
+                set node [lindex $order $index]
+                if {[dict exists $children $node]} {
+                    lappend order {*}[lsort -unique [dict get $children $node]]
+                }
+            }
+            foreach node [lreverse $order] {
+                set values {}
+                foreach iterm [net_loads $node] {
+                    if {[dict exists $arrival $iterm]} {
+                        lappend values [dict get $arrival $iterm]
+                    }
+                }
+                if {[dict exists $children $node]} {
+                    foreach child [lsort -unique [dict get $children $node]] {
+                        if {[dict exists $low $child]} {
+                            lappend values [dict get $low $child] [dict get $high $child]
+                        }
+                    }
+                }
+                if {[llength $values]} {
+                    dict set low $node [tcl::mathfunc::min {*}$values]
+                    dict set high $node [tcl::mathfunc::max {*}$values]
+                }
+            }
+
+            # late sinks to a nearby leaf of their branch
+            set branch [dict create]
+            foreach node $order {
+                set above [dict get $parent $node]
+                set driver [net_driver $node]
+                if {$above eq "" || ($driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1")} {
+                    dict set branch $node $node
+                } else {
+                    dict set branch $node [dict get $branch $above]
+                }
+            }
+            set leaves {}
+            foreach node $order {
+                if {[dict exists $children $node] || ![dict exists $high $node]} continue
+                set driver [net_driver $node]
+                if {$driver eq ""} continue
+                lassign [[$driver getInst] getLocation] x y
+                lappend leaves [list $node $x $y]
+            }
+            set shortcut [dict create]
+            set unplaced 0
+            dict for {iterm value} $arrival {
+                if {$value <= $target + $::clock_balance_late} continue
+                set node [dict get $sink_net $iterm]
+                lassign [[$iterm getInst] getLocation] sx sy
+                set best ""
+                set best_distance [dbu $::clock_rehang_reach]
+                foreach leaf $leaves {
+                    lassign $leaf candidate x y
+                    if {$candidate eq $node || [dict get $branch $candidate] ne [dict get $branch $node]} continue
+                    if {[dict get $high $candidate] > $value - $::clock_rehang_gain} continue
+                    set loads [net_loads $candidate]
+                    if {[llength $loads] >= 8 || [lsearch -exact [lmap load $loads {[[$load getInst] getMaster] isBlock}] 1] >= 0} continue
+                    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                    if {$distance < $best_distance} {
+                        set best $candidate
+                        set best_distance $distance
+                    }
+                }
+                if {$best eq ""} {
+                    set driver [[net_driver $node] getInst]
+                    set above [clock_input $driver]
+                    if {[regexp {^(clkpad|eco_[a-z]+_clk)_} [$driver getName]] && $above ne ""
+                        && [llength [net_loads [$above getNet]]] + [llength [net_loads $node]] <= 9} {
+                        dict set shortcut [$driver getName] 1
+                    } else {
+                        incr unplaced
+                    }
+                    continue
+                }
+                $iterm disconnect
+                $iterm connect $best
+                remove_unloaded $node
+                incr moved
+            }
+            # A late leaf that no other leaf can take loses the last balancing cell ahead of it.
+            if {[dict size $shortcut]} {
+                remove_buffers {*}[dict keys $shortcut]
+                incr moved [dict size $shortcut]
+            }
+            puts "clock balance: $clock target [format %.3f $target] ns, $unplaced late sinks left"
+            if {$moved} continue
+
+            # early subtrees, from the root down
+            set delayed [dict create]
+            foreach node $order {
+                if {![dict exists $low $node]} continue
+                set above [dict get $parent $node]
+                set shift [expr {$above ne "" && [dict exists $delayed $above] ? [dict get $delayed $above] : 0.0}]
+                dict set delayed $node $shift
+                set early [expr {$target - $window - ([dict get $low $node] + $shift)}]
+                if {$early <= 0.0} continue
+                set room [expr {$target - ([dict get $high $node] + $shift) - $::clock_balance_late}]
+                set chain [chain_for [expr {min($room, $early + $window / 2.0)}]]
+                if {![llength $chain]} continue
+                # The chain goes among the net's loads, where the extracted wire of the net ends
+                # and its own new net is short. Beside the driver, the new net's estimate
+                # counted the wire a second time.
+                set pins [lmap iterm [net_loads $node] {sta_pin $iterm}]
+                set location [sink_centre $pins]
+                foreach cell $chain {
+                    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] \
+                        -load_pins $pins -location [lmap value $location {microns $value}] \
+                        -buffer_name ${prefix}_${added} -net_name ${prefix}_net
+                    incr added
+                    incr inserted
+                }
+                dict set delayed $node [expr {$shift + [chain_delay $chain]}]
+            }
+        }
+        puts "clock balance pass $pass: $inserted cells added, $moved sinks moved"
+        if {$inserted == 0 && $moved == 0} break
+    }
+    return $added
+}
