@@ -115,6 +115,34 @@ if {$mode eq "func" && $::env(ECO_BALANCE)} {
     set_propagated_clock [all_clocks]
 }
 
+# SRAM outputs with distant loads
+# An SRAM output drives 64 fF at most. In run S6 the last round routed the net from L1D way 1's
+# A_DOUT[12] to a repair buffer 262 um away again, and the pin ended at 70.3 fF. Each output
+# whose loads lie farther than this, in um, gets a buffer beside its pin.
+set macro_output_reach 200.0
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set farthest 0
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            set farthest [expr {max($farthest, abs($x - [$box xCenter]) + abs($y - [$box yCenter]))}]
+            lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+        if {$farthest <= [dbu $macro_output_reach]} continue
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -load_pins $loads \
+            -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+            -buffer_name eco_${mode}_output_$buffered -net_name eco_${mode}_output_net
+        incr buffered
+    }
+}
+puts "$stage: $buffered SRAM outputs buffered at their pins"
+
 # repair on extracted wires
 set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10
