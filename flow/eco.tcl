@@ -148,6 +148,9 @@ set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 if {$mode eq "func"} {
     repair_setup {}
+    # Repairs read estimates on the nets they change, and routed, those nets lost 40 ps in each
+    # func round of run S7, so the round repairs to a margin.
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
     repair_design -slew_margin 10 -cap_margin 10
 }
 # Routing every net again after the repair moved func hold by up to 0.22 ns at the fast
