@@ -103,8 +103,8 @@ set_global_routing_layer_adjustment Metal5 0.15
 # clock balance on the routed tree
 # Estimated wires put some leaves 0.4 ns early or late against the routed tree, which left
 # clk_core with 0.68 ns of skew in run F2, and nets across the SRAM rows up to 0.7 ns late in
-# run S6. The tree is balanced again on extracted wires in both func rounds. Run S6 padded each
-# early leaf on its own, toward the latest sink, and added 2,911 cells in its first round.
+# run S6. The tree is balanced again on extracted wires in the first func round. Run S6 padded
+# each early leaf on its own, toward the latest sink, and added 2,911 cells in that round.
 if {$mode eq "func" && $::env(ECO_BALANCE)} {
     source flow/balance.tcl
     split_clock_fanout eco_${mode}_clkfan
@@ -149,13 +149,13 @@ repair_design -slew_margin 10 -cap_margin 10
 if {$mode eq "func"} {
     repair_setup {}
     # Repairs read estimates on the nets they change, and routed, those nets lost 40 ps in each
-    # func round of run S7, so the round repairs to a margin.
+    # func round of run S7, so the rounds repair to a margin.
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
     repair_design -slew_margin 10 -cap_margin 10
 }
 # Routing every net again after the repair moved func hold by up to 0.22 ns at the fast
-# corner in run S2 (-0.17 ns on 53 endpoints after a margin of 0.05 ns). The func rounds are
-# followed by two shift rounds, so their margin covers those routes too.
+# corner in run S2 (-0.17 ns on 53 endpoints after a margin of 0.05 ns). The first func round
+# is followed by the shift rounds, so its margin covers their routes too.
 repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -repair_tns 100
 
 # Repair buffers on nets that cross a macro row are put on the wire's straight line, inside the

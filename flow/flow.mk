@@ -136,30 +136,32 @@ $(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/6_1_groute
 
 .PHONY: droute eco
 droute: $(FLOW_RESULTS)/6_2_droute.odb
-eco: $(FLOW_RESULTS)/6_4_eco.odb
+eco: $(FLOW_RESULTS)/6_5_eco.odb
 
 $(FLOW_RESULTS)/6_2_droute.odb: $(FLOW_RESULTS)/6_1_groute.odb $(STAMPS)/6_2_droute
 	$(call flow_stage,$(OPENROAD) flow/droute.tcl,6_2_droute)
 	@grep -E "^6_2_droute drc|^antenna rounds|Number of violations|Design area" $(FLOW_SCRATCH)/6_2_droute.log | tail -6
 
-# ECO rounds on the routed design: func first, then hold in shift
-# Each mode gets two rounds. The first round's repairs read placement estimates on the nets that
-# they change, and once those nets were routed, setup read -0.64 ns against -0.70 ns before it
-# in run S5, with 1.3 ns edges on gates that drive new wires; the second round repairs on them.
+# ECO rounds on the routed design: func, hold in shift, then func again
+# The first func round balances the clock tree and repairs. The shift rounds then repair hold on
+# that tree, and the last func round repairs setup once more on their wires without touching
+# the clock. In run S7 the first shift round alone moved func setup from -0.044 to -0.112 ns.
+# Each mode gets two rounds, the second repairing on the wires of the first: in run S5 the first
+# round's repairs read placement estimates on the nets they changed and lost on them once routed.
 $(FLOW_RESULTS)/6_3_eco_1.odb: $(FLOW_RESULTS)/6_2_droute.odb $(STAMPS)/6_3_eco
 	$(call flow_stage,ECO_MODE=func ECO_BALANCE=1 ECO_INPUT=6_2_droute ECO_STAGE=6_3_eco_1 $(OPENROAD) flow/eco.tcl,6_3_eco_1)
 	@grep -E "^6_3_eco_1|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco_1.log
 
-$(FLOW_RESULTS)/6_3_eco.odb: $(FLOW_RESULTS)/6_3_eco_1.odb $(STAMPS)/6_3_eco
-	$(call flow_stage,ECO_MODE=func ECO_BALANCE=1 ECO_INPUT=6_3_eco_1 ECO_STAGE=6_3_eco $(OPENROAD) flow/eco.tcl,6_3_eco)
-	@grep -E "^6_3_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco.log
-
-$(FLOW_RESULTS)/6_4_eco_1.odb: $(FLOW_RESULTS)/6_3_eco.odb $(STAMPS)/6_4_eco
-	$(call flow_stage,ECO_MODE=shift ECO_BALANCE=0 ECO_INPUT=6_3_eco ECO_STAGE=6_4_eco_1 $(OPENROAD) flow/eco.tcl,6_4_eco_1)
+$(FLOW_RESULTS)/6_4_eco_1.odb: $(FLOW_RESULTS)/6_3_eco_1.odb $(STAMPS)/6_4_eco
+	$(call flow_stage,ECO_MODE=shift ECO_BALANCE=0 ECO_INPUT=6_3_eco_1 ECO_STAGE=6_4_eco_1 $(OPENROAD) flow/eco.tcl,6_4_eco_1)
 	@grep -E "^6_4_eco_1|violating endpoints|Design area" $(FLOW_SCRATCH)/6_4_eco_1.log
 
 $(FLOW_RESULTS)/6_4_eco.odb: $(FLOW_RESULTS)/6_4_eco_1.odb $(STAMPS)/6_4_eco
 	$(call flow_stage,ECO_MODE=shift ECO_BALANCE=0 ECO_INPUT=6_4_eco_1 ECO_STAGE=6_4_eco $(OPENROAD) flow/eco.tcl,6_4_eco)
 	@grep -E "^6_4_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_4_eco.log
+
+$(FLOW_RESULTS)/6_5_eco.odb: $(FLOW_RESULTS)/6_4_eco.odb $(STAMPS)/6_3_eco
+	$(call flow_stage,ECO_MODE=func ECO_BALANCE=0 ECO_INPUT=6_4_eco ECO_STAGE=6_5_eco $(OPENROAD) flow/eco.tcl,6_5_eco)
+	@grep -E "^6_5_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_5_eco.log
 
 include flow/final.mk
