@@ -229,6 +229,26 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router)
      -
      - 63%
+   * - S7
+     - 3159d8f
+     - the whole sign-off run, not recorded (``make gds views`` in a clean clone of 9ba65ff with S6's stages up to detailed routing, then ``make signoff``)
+     - -0.113 (sign-off, slow corner; -0.044 after the second ``func`` round, -0.112 after the first ``shift`` round on the flow's extraction)
+     - -0.20
+     - met in every mode and corner (+0.139)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 899,195
+     - 60%
+   * - S8
+     - 3159d8f
+     - the whole sign-off run, recorded (``make signoff`` from a clean checkout of dcbc4b2, its ECO at 725942b)
+     - +0.069 (sign-off, slow corner; 0.000 after the last ``func`` round on the flow's extraction)
+     - 0
+     - met in every mode and corner (+0.140)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 903,415
+     - 60%
 
 The records below cover the runs that decided something.
 
@@ -246,3 +266,4 @@ The records below cover the runs that decided something.
    closure_s2
    closure_s3
    closure_s6
+   closure_s7
