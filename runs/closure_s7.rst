@@ -27,9 +27,9 @@ and skew limits read them:
   loads, as long as its latest sink stays under the target. A whole gated branch is then delayed
   by one chain rather than by one chain on each of its leaves.
 
-The chain sits among the net's loads rather than beside the driver. Beside the driver, the new
-net's estimate counted the extracted wire of the old net a second time, and a trial overshot
-the target by 0.2 ns.
+The chain sits among the net's loads rather than beside the driver. The old net keeps its
+extracted wire, which ends at the loads, and the new net from the chain to the loads is short;
+beside the driver, the new net's estimate would count that wire a second time.
 
 Replayed on S6's routed design with its extraction (``6_3_eco_1_before``, slow corner, no
 derates):
@@ -125,7 +125,6 @@ slow corner:
      - 3,837
      - hold met in ``shift`` at both corners; ``func`` read on this round's extraction
        afterwards
-
    * - second ``shift``
      - 0.000 (shift)
      - 0.00
