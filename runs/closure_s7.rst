@@ -314,6 +314,19 @@ pins hang on one net: a ``buf_8`` at (1,133, 1,189) um drives the L1I way 0 pin 
 (1,268, 1,049) um, the L1D way 0 pin 460 um further south and a buffer at (1,616, 1,045) um, on
 315 fF of extracted wire.
 
+``signoff run --release`` on S8's final database, in which no pending row counts, gave:
+
+::
+
+   FAIL  electrical   10 of 28 items passed, 105 s
+   FAIL  routing      5 of 6 items passed, 909 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL pyrite (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its failing items are the three open rows: the two BIST address slews, the 39 ``mem_dq`` pad
+loads (R11) and the top-layer item on the 73 bond pad ports. No release was made and the
+commit is not tagged.
+
 Hand-off figures of S8
 ----------------------
 

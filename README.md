@@ -129,4 +129,5 @@ In short:
   would read 60% against 53%.
 - The BIST run on the final netlist is zero-delay: Verilator ignores SDF and Icarus cannot read
   the bench.
-- No release has been made.
+- No release has been made. `signoff run --release` on S8 fails on exactly the three open rows
+  above (`runs/closure_s7.rst`), and the commit is not tagged.
