@@ -143,6 +143,35 @@ foreach inst [$block getInsts] {
 }
 puts "$stage: $buffered SRAM outputs buffered at their pins"
 
+# SRAM inputs with a distant driver
+# One buf_8 drove the BIST address bit 7 of the L1I and L1D way 0 macros, 460 um apart, on
+# 315 fF of wire, and both pins ended over their 0.595 ns slew limit in run S8 after the last
+# round routed the net again. Each input whose driver lies farther than the same reach gets a
+# buffer beside its pin.
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        lassign [[$driver getInst] getLocation] x y
+        if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) <= [dbu $macro_output_reach]} continue
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$iterm getNet] getName]] \
+            -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+            -buffer_name eco_${mode}_input_$buffered -net_name eco_${mode}_input_net
+        incr buffered
+    }
+}
+puts "$stage: $buffered SRAM inputs buffered at their pins"
+
 # repair on extracted wires
 set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10

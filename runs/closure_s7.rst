@@ -327,6 +327,27 @@ Its failing items are the three open rows: the two BIST address slews, the 39 ``
 loads (R11) and the top-layer item on the 73 bond pad ports. No release was made and the
 commit is not tagged.
 
+Trial T3: a buffer beside each SRAM input with a distant driver
+----------------------------------------------------------------
+
+The two slews call for the rule that S8 applied to SRAM outputs, mirrored on the inputs: an
+input whose driver lies more than 200 um away gets a ``buf_4`` beside its pin. A trial ran one
+more ``func`` round with that rule on S8's last ECO database (``6_5_eco``, eight threads):
+
+::
+
+   6_6_eco: 425 SRAM inputs buffered at their pins
+   6_6_eco: legalization with cells within 0 um unlocked, limit 300 150 um: legal
+   6_6_eco: 435 cells added, resized or moved
+   6_6_eco: wires of 2970 nets released
+   6_6_eco_after slow setup wns 0.000 tns 0.000
+   6_6_eco_after fast hold wns 0.000 tns 0.000
+
+On that round's extraction no SRAM pin is over its slew or load limit, setup and hold are met at
+both corners, and utilization rose from 60.0% to 60.2%. The trial went no further than the
+flow's extraction: no GDS, views or sign-off run were made from it. The rule is in the ECO since the
+commit that records this trial, and no whole run has used it yet.
+
 Hand-off figures of S8
 ----------------------
 

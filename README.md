@@ -97,7 +97,10 @@ In short:
 - Two SRAM BIST address inputs, `A_BIST_ADDR[7]` of the L1D and L1I way 0 macros, see 0.667 and
   0.642 ns edges at the slow corner in S8 against their 0.595 ns Liberty limit. The last ECO
   round repairs slews to a 10% margin and then routes every net to a macro pin again, and these
-  two came out 12% and 8% over. S7, whose last round was a shift round, had five such pins.
+  two came out 12% and 8% over. S7, whose last round was a shift round, had five such pins. The
+  ECO now buffers each SRAM input whose driver is over 200 um away beside its pin; in trial T3,
+  one such round on S8's database left no SRAM pin over its limit, with setup and hold met, but
+  no whole run has used it yet.
 - Review finding R11: the 39 `mem_dq` pad pins see 10.29 pF (the 10 pF board load and the pad
   pin's 0.292 pF) against pad tables that end at 10 pF. No bidirectional pad of the kit
   (4, 16 or 30 mA) is tabulated further.
