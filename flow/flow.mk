@@ -136,13 +136,13 @@ $(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/6_1_groute
 
 .PHONY: droute eco
 droute: $(FLOW_RESULTS)/6_2_droute.odb
-eco: $(FLOW_RESULTS)/6_5_eco.odb
+eco: $(FLOW_RESULTS)/6_6_eco.odb
 
 $(FLOW_RESULTS)/6_2_droute.odb: $(FLOW_RESULTS)/6_1_groute.odb $(STAMPS)/6_2_droute
 	$(call flow_stage,$(OPENROAD) flow/droute.tcl,6_2_droute)
 	@grep -E "^6_2_droute drc|^antenna rounds|Number of violations|Design area" $(FLOW_SCRATCH)/6_2_droute.log | tail -6
 
-# ECO rounds on the routed design: func, hold in shift, then func again
+# ECO rounds on the routed design: func, hold in shift, then func twice more
 # The first func round balances the clock tree and repairs. The shift rounds then repair hold on
 # that tree, and the last func round repairs setup once more on their wires without touching
 # the clock. In run S7 the first shift round alone moved func setup from -0.044 to -0.112 ns.
@@ -163,5 +163,13 @@ $(FLOW_RESULTS)/6_4_eco.odb: $(FLOW_RESULTS)/6_4_eco_1.odb $(STAMPS)/6_4_eco
 $(FLOW_RESULTS)/6_5_eco.odb: $(FLOW_RESULTS)/6_4_eco.odb $(STAMPS)/6_3_eco
 	$(call flow_stage,ECO_MODE=func ECO_BALANCE=0 ECO_INPUT=6_4_eco ECO_STAGE=6_5_eco $(OPENROAD) flow/eco.tcl,6_5_eco)
 	@grep -E "^6_5_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_5_eco.log
+
+# A last func round on the wires of the one before. In run S9 the round 6_5_eco repaired four
+# endpoints from -0.184 ns to its 0.1 ns margin on estimates, and once routed one CPU operand
+# path ended at -0.010 ns. This round finds only the paths left within that margin, so it
+# changes far fewer cells, and each of them on routed neighbours.
+$(FLOW_RESULTS)/6_6_eco.odb: $(FLOW_RESULTS)/6_5_eco.odb $(STAMPS)/6_3_eco
+	$(call flow_stage,ECO_MODE=func ECO_BALANCE=0 ECO_INPUT=6_5_eco ECO_STAGE=6_6_eco $(OPENROAD) flow/eco.tcl,6_6_eco)
+	@grep -E "^6_6_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_6_eco.log
 
 include flow/final.mk
