@@ -1,10 +1,99 @@
-# The last func round: flow/eco.tcl with repair_timing held from pin swaps.
-# In run S9 this round's setup repair chose a pin swap on the CPU operand path from the
-# instruction queue head to x_rs2_value[23], and OpenROAD stopped on signal 11 inside the swap
-# (dbITerm::disconnect calling GlobalRouter::addDirtyNet). The earlier rounds made no swap and
-# run flow/eco.tcl as it is.
-rename repair_timing repair_timing_with_swaps
+# The last func round: flow/eco.tcl with its setup repair done by resizing cells in place.
+# In run S9 this round's repair_timing stopped OpenROAD on signal 11 at its first move on the
+# CPU operand path from the instruction queue head to x_rs2_value[23], inside the global
+# router's database callback (GlobalRouter::addDirtyNet), once from a pin swap and once from a
+# size-up. The same size changes made with dbInst swapMaster outside repair_timing ran clean.
+# A resized cell keeps its nets and their extracted wires, so the slack it reads is the slack
+# that the route gives, up to the legalization of the wider cell.
+
+# Tries the next drive strength of each cell on every path within the margin, and keeps a size
+# only where the path's slack rises and neither the worst setup nor the worst hold slack falls.
+proc endpoint_slack {name} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+        set pin [get_ports [string map {[ \\[ ] \\]} $name]]
+    }
+    return [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+}
+
+proc size_up_setup {margin passes} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set kept 0
+    set tried 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set kept_in_pass 0
+        # names only: a path object does not outlive a change of cell
+        set paths {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $margin -sort_by_slack] {
+            set outputs {}
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin direction] eq "output"} {
+                    lappend outputs [get_full_name $pin]
+                }
+            }
+            lappend paths [list [get_full_name [get_property $path_end endpoint]] $outputs]
+        }
+        foreach path $paths {
+            lassign $path endpoint outputs
+            foreach full $outputs {
+                set inst [$block findInst [string range $full 0 [expr {[string last / $full] - 1}]]]
+                if {$inst eq "NULL"} continue
+                set master [$inst getMaster]
+                set net [[$inst findITerm [string range $full [expr {[string last / $full] + 1}] end]] getNet]
+                if {[$master isBlock] || [$master isPad] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+                if {[regexp {dfr|dll|lgcp|sdf} [$master getName]]} continue
+                if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem drive]} continue
+                set larger ""
+                foreach size {2 4 8 16} {
+                    set name $stem$size
+                    if {$size <= $drive || [$db findMaster $name] eq "NULL"} continue
+                    set allowed 1
+                    foreach pattern $::dont_use_cells {
+                        if {[string match $pattern $name]} {
+                            set allowed 0
+                        }
+                    }
+                    if {!$allowed} continue
+                    set larger $name
+                    break
+                }
+                if {$larger eq ""} continue
+                set slack [endpoint_slack $endpoint]
+                if {$slack >= $margin} break
+                set setup [sta::worst_slack_cmd max]
+                set hold [sta::worst_slack_cmd min]
+                $inst swapMaster [$db findMaster $larger]
+                incr tried
+                set slack_after [endpoint_slack $endpoint]
+                if {$slack_after > $slack + 0.001 && [sta::worst_slack_cmd max] >= $setup - 1e-13 && [sta::worst_slack_cmd min] >= min($hold, 0.05e-9)} {
+                    incr kept
+                    incr kept_in_pass
+                } else {
+                    $inst swapMaster $master
+                }
+            }
+        }
+        if {$kept_in_pass == 0} break
+    }
+    puts "$::stage: setup repaired by resizing in place: $kept of $tried larger cells kept"
+}
+
+rename repair_timing repair_timing_of_the_tool
 proc repair_timing {args} {
-    repair_timing_with_swaps -skip_pin_swap {*}$args
+    if {"-setup" in $args} {
+        set at [lsearch $args -setup_margin]
+        size_up_setup [expr {$at < 0 ? 0.0 : [lindex $args [expr {$at + 1}]]}] 3
+    } elseif {"-hold" in $args} {
+        # hold met with no move, since each move of repair_timing may stop the same way
+        set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+        if {$hold < 0} {
+            repair_timing_of_the_tool {*}$args
+        } else {
+            puts "$::stage: hold repair left out, worst hold slack [format %.3f $hold] ns"
+        }
+    } else {
+        repair_timing_of_the_tool {*}$args
+    }
 }
 source flow/eco.tcl

@@ -170,8 +170,8 @@ $(FLOW_RESULTS)/6_5_eco.odb: $(FLOW_RESULTS)/6_4_eco.odb $(STAMPS)/6_3_eco
 # A last func round on the wires of the one before. In run S9 the round 6_5_eco repaired four
 # endpoints from -0.184 ns to its 0.1 ns margin on estimates, and once routed one CPU operand
 # path ended at -0.010 ns. This round finds only the paths left within that margin, so it
-# changes far fewer cells, and each of them on routed neighbours. It makes no pin swaps
-# (flow/eco_last.tcl).
+# changes far fewer cells. Its setup repair resizes cells in place on their extracted wires
+# (flow/eco_last.tcl), since repair_timing stopped on signal 11 in this round of run S9.
 $(FLOW_RESULTS)/6_6_eco.odb: $(FLOW_RESULTS)/6_5_eco.odb $(STAMPS)/6_6_eco
 	$(call flow_stage,ECO_MODE=func ECO_BALANCE=0 ECO_INPUT=6_5_eco ECO_STAGE=6_6_eco $(OPENROAD) flow/eco_last.tcl,6_6_eco)
 	@grep -E "^6_6_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_6_eco.log
