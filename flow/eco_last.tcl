@@ -9,8 +9,8 @@
 # Tries the next drive strength of each cell on every path within the margin, and keeps a size
 # only where the path's slack rises and neither the worst setup nor the worst hold slack falls.
 proc endpoint_slack {name} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $pin]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
         set pin [get_ports [string map {[ \\[ ] \\]} $name]]
     }
     return [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
@@ -79,11 +79,111 @@ proc size_up_setup {margin passes} {
     puts "$::stage: setup repaired by resizing in place: $kept of $tried larger cells kept"
 }
 
+# Slew limits of the SRAM pins, from the slow corner's Liberty of each macro
+proc macro_input_limits {} {
+    set limits [dict create]
+    foreach lib $::slow_lib_files {
+        if {![string match *RM_IHPSG13* $lib]} continue
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        set cell ""
+        set bus ""
+        set pin ""
+        foreach line [split $text \n] {
+            if {[regexp {^\s*cell\s*\(\s*"?([^)"]+)"?\s*\)} $line -> cell]} continue
+            if {[regexp {^\s*bus\s*\(\s*"?([^)"]+)"?\s*\)} $line -> bus]} {
+                set pin ""
+                continue
+            }
+            if {[regexp {^\s*pin\s*\(\s*"?([^)"]+)"?\s*\)} $line -> pin]} continue
+            if {$cell eq "" || ![regexp {max_transition\s*:\s*"?([0-9.]+)"?} $line -> value]} continue
+            # a bus gives its limit after its bits
+            if {$bus ne "" && ($pin eq "" || [string match "$bus\\\[*" $pin])} {
+                dict set limits $cell/$bus $value
+            } elseif {$pin ne ""} {
+                dict set limits $cell/$pin $value
+            }
+        }
+    }
+    if {![dict size $limits]} {
+        stop "no SRAM slew limit read from the slow Liberty files"
+    }
+    return $limits
+}
+
+# Each SRAM input whose slew on extracted wires is above this share of its limit gets a larger
+# driver, in place. In run S9 the fifth round left every SRAM input within its limit, and the
+# sixth round's route of the macro pin nets took L1I way 0's A_BIST_WEN from within it to
+# 0.5962 ns against 0.5952 ns.
+set macro_slew_share 0.85
+proc size_up_macro_inputs {margin} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set limits [macro_input_limits]
+    set kept 0
+    set tried 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set name [[$iterm getMTerm] getName]
+            set key [$master getName]/$name
+            if {![dict exists $limits $key]} {
+                set key [$master getName]/[regsub {\[[0-9]+\]$} $name ""]
+            }
+            if {![dict exists $limits $key]} continue
+            set limit [dict get $limits $key]
+            set pin [sta::find_pin "[$inst getName]/$name"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                stop "no timing pin for [$inst getName]/$name"
+            }
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+            while {[get_property $pin slew_max] > $::macro_slew_share * $limit} {
+                set original [$driver getMaster]
+                if {![regexp {^(.*_)([0-9]+)$} [$original getName] -> stem drive]} break
+                set larger ""
+                foreach size {2 4 8 16} {
+                    if {$size > $drive && [$db findMaster $stem$size] ne "NULL"} {
+                        set larger $stem$size
+                        break
+                    }
+                }
+                if {$larger eq ""} break
+                set slew [get_property $pin slew_max]
+                set setup [sta::worst_slack_cmd max]
+                set hold [sta::worst_slack_cmd min]
+                $driver swapMaster [$db findMaster $larger]
+                incr tried
+                if {[get_property $pin slew_max] < $slew && [sta::worst_slack_cmd max] >= min($setup, $margin * 1e-9) \
+                        && [sta::worst_slack_cmd min] >= min($hold, 0.05e-9)} {
+                    incr kept
+                } else {
+                    $driver swapMaster $original
+                    break
+                }
+            }
+        }
+    }
+    puts "$::stage: SRAM input drivers resized in place: $kept of $tried larger cells kept"
+}
+
 rename repair_timing repair_timing_of_the_tool
 proc repair_timing {args} {
     if {"-setup" in $args} {
         set at [lsearch $args -setup_margin]
-        size_up_setup [expr {$at < 0 ? 0.0 : [lindex $args [expr {$at + 1}]]}] 3
+        set margin [expr {$at < 0 ? 0.0 : [lindex $args [expr {$at + 1}]]}]
+        if {$margin > 0} {
+            size_up_macro_inputs $margin
+        }
+        size_up_setup $margin 3
     } elseif {"-hold" in $args} {
         # hold met with no move, since each move of repair_timing may stop the same way
         set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
