@@ -7,16 +7,16 @@ pyrite,bench_partial_end_ns,23212.3
 pyrite,bench_partial_start_ns,7807.1
 pyrite,bench_workload_end_ns,76752.3
 pyrite,bench_workload_start_ns,56112.3
-pyrite,cell_area_um2,903415
+pyrite,cell_area_um2,909040
 pyrite,core_area_um2,3.51518e+06
 pyrite,die_area_um2,7.29e+06
 pyrite,excepted_endpoints,24462
 pyrite,exceptions,26
-pyrite,hold_slack_ns,0.13975
+pyrite,hold_slack_ns,0.149184
 pyrite,max_delays_ns,72.695
 pyrite,period_ns,8.695
-pyrite,power_mw,97.0947
-pyrite,setup_slack_ns,0.068697
+pyrite,power_mw,97.156
+pyrite,setup_slack_ns,0.107192
 pyrite,synth_cells,41008
 pyrite,timed_endpoints,49581
-pyrite,wire_length_um,4.1739e+06
+pyrite,wire_length_um,4.187e+06
