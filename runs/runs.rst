@@ -177,7 +177,7 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - met in every mode and corner
      - 0
      - 0 (router); 0 (DRC, 863 rules and density)
-     - 
+     -
      - 63%
    * - G2
      - 776bcda
@@ -187,7 +187,7 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - met in every mode and corner
      - 0
      - 0 (router)
-     - 
+     -
      - 59%
    * - E1
      - 776bcda
@@ -198,7 +198,7 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0
      - 0 (router)
      -
-     - 
+     -
    * - S5
      - 3159d8f
      - the first ``func`` ECO round (``make signoff`` at 50402bb, then 9c94970), stopped in the second
@@ -249,6 +249,26 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router); 0 (DRC)
      - 903,415
      - 60%
+   * - S9
+     - 3159d8f
+     - the whole sign-off run, not recorded (``make gds views`` from a clean checkout of eb81656, then ``signoff run``)
+     - -0.010 (sign-off, slow corner, one endpoint; -0.010 after the last ``func`` round on the flow's extraction)
+     - -0.01
+     - met in every mode and corner (+0.149)
+     - 0
+     - 0 (router); 0 (DRC)
+     -
+     - 60%
+   * - S10
+     - 3159d8f
+     - the whole sign-off run, recorded (S9's stages up to 6_5_eco, then the sixth ECO round of af910e6; ``make signoff`` at f19147c)
+     - +0.107 (sign-off, slow corner; 0.000 after the sixth round on the flow's extraction)
+     - 0
+     - met in every mode and corner (+0.149)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 909,040
+     - 60%
 
 The records below cover the runs that decided something.
 
@@ -267,3 +287,4 @@ The records below cover the runs that decided something.
    closure_s3
    closure_s6
    closure_s7
+   closure_s9

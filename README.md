@@ -8,51 +8,53 @@ memory with SEC-DED check bits on a 50 MHz bus. An SPI target holds configuratio
 error injection and the memory BIST start. The chip is implemented flat, pad ring included, with
 13 SRAM macros and 91 pads.
 
-![routed layout of run S8](doc/images/layout.png)
+![routed layout of run S10](doc/images/layout.png)
 
-The design is not signed off. Run S8 is the whole sign-off run of commit b8092b3, built with an
-empty build folder; its stages up to detailed routing ran at dcbc4b2, whose inputs to those
-stages are the same (`runs/closure_s7.rst`). It is recorded in `runs/signoff.csv` and ended in
-SIGNOFF OPEN: 27 classes passed, and routing and electrical stay open on their pending rows.
-Setup and hold are met in every mode and corner, and the clock tree passes the own insertion and
-skew check. Two misses stay, each in `signoff/pending` and below: two SRAM BIST address inputs
-whose edges are over their Liberty limit, and the `mem_dq` pad load of review finding R11. The
-routing check's top-layer item is open as a fault of the check. The RTL is frozen at 219bd91; the three changes
-since are listed in the specification, section RTL freeze.
+The design is not signed off: it ends in SIGNOFF OPEN on the two misses that its sign-off plan
+allows, and nothing else. Run S10 is the whole sign-off run of commit f19147c
+(`runs/closure_s9.rst`), recorded in `runs/signoff.csv`: 27 classes passed, and routing and
+electrical stay open on their two pending rows. Setup and hold are met in every mode and
+corner, the SRAM pins are within their slew and load limits, DRC and LVS are clean, and the
+clock tree passes the own insertion and skew check. The two misses, each in `signoff/pending`
+and below, are the `mem_dq` pad load of review finding R11 and the routing check's top-layer
+item, which is open as a fault of the check. S10's stages up to the fifth ECO round are those of
+run S9, a clean checkout of eb81656 whose inputs to those stages are the same; its sixth round
+ran at af910e6. The RTL is frozen at 219bd91; the three changes since are listed in the
+specification, section RTL freeze.
 
 ## Targets and results
 
 Each result names its run. Timing is the flat timing of the whole die with sign-off's
-extraction. S8 is the whole sign-off run of commit b8092b3 (`runs/closure_s7.rst`); its power,
+extraction. S10 is the whole sign-off run of commit f19147c (`runs/closure_s9.rst`); its power,
 IR map and BIST figures come from `make power-reports`, `make ir-map` and `make bist-netlist` on
-its final netlist and layout. S3 was the last recorded run before it.
+its final netlist and layout. S8 was the last recorded run before it.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.069 ns (S7 -0.113 ns; S6 -0.607 ns; S3 -1.13 ns) | S8 |
-| hold | met in every mode and corner | met in func, bist and shift at every corner, worst +0.140 ns (shift, fast corner) | S8 |
-| bus cycles per store (workload) | at most 1.01 | 1.0078 | S8 |
-| load hit cycles | at most 4 | 3 | S8 |
-| bench runs on the RTL | all pass | 16 of 16 | S8 |
-| bench runs on netlists | all pass | 22 of 22 on the synthesized and final netlists | S8 |
-| BIST on the final netlist | passes, and a faulted run fails | pass from four starts; the faulted run reports bit 16 (zero-delay) | `make bist-netlist` on S8 |
-| coverage | 90% of lines and branches | 97.6% of lines, 96.9% of branches | S8 |
-| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%) | S8 |
-| core utilization | 53%, square core | 54% placed, 60% after the ECO, 1,874.88 um side, die 2,700 um | S8 |
-| die area | at most 7,290,000 um² | 7,290,000 um² | S8 |
-| cells | about 31,000 planned; the limit of 62,000 is a ceiling at twice the plan | 31,277 without buffers and ties at sign-off; 41,008 after synthesis with buffers, 5,570 registers | S8 |
-| clock insertion | under 3.5 ns from the pad | clk_core 3.468 ns, clk_bus 3.23, clk_spi 2.86 ns (slow) (S6: clk_core 4.63 ns) | own clock check on S8 |
-| clock skew | under 0.6 ns | clk_core 0.481 ns slow, 0.404 ns fast; clk_bus 0.38, clk_spi 0.13 ns (slow) (S6: 1.43 ns) | own clock check on S8 |
-| idle standard-cell power | at most 15% of full load | 2.7% (1.92 of 70.89 mW; S3 2.2%) | `make power-reports` on S8 |
-| partial-load power, cells and macros | at most 60% of full load | 56.6% (47.33 of 83.68 mW; S3 58.7%) | `make power-reports` on S8 |
-| clock pin slew | 150 ps at the typical corner | met, worst 55 ps | S8 |
-| SRAM input slew | Liberty limits, 0.38 to 0.6 ns | 2 pins over: `A_BIST_ADDR[7]` of L1D way 0 at 0.667 ns and of L1I way 0 at 0.642 ns against 0.595 ns (S7: 5 pins) | S8 |
-| SRAM output load | Liberty limits, 64 fF | met (S7 and S6: L1D way 1 `A_DOUT[12]` at 69 to 70 fF) | S8 |
-| DRC | clean | nothing in any deck (KLayout rules and density); the GDS holds every shape and cell of the database | S8 |
-| LVS | clean | 27 of 27 | S8 |
-| antennas | clean | no violation | S8 |
-| static IR drop | 1.6% at full load | 0.42% (5.0 mV) at the sign-off workload's 97.1 mW | S8 |
-| IR map at 1.25 times full load | 2% | VDD 0.87% (10.5 mV), VSS 0.90% (10.8 mV) | `make ir-map` on S8 |
+| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.107 ns (S9 -0.010 ns; S8 +0.069 ns; S6 -0.607 ns; S3 -1.13 ns) | S10 |
+| hold | met in every mode and corner | met in func, bist and shift at every corner, worst +0.149 ns | S10 |
+| bus cycles per store (workload) | at most 1.01 | 1.0078 | S10 |
+| load hit cycles | at most 4 | 3 | S10 |
+| bench runs on the RTL | all pass | 16 of 16 | S10 |
+| bench runs on netlists | all pass | 22 of 22 on the synthesized and final netlists | S10 |
+| BIST on the final netlist | passes, and a faulted run fails | pass from four starts; the faulted run reports bit 16 (zero-delay) | `make bist-netlist` on S10 |
+| coverage | 90% of lines and branches | 97.6% of lines, 96.9% of branches | S10 |
+| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%) | S10 |
+| core utilization | 53%, square core | 54% placed, 60% after the ECO, 1,874.88 um side, die 2,700 um | S10 |
+| die area | at most 7,290,000 um² | 7,290,000 um² | S10 |
+| cells | about 31,000 planned; the limit of 62,000 is a ceiling at twice the plan | 31,277 without buffers and ties at sign-off; 41,008 after synthesis with buffers, 5,570 registers | S10 |
+| clock insertion | under 3.5 ns from the pad | clk_core 3.467 ns, clk_bus 3.247, clk_spi 2.861 ns (slow) (S6: clk_core 4.63 ns) | own clock check on S10 |
+| clock skew | under 0.6 ns | clk_core 0.474 ns slow, 0.405 ns fast; clk_bus 0.399, clk_spi 0.133 ns (slow) (S6: 1.43 ns) | own clock check on S10 |
+| idle standard-cell power | at most 15% of full load | 2.7% (1.92 of 71.11 mW; S3 2.2%) | `make power-reports` on S10 |
+| partial-load power, cells and macros | at most 60% of full load | 56.5% (47.36 of 83.90 mW; S3 58.7%) | `make power-reports` on S10 |
+| clock pin slew | 150 ps at the typical corner | met, worst 56 ps | S10 |
+| SRAM input slew | Liberty limits, 0.38 to 0.6 ns | met (S8: 2 BIST address pins over, at 0.667 and 0.642 ns against 0.595 ns) | S10 |
+| SRAM output load | Liberty limits, 64 fF | met (S7 and S6: L1D way 1 `A_DOUT[12]` at 69 to 70 fF) | S10 |
+| DRC | clean | nothing in any deck (KLayout rules and density); the GDS holds every shape and cell of the database | S10 |
+| LVS | clean | 27 of 27 | S10 |
+| antennas | clean | no violation | S10 |
+| static IR drop | 1.6% at full load | 0.42% (5.0 mV) at the sign-off workload's 97.2 mW | S10 |
+| IR map at 1.25 times full load | 2% | VDD 0.87% (10.5 mV), VSS 0.90% (10.8 mV) | `make ir-map` on S10 |
 
 ## Tools
 
@@ -91,22 +93,24 @@ on the placed database. Other targets:
 
 Each miss stands in `signoff/pending` with its figure and cause. `runs/signoff_s1.rst` gives
 S1's misses by class, and `runs/estimates_and_eco.rst`, `runs/closure_s2.rst`,
-`runs/closure_s3.rst`, `runs/closure_s6.rst` and `runs/closure_s7.rst` the closure work since.
+`runs/closure_s3.rst`, `runs/closure_s6.rst`, `runs/closure_s7.rst` and `runs/closure_s9.rst`
+the closure work since.
 In short:
 
-- Two SRAM BIST address inputs, `A_BIST_ADDR[7]` of the L1D and L1I way 0 macros, see 0.667 and
-  0.642 ns edges at the slow corner in S8 against their 0.595 ns Liberty limit. The last ECO
-  round repairs slews to a 10% margin and then routes every net to a macro pin again, and these
-  two came out 12% and 8% over. S7, whose last round was a shift round, had five such pins. The
-  ECO now buffers each SRAM input whose driver is over 200 um away beside its pin; in trial T3,
-  one such round on S8's database left no SRAM pin over its limit, with setup and hold met, but
-  no whole run has used it yet.
 - Review finding R11: the 39 `mem_dq` pad pins see 10.29 pF (the 10 pF board load and the pad
   pin's 0.292 pF) against pad tables that end at 10 pF. No bidirectional pad of the kit
   (4, 16 or 30 mA) is tabulated further.
 - The routing check counts port pins above Metal5; each signal port is its bond pad on
   TopMetal2, so this item stays open as a fault of the check, and the own layer check
   (`make check-layers`) stands in for it.
+- The last ECO round repairs setup and SRAM input slews only by giving cells the next drive
+  strength in place, and repairs hold only if hold is violated, because OpenROAD's
+  `repair_timing` stopped on signal 11 in the global router's callback at its first move in that
+  round of run S9. The cause inside OpenROAD was not found. The round cannot insert buffers, so
+  a path that sizing cannot mend stays open after it.
+- S10 is not one clean run of one commit: its stages up to the fifth ECO round ran in run S9 at
+  eb81656 and were kept by make, since their inputs did not change, and its sixth round ran at
+  af910e6. A clean `make signoff` of the release commit has not been run.
 - Each ECO round routes every net to a macro or pad pin again (about 2,900 nets), because the
   router refuses its own off-grid jogs to those pins when it reads them back. Those routes move
   slews and slack by tens of picoseconds after the round's repair.
@@ -114,8 +118,9 @@ In short:
   rows, and the ECO's balance delays the rest of `clk_core` to within 0.45 ns of them. A tree for
   each group of a gate's registers beyond an SRAM row was tried and not finished
   (`runs/closure_s7.rst`, trial T2).
-- Three of S8's four ECO legalizations needed the 300 by 150 um limit, though none had to let
-  every cell move, because the register file is placed at about 98% density.
+- Three of S10's six ECO legalizations needed the 300 by 150 um limit (two of S9's first three
+  and S10's sixth), though none had to let every cell move, because the register file is placed
+  at about 98% density.
 - Mutants 11, 15 and 28 (BIST sequence and compare, L1I clock gate held open) are caught only by
   the probe build, which reaches inside the design; mutant 13 (CSR 0x243) is equivalent in
   behaviour, since the CSR write port never takes the address of an unimplemented CSR.
