@@ -198,6 +198,22 @@ stages is the same in both commits, so a clean checkout of f19147c at eight thre
 them as they are; that has not been run.
 
 
+``signoff run --release`` on S10's final database at 5753cf7, in which no pending row counts,
+gave:
+
+::
+
+   FAIL  electrical   19 of 28 items passed, 109 s
+   FAIL  routing      5 of 6 items passed, 795 s
+   PASS  lvs          27 of 27 items passed, 1473 s
+   PASS  drc          3 of 3 items passed, 2228 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL pyrite (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its ten failing items are the nine ``mem_dq`` capacitance items of R11 (three modes at three
+corners) and the top-layer item on the 73 bond pad ports. No release was made and no commit is
+tagged, since S10 is not a clean run of one commit.
+
 Hand-off figures of S10
 -----------------------
 

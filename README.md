@@ -137,5 +137,7 @@ In short:
   would read 60% against 53%.
 - The BIST run on the final netlist is zero-delay: Verilator ignores SDF and Icarus cannot read
   the bench.
-- No release has been made. `signoff run --release` on S8 fails on exactly the three open rows
-  above (`runs/closure_s7.rst`), and the commit is not tagged.
+- No release has been made. `signoff run --release` on S10 gives SIGNOFF FAIL (28 passed;
+  failed: routing, electrical) on exactly the two open rows above, R11 and the top-layer item
+  (`runs/closure_s9.rst`). The commit is not tagged, since no clean `make signoff` of one
+  commit has yet given S10's result.
