@@ -269,6 +269,16 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router); 0 (DRC)
      - 909,040
      - 60%
+   * - S11
+     - 3159d8f
+     - the release run, recorded (``make signoff`` from a clean checkout of cb2f47b, tag ``v1.0``)
+     - +0.107 (sign-off, slow corner; 0.000 after the sixth round on the flow's extraction)
+     - 0
+     - met in every mode and corner (+0.149)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 909,040
+     - 60%
 
 The records below cover the runs that decided something.
 
@@ -288,3 +298,4 @@ The records below cover the runs that decided something.
    closure_s6
    closure_s7
    closure_s9
+   release_s11

@@ -8,53 +8,56 @@ memory with SEC-DED check bits on a 50 MHz bus. An SPI target holds configuratio
 error injection and the memory BIST start. The chip is implemented flat, pad ring included, with
 13 SRAM macros and 91 pads.
 
-![routed layout of run S10](doc/images/layout.png)
+![routed layout of run S11, release 1.0](doc/images/layout.png)
 
-The design is not signed off: it ends in SIGNOFF OPEN on the two misses that its sign-off plan
-allows, and nothing else. Run S10 is the whole sign-off run of commit f19147c
-(`runs/closure_s9.rst`), recorded in `runs/signoff.csv`: 27 classes passed, and routing and
-electrical stay open on their two pending rows. Setup and hold are met in every mode and
-corner, the SRAM pins are within their slew and load limits, DRC and LVS are clean, and the
-clock tree passes the own insertion and skew check. The two misses, each in `signoff/pending`
-and below, are the `mem_dq` pad load of review finding R11 and the routing check's top-layer
-item, which is open as a fault of the check. S10's stages up to the fifth ECO round are those of
-run S9, a clean checkout of eb81656 whose inputs to those stages are the same; its sixth round
-ran at af910e6. The RTL is frozen at 219bd91; the three changes since are listed in the
-specification, section RTL freeze.
+Release 1.0 is tag `v1.0`, commit cb2f47b. It is not signed off: it ends in SIGNOFF OPEN on the
+two misses that its sign-off plan allows, and nothing else. Run S11 is `make signoff` from a
+clean checkout of that commit with an empty build folder (`runs/release_s11.rst`), recorded in
+`runs/signoff.csv`: 27 classes passed, and routing and electrical stay open on their two pending
+rows. Setup and hold are met in every mode and corner, the SRAM pins are within their slew and
+load limits, DRC and LVS are clean, and the own checks pass: scan shift, four-state reset,
+clock insertion and skew, power ratios, signal layers and the floorplan. The two misses, each in
+`signoff/pending` and below, are the `mem_dq` pad load of review finding R11 and the routing
+check's top-layer item, which is open as a fault of the check. `signoff run --release` on S11
+fails on exactly those two rows. S11 repeats the earlier run S10 (`runs/closure_s9.rst`) in
+every recorded figure. The commits after cb2f47b change only this file, `doc/` and `runs/`. The
+RTL is frozen at 219bd91; the three changes since are listed in the specification, section RTL
+freeze.
 
 ## Targets and results
 
 Each result names its run. Timing is the flat timing of the whole die with sign-off's
-extraction. S10 is the whole sign-off run of commit f19147c (`runs/closure_s9.rst`); its power,
-IR map and BIST figures come from `make power-reports`, `make ir-map` and `make bist-netlist` on
-its final netlist and layout. S8 was the last recorded run before it.
+extraction. S11 is the release run, the whole sign-off run of a clean checkout of commit
+cb2f47b (`runs/release_s11.rst`); its power, IR map and BIST figures come from
+`make power-reports`, `make ir-map` and `make bist-netlist` on its final netlist and layout.
+S10 was the last recorded run before it and gave the same figures.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.107 ns (S9 -0.010 ns; S8 +0.069 ns; S6 -0.607 ns; S3 -1.13 ns) | S10 |
-| hold | met in every mode and corner | met in func, bist and shift at every corner, worst +0.149 ns | S10 |
-| bus cycles per store (workload) | at most 1.01 | 1.0078 | S10 |
-| load hit cycles | at most 4 | 3 | S10 |
-| bench runs on the RTL | all pass | 16 of 16 | S10 |
-| bench runs on netlists | all pass | 22 of 22 on the synthesized and final netlists | S10 |
-| BIST on the final netlist | passes, and a faulted run fails | pass from four starts; the faulted run reports bit 16 (zero-delay) | `make bist-netlist` on S10 |
-| coverage | 90% of lines and branches | 97.6% of lines, 96.9% of branches | S10 |
-| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%) | S10 |
-| core utilization | 53%, square core | 54% placed, 60% after the ECO, 1,874.88 um side, die 2,700 um | S10 |
-| die area | at most 7,290,000 um² | 7,290,000 um² | S10 |
-| cells | about 31,000 planned; the limit of 62,000 is a ceiling at twice the plan | 31,277 without buffers and ties at sign-off; 41,008 after synthesis with buffers, 5,570 registers | S10 |
-| clock insertion | under 3.5 ns from the pad | clk_core 3.467 ns, clk_bus 3.247, clk_spi 2.861 ns (slow) (S6: clk_core 4.63 ns) | own clock check on S10 |
-| clock skew | under 0.6 ns | clk_core 0.474 ns slow, 0.405 ns fast; clk_bus 0.399, clk_spi 0.133 ns (slow) (S6: 1.43 ns) | own clock check on S10 |
-| idle standard-cell power | at most 15% of full load | 2.7% (1.92 of 71.11 mW; S3 2.2%) | `make power-reports` on S10 |
-| partial-load power, cells and macros | at most 60% of full load | 56.5% (47.36 of 83.90 mW; S3 58.7%) | `make power-reports` on S10 |
-| clock pin slew | 150 ps at the typical corner | met, worst 56 ps | S10 |
-| SRAM input slew | Liberty limits, 0.38 to 0.6 ns | met (S8: 2 BIST address pins over, at 0.667 and 0.642 ns against 0.595 ns) | S10 |
-| SRAM output load | Liberty limits, 64 fF | met (S7 and S6: L1D way 1 `A_DOUT[12]` at 69 to 70 fF) | S10 |
-| DRC | clean | nothing in any deck (KLayout rules and density); the GDS holds every shape and cell of the database | S10 |
-| LVS | clean | 27 of 27 | S10 |
-| antennas | clean | no violation | S10 |
-| static IR drop | 1.6% at full load | 0.42% (5.0 mV) at the sign-off workload's 97.2 mW | S10 |
-| IR map at 1.25 times full load | 2% | VDD 0.87% (10.5 mV), VSS 0.90% (10.8 mV) | `make ir-map` on S10 |
+| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.107 ns (S10 +0.107 ns; S9 -0.010 ns; S8 +0.069 ns; S6 -0.607 ns; S3 -1.13 ns) | S11 |
+| hold | met in every mode and corner | met in func, bist and shift at every corner, worst +0.149 ns | S11 |
+| bus cycles per store (workload) | at most 1.01 | 1.0078 | S11 |
+| load hit cycles | at most 4 | 3 | S11 |
+| bench runs on the RTL | all pass | 16 of 16 | S11 |
+| bench runs on netlists | all pass | 22 of 22 on the synthesized and final netlists | S11 |
+| BIST on the final netlist | passes, and a faulted run fails | pass from four starts; the faulted run reports bit 16 (zero-delay) | `make bist-netlist` on S11 |
+| coverage | 90% of lines and branches | 97.6% of lines, 96.9% of branches | S11 |
+| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%) | S11 |
+| core utilization | 53%, square core | 54% placed, 60% after the ECO, 1,874.88 um side, die 2,700 um | S11 |
+| die area | at most 7,290,000 um² | 7,290,000 um² | S11 |
+| cells | about 31,000 planned; the limit of 62,000 is a ceiling at twice the plan | 31,277 without buffers and ties at sign-off; 41,008 after synthesis with buffers, 5,570 registers | S11 |
+| clock insertion | under 3.5 ns from the pad | clk_core 3.467 ns, clk_bus 3.247, clk_spi 2.861 ns (slow) (S6: clk_core 4.63 ns) | own clock check on S11 |
+| clock skew | under 0.6 ns | clk_core 0.474 ns slow, 0.405 ns fast; clk_bus 0.399, clk_spi 0.133 ns (slow) (S6: 1.43 ns) | own clock check on S11 |
+| idle standard-cell power | at most 15% of full load | 2.7% (1.92 of 71.11 mW; S3 2.2%) | `make power-reports` on S11 |
+| partial-load power, cells and macros | at most 60% of full load | 56.5% (47.36 of 83.90 mW; S3 58.7%) | `make power-reports` on S11 |
+| clock pin slew | 150 ps at the typical corner | met, worst 56 ps | S11 |
+| SRAM input slew | Liberty limits, 0.38 to 0.6 ns | met (S8: 2 BIST address pins over, at 0.667 and 0.642 ns against 0.595 ns) | S11 |
+| SRAM output load | Liberty limits, 64 fF | met (S7 and S6: L1D way 1 `A_DOUT[12]` at 69 to 70 fF) | S11 |
+| DRC | clean | nothing in any deck (KLayout rules and density); the GDS holds every shape and cell of the database | S11 |
+| LVS | clean | 27 of 27 | S11 |
+| antennas | clean | no violation | S11 |
+| static IR drop | 1.6% at full load | 0.42% (5.0 mV) at the sign-off workload's 97.2 mW | S11 |
+| IR map at 1.25 times full load | 2% | VDD 0.87% (10.5 mV), VSS 0.90% (10.8 mV) | `make ir-map` on S11 |
 
 ## Tools
 
@@ -74,7 +77,7 @@ on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the whole flow from the RTL to GDS and views, then `signoff run` and the own checks, with their verdicts (outside CI, about three and a half hours on 8 threads in run S8); `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv`, and `SIGNOFF_CORES` sets the sign-off run's cores |
+| `make signoff` | the whole flow from the RTL to GDS and views, then `signoff run` and the own checks, with their verdicts (outside CI, 2 h 58 min on 8 threads in run S11, the sign-off run on 14 cores); `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv`, and `SIGNOFF_CORES` sets the sign-off run's cores |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco` | flow stages, checkpoints in `build/pyrite/`; a stage reruns when the content of its inputs changes |
 | `make final`, `gds`, `views` | fill and netlists, the GDS with seal ring and fill, and the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode |
 | `make check-floorplan-cases` | the floorplan check against each of its bad cases |
@@ -108,9 +111,6 @@ In short:
   `repair_timing` stopped on signal 11 in the global router's callback at its first move in that
   round of run S9. The cause inside OpenROAD was not found. The round cannot insert buffers, so
   a path that sizing cannot mend stays open after it.
-- S10 is not one clean run of one commit: its stages up to the fifth ECO round ran in run S9 at
-  eb81656 and were kept by make, since their inputs did not change, and its sixth round ran at
-  af910e6. A clean `make signoff` of the release commit has not been run.
 - Each ECO round routes every net to a macro or pad pin again (about 2,900 nets), because the
   router refuses its own off-grid jogs to those pins when it reads them back. Those routes move
   slews and slack by tens of picoseconds after the round's repair.
@@ -118,8 +118,8 @@ In short:
   rows, and the ECO's balance delays the rest of `clk_core` to within 0.45 ns of them. A tree for
   each group of a gate's registers beyond an SRAM row was tried and not finished
   (`runs/closure_s7.rst`, trial T2).
-- Three of S10's six ECO legalizations needed the 300 by 150 um limit (two of S9's first three
-  and S10's sixth), though none had to let every cell move, because the register file is placed
+- Three of S11's six ECO legalizations needed the 300 by 150 um limit (the first two and the
+  sixth), though none had to let every cell move, because the register file is placed
   at about 98% density.
 - Mutants 11, 15 and 28 (BIST sequence and compare, L1I clock gate held open) are caught only by
   the probe build, which reaches inside the design; mutant 13 (CSR 0x243) is equivalent in
@@ -137,7 +137,11 @@ In short:
   would read 60% against 53%.
 - The BIST run on the final netlist is zero-delay: Verilator ignores SDF and Icarus cannot read
   the bench.
-- No release has been made. `signoff run --release` on S10 gives SIGNOFF FAIL (28 passed;
-  failed: routing, electrical) on exactly the two open rows above, R11 and the top-layer item
-  (`runs/closure_s9.rst`). The commit is not tagged, since no clean `make signoff` of one
-  commit has yet given S10's result.
+- Two pieces of flow code stand twice: `flow/eco.tcl` repeats the twelve lines of
+  `flow/common.tcl` that scale and read the extracted wires for each corner, and
+  `flow/balance.tcl` the seven lines of `flow/common.tcl` that insert a balancing chain at the
+  centre of its sinks. They were not merged into one procedure before the release run.
+- Release 1.0 is not signed off. `signoff run --release` on S11, in which no pending row
+  counts, gives SIGNOFF FAIL (28 passed; failed: routing, electrical) on exactly the ten items
+  under the two open rows above: the nine `mem_dq` capacitance items of R11 and the top-layer
+  item (`runs/release_s11.rst`).
