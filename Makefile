@@ -10,12 +10,14 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # the landing checks, as CI runs them
 test: ci
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco1-bench eco1-proof eco1-proof-case
 	$(MAKE) ci-flow THREADS=$(THREADS)
 	signoff run $(CONFIG) --early build/pyrite/4_place.odb
 

@@ -203,3 +203,88 @@ After run S1 left partial-load power at 61.6% of full load, a root clock gate fo
      - Each register's 32 bits lie over up to 360 by 580 um in S1's placement, so with clusters of 8 within 100 um the new trees need about 282 leaves, not 124, each with its own balancing chain.
      - Leaf and chain counts are taken from the first clock tree run with the change, and insertion is checked there against 3.5 ns, since one more buffer level ahead of the root gates costs 0.17 to 0.29 ns.
      - own clocks check (insertion and skew) on the first routed run with the change
+
+Release 1.1: poisoned read-modify-write and the L1I
+---------------------------------------------------
+
+Release 1.1 sends ``snoop_poison`` (``commit_rmw & sub_poison``) from ``order_unit`` to ``l1i`` with the snoop. The L1I inverts the four byte parity bits of the word it writes in that cycle, after the fill or snoop source select, and sets ``buffer_fault`` in place of clearing it where the snoop loads the word buffer. The change was reviewed before its RTL was written, by working the cases below through the RTL of release 1.0 and the proposed change. W is the cycle in which the L1I completes the snoop. The ordering unit is still in ``S_SUB_WRITE`` then, because ``store_ready`` needs the snoop's handshake, so ``snoop_poison`` is valid for the data macro write and for the buffer update alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - No.
+     - Severity
+     - Case worked
+     - Verdict
+     - Covered by
+   * - E1
+     - none
+     - A fetch of the line in F1 to F3 while the snoop writes. No fetch issues at W (``fetch_ready`` is low in ``SNOOP_WRITE``). Fetches issued at W-2 and W-1 read the old word with good parity, before the store is accepted, which the Interface document allows. Fetches from W+1 read the inverted parity through either way select and take the parity path.
+     - Holds.
+     - traced only; the bench jumps to the word after acceptance (``+test=rmw``)
+   * - E2
+     - none
+     - The known-way list of the four recent lines. It is cleared at W by ``snoop_writing``, ahead of any insert, and the entry added at W+1 comes from a tag read that the snoop cannot change. The list holds ways only, never data.
+     - Holds.
+     - traced only
+   * - E3
+     - none
+     - BIST. ``mbist`` waits for the memory side to be quiet, and ``memory_busy`` covers every ``S_SUB_*`` state and a pending snoop, so BIST cannot start during the read-modify-write or its snoop. The sweep after the March clears the lines and the word buffer.
+     - Holds.
+     - traced only
+   * - E4
+     - none
+     - A valid-bit sweep. No snoop starts while ``sweep_busy`` is set, and the sweep clears ``snoop_line_valid``, ``buffer_valid`` and ``retry_armed``.
+     - Holds.
+     - ``+test=rmw``, run rmw_core_reset
+   * - E5
+     - none
+     - Two read-modify-writes back to back. ``sub_poison`` is rewritten at every read and read only in ``S_SUB_WRITE``, so the second cannot take the first one's flag. A second byte store to the poisoned word reads it uncorrectable again and writes it poisoned again.
+     - Holds.
+     - traced only
+   * - E6
+     - none
+     - The snoop shortcut for a repeated line. ``snoop_line`` is cleared by every tag write and BIST, and the shortcut is blocked during a refill, so no stale hit or way is used. A quick hit writes one cycle later, still in ``S_SUB_WRITE``.
+     - Holds.
+     - traced only
+   * - E7
+     - medium
+     - The inversion follows the source select, so it relies on no L1I fill word arriving with ``snoop_poison``. ``l1i_fill_valid`` is registered from ``S_FORWARD`` and ``S_FORWARD_ONE``, and ``S_SUB_WRITE`` follows only ``S_SUB_WAIT`` or itself, but the rule crosses two modules.
+     - Holds. Proved by induction over ``order_unit`` with its other inputs free, and the proof fails on a copy in which ``S_FORWARD_ONE`` goes on to ``S_SUB_WRITE``.
+     - ``make eco1-proof``, ``make eco1-proof-case``
+   * - E8
+     - none
+     - The read-modify-write against an L1I refill of the same line, a bus reset and a core reset. The read-modify-write can meet only the L1I's ``STATE_REQUEST``, where ``snoop_fill_hit`` writes the poisoned word into the fill way and marks it written. The refill then reads memory, meets the poisoned word and installs nothing. A bus reset issues the word read again, and a core reset discards the store or leaves it written poisoned.
+     - Holds.
+     - ``+test=rmw``, runs rmw_refill, rmw_bus_reset and rmw_core_reset
+   * - E9
+     - none
+     - The word buffer, with an uncached read in flight. ``buffer_written`` keeps the later uncached word from overwriting the poisoned snoop, so the buffer faults as memory would.
+     - Holds, apart from E11.
+     - ``+test=rmw``, run rmw_buffer
+   * - E10
+     - none
+     - The counts. A cached copy gives ``COUNT_ECC_UNCORRECTABLE`` +2 at the read-modify-write and +1 at the refill, ``COUNT_L1I_PARITY`` +1 and ``COUNT_HARD`` 0, and an instruction access fault. A buffered copy gives +2, 0 and 0, and the fault. Where ``retry_armed`` is still set for the address from an earlier replay that was flushed, the fetch is taken as a second error and counted in ``COUNT_HARD``, and it still faults.
+     - Holds.
+     - ``+test=rmw``
+   * - E11
+     - high
+     - Release 1.0: a whole-word snoop that completes in the cycle of a failed fill's ``STATE_TAG`` reloads the word buffer after the tag branch has set it for the failed word. The buffer then holds the store's data under the failed word's address with no fault, and a fetch of the failed word executes it.
+     - Open in release 1.1, which does not change that path. The fix would skip the snoop update of the buffer in the cycle the buffer is reloaded.
+     - no test; traced only
+   * - E12
+     - high
+     - Release 1.0: a store to a line that is the victim of an L1I refill, snooped during ``STATE_FILL``, hits the victim's still valid tag and writes after the fill burst into the refilled way's row, over the new line's word, with good parity.
+     - Open in release 1.1. The fix would treat a tag hit in the fill way as a miss during a refill of another line.
+     - no test; traced only
+   * - E13
+     - low
+     - The poison inverts ``c[0]`` and ``c[1]``, so one more upset of either bit turns the word into a single error that is corrected with the merged data, and a later upset of several data bits can give a miscorrection. The Ordering model's rule that only a clean whole-word write clears the poison then does not hold.
+     - Open, as in release 1.0.
+     - no test
+   * - E14
+     - medium
+     - ``snoop_poison`` is a path from the ``order_unit`` state and ``sub_poison`` registers to the L1I data macros' data pins and to ``buffer_fault``, across the floorplan, with no timing in release 1.0.
+     - Timed in release 1.1's sign-off.
+     - sign-off: timing on release 1.1

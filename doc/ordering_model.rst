@@ -1,7 +1,7 @@
 Ordering model
 ==============
 
-The ordering and replay rules of ``order_unit`` (Specification, section Ordering rules) are checked in two Murphi models before the unit is written. The message model follows the requests and replies between the core side (L1D, L1I, ``order_unit``, L2) and the bus side (``bus_if``) through the store buffer and the return FIFO, with resets of each domain, parity errors and ECC errors. The pipeline model steps the L1D load and store pipeline (X, M1, M2, W) cycle by cycle with its tag and data tables. Both are checked with Rumur, and ``make model`` runs them through ``models/run_models.sh``.
+The ordering and replay rules of ``order_unit`` (Specification, section Ordering rules) are checked in two Murphi models before the unit is written. The message model follows the requests and replies between the core side (L1D, L1I, ``order_unit``, L2) and the bus side (``bus_if``) through the store buffer and the return FIFO, with resets of each domain, parity errors and ECC errors. The pipeline model steps the L1D load and store pipeline (X, M1, M2, W) cycle by cycle with its tag and data tables. Both are checked with Rumur, and ``make model`` runs them through ``models/run_models.sh``. This document describes the models of release 1.1, which ``eco/eco1.patch`` applies to the copy in ``build/eco1/src`` and ``make eco1-model`` runs. Release 1.0's models, in ``models/``, lack decision 18, the ``messages_poison`` configuration and its two seeds, and repeat no L2 lookup when a read-modify-write queues its read (decision 13).
 
 Each model is checked at the smallest size at which requests collide. Two lines, A and B, fall into one L1 set and one L2 set, so every miss competes for the same ways.
 
@@ -23,7 +23,7 @@ Message model
    * - L2
      - 1 set, 2 ways, symmetric, any way may be chosen as victim
    * - Store buffer (request queue)
-     - 2 entries
+     - 2 entries (1 in ``messages_poison``)
    * - Return FIFO
      - 2 words, each with its index, last flag and uncorrectable flag
    * - Bus read cycles in flight
@@ -65,11 +65,11 @@ Stores write the value 0, except one distinguished store in each run that writes
    * - Property
      - Check
    * - Data
-     - Every valid L1D, L1I and L2 line equals the reference memory, which takes every accepted store in program order. A load returns the reference word. A fetch returns it unless a store to that word was accepted while the fetch was in flight.
+     - Every valid L1D, L1I and L2 line equals the reference memory, which takes every accepted store in program order, except an L1I word marked poisoned. A load returns the reference word. A fetch returns it unless a store to that word was accepted while the fetch was in flight.
    * - Order
      - Memory with the entries still in the store buffer applied oldest first equals the reference, for every word not marked uncorrectable.
    * - Poison
-     - A word whose content came from an uncorrectable read is marked uncorrectable in memory.
+     - A word whose content came from an uncorrectable read is marked uncorrectable in memory. A load or fetch that completes with good status never returns a word whose latest store was merged from an uncorrectable read (a fetch in flight when that store is accepted is exempt), and a fetch never completes on an L1I word marked poisoned.
    * - Ownership
      - The L2 never chooses as victim a way that an L1 refill is reading, and an L1 refill never reads a way that no longer holds its line.
    * - Messages
@@ -77,7 +77,7 @@ Stores write the value 0, except one distinguished store in each run that writes
    * - Progress
      - Some rule is always enabled (Rumur deadlock check), and from every reachable state a quiet state is reachable (no access, refill, fill, entry, return word or flush left).
 
-The model is too large to check with every fault at once within five minutes, so it is checked in four configurations:
+The model is too large to check with every fault at once within five minutes, so it is checked in five configurations:
 
 .. list-table:: Configurations
    :header-rows: 1
@@ -93,6 +93,10 @@ The model is too large to check with every fault at once within five minutes, so
      - Both ports, whole-word stores, bus resets, no parity or ECC errors
    * - ``messages_stuck``
      - Both ports, one stuck cell, whole-word stores, no resets, no transient errors
+   * - ``messages_poison``
+     - Both ports, sub-word stores, ECC errors, a one-entry store buffer, no resets, no parity errors
+
+``messages_poison`` has a one-entry store buffer because with two entries it has about 20 million states and does not finish within the limit. Reads queued behind older stores are covered by ``messages_resets``.
 
 Pipeline model
 --------------
@@ -122,16 +126,17 @@ The plan leaves these points open, and the models fix them as follows. The RTL m
 10. On a flush request ``bus_if`` starts no new entry, finishes and retires a write cycle in progress, waits until no read word is in flight, moves both pointers to the write pointer and toggles the acknowledge. The core accepts no store, issues no read and pops no return word before the acknowledge, and then sets its read pointer to the synchronized write pointer.
 11. A core reset while a flush request is still unacknowledged does not toggle the request again, because a second toggle would cancel the first.
 12. A parity error on a load or fetch read invalidates the line and refills it, and a second parity error on the same access, in an L1 or in the L2 during its refill, sends one uncached read and counts a hard error. A parity error in the bytes a store merges invalidates that copy, and the store continues as if the copy were absent. A store needs no second-error rule, because each error removes one copy.
-13. A sub-word store that no cache holds (nor the fill in flight, for a word already arrived) reads the word with a single-word read entry, merges it and is then accepted as a whole-word write. An uncorrectable read sets the poison flag of that write, and only a clean whole-word write clears the poison in memory.
+13. A sub-word store that no cache holds (nor the fill in flight, for a word already arrived) reads the word with a single-word read entry, merges it and is then accepted as a whole-word write. An uncorrectable read sets the poison flag of that write, and only a clean whole-word write clears the poison in memory. The model queues the read in a later step than the L2 lookup, so it repeats the lookup there, and a store whose line a fill has installed in between merges from the L2 instead. Otherwise the L2 would take the merged word of an uncorrectable read as good data, which decision 1 rules out.
 14. Stores never allocate a line in any cache.
 15. A fill with an uncorrectable word installs nothing, and the refills waiting for it end with an access fault. Stores merged into it are still queued, so memory stays right.
 16. A repeated read in the L1D pipeline drops the store bytes that the access took before the repeat, because the repeated read already holds them.
 17. ``order_unit`` accepts the store in W before it serves the L1D refill request of a load behind that store, so the store port goes first when both are valid.
+18. The L1I snoop of a poisoned merged write (decision 13) marks the L1I copy of the word poisoned by writing its byte parity inverted, and the snoop of a clean write clears the mark. A fetch that hits a poisoned word takes the parity path of decision 12 without counting a fault. The line is invalidated and the fetch is replayed, the refill meets the poisoned word in memory and installs nothing (decision 15), and the fetch ends in an access fault. A fetch that has already been replayed sends the uncached read instead, which returns the word uncorrectable and also ends in an access fault. In release 1.0 the snoop wrote the merged word into the L1I as good data, and a fetch returned it with no error.
 
 Results
 -------
 
-``models/run_models.sh`` builds each run with ``rumur --threads 4 --pack-state off`` and ``cc -O2 -mcx16``, and a run passes when the verifier ends with no error inside 300 s. Every seeded fault below must produce a counterexample, or the script fails. The whole script takes about 17 minutes, most of it in the progress proofs, which Rumur makes after the states are explored.
+``models/run_models.sh`` builds each run with ``rumur --threads 4 --pack-state off`` and ``cc -O2 -mcx16``, and a run passes when the verifier ends with no error inside 300 s. Every seeded fault below must produce a counterexample, or the script fails. The whole script takes about 10 to 17 minutes, depending on the load of the machine, most of it in the progress proofs, which Rumur makes after the states are explored. The times below are from a run of 624 s.
 
 .. list-table:: Runs with the rules as decided
    :header-rows: 1
@@ -142,22 +147,25 @@ Results
      - Time (s)
    * - ``messages_caches``
      - 3,076,910
-     - 113
+     - 73
    * - ``messages_resets``
      - 1,147,260
-     - 38
+     - 22
    * - ``messages_fills``
      - 3,481,966
-     - 166
+     - 91
    * - ``messages_stuck``
      - 4,301,275
-     - 159
+     - 88
+   * - ``messages_poison``
+     - 5,082,892
+     - 104
    * - ``pipeline_words``
      - 954,542
-     - 110
+     - 58
    * - ``pipeline_replays``
      - 942,100
-     - 93
+     - 52
 
 Each seeded fault is a constant in the model that the script sets for one run. The counterexamples are the scenarios that the testbench turns into tests.
 
@@ -195,6 +203,12 @@ Each seeded fault is a constant in the model that the script sets for one run. T
    * - ``SEED_REPLAY_FOREVER`` (stuck)
      - Progress
      - A load to a line in a stuck L1D way is replayed after every parity error and never completes.
+   * - ``SEED_L1I_SNOOP_CLEAN`` (poison)
+     - Poison: a fetch returns a poisoned word as good data
+     - A is in the L1I only (``lw B`` replaced it in the L2), ``sb A`` reads the word, the read finds a double error, and the snoop writes the merged word into the L1I with good parity, as in release 1.0. The next fetch of the word hits.
+   * - ``SEED_IGNORE_L1I_POISON`` (poison)
+     - Poison: a fetch completes on a poisoned L1I word
+     - A fetch of A waits for its replay after the L1I refill when ``sb A``, with A in no other cache, reads a double error and marks the L1I word. The replayed lookup ignores the mark and returns the word.
    * - ``SEED_NO_REREAD`` (words)
      - Data: the L1D line differs from memory
      - ``lw A`` misses and waits for its refill while ``sb A`` behind it keeps its tag miss, so the refilled line never gets the store.
@@ -221,6 +235,9 @@ The models leave out the following, so the testbench and the RTL review must cov
 - Two faults in one episode, a core reset while both ports are active, and parity or ECC errors while both ports are active with resets. Each configuration covers one group of faults.
 - Forwarding of fill words straight to the L1 while the L2 fill is in flight. The L1 refill reads the L2 after the install.
 - Corrected single-bit errors, event counts, the INJECT register and clock gating, which change no order.
+- The bytes of a merged word. A word is one bit, so the garbage that a merge takes from an uncorrectable read is carried as a flag on the reference word, not as a wrong value.
+- Parity errors while an L1I word is poisoned, and so the replayed fetch that meets a poisoned word and goes uncached. ``messages_poison`` has no parity errors, and the other runs never poison a word that the L1I holds.
+- Access faults on good data. The properties check that no poisoned word passes as good, but not that a clean store clears the L1I mark or that every fetch of a clean word completes.
 - The clock-domain crossings themselves (Gray pointers and synchronizers). The queues are modeled as ordered lists, and a retire becomes visible to the core at once.
 - In the pipeline model, the second way of the L1D, word offsets within a line, fetch, and the uncached path after a second parity error, which the message model covers.
 - Timing of the order unit and the bus, apart from the order of events.

@@ -188,7 +188,7 @@ Error handling
    * - Uncorrectable ECC error in a fill or uncached read
      - Nothing is installed. The fetch or load that missed takes an access fault, and the word is counted.
    * - Uncorrectable ECC error in a read-modify-write
-     - The merged word is written with check bits that decode as uncorrectable, so a detected error is never given good check bits. The read and the poisoned write are both counted.
+     - The merged word is written with check bits that decode as uncorrectable, so a detected error is never given good check bits. The read and the poisoned write are both counted. An L1I copy of the word is written with all four byte parity bits inverted, and a fetch of it is handled as an L1I parity error: the line is invalidated, the refill meets the poisoned word in memory, and the fetch takes an instruction access fault. A copy in the L1I word buffer is marked faulted and faults at once. In release 1.0 the L1I copy took the merged word with good parity, and a fetch executed it without an error.
    * - Access above 4 MB
      - Access fault in the CPU.
 

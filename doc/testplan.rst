@@ -205,6 +205,24 @@ Runs and tests
    * - bus_reset_queue_full
      - ``+test=bus_reset``
      - A checkpoint's acknowledge and seven stores fill all eight queue entries, and the request behind them is one of four: a load that needs a fill, a byte store to a word no cache holds, a store into a code line whose fill is waiting, and the uncached read after a second L1D parity error with ``L1D_STICKY``. Each runs once with the bus up and once while ``bus_rst_n`` is held low. While it is held there is no bus cycle and ``STATUS`` shows the store buffer not empty and the CPU awake. After release every write arrives in order with its value, and the counters read ``COUNT_L1D_PARITY`` 2 and ``COUNT_HARD`` 1.
+   * - l1i_rmw_poison
+     - ``+test=rmw``, run rmw_poison (release 1.1)
+     - A code line runs once, so the L1I and L2 hold it, and loads of eight lines of its L2 set push it out of the L2. At a checkpoint the bench puts a double error into one of its words (a bit of byte 3 and ``c[2]``). A byte store to byte 3 then makes exactly one single-word read of the word, and a jump to it after ten more instructions must end in an instruction access fault (``mcause`` 1, ``mepc`` at the word), with ``COUNT_L1I_PARITY`` 1 and ``COUNT_ECC_UNCORRECTABLE`` 3, and memory must hold the merged word poisoned. Release 1.0 executes the merged word and fails the run.
+   * - l1i_rmw_corrected
+     - ``+test=rmw``, run rmw_corrected (release 1.1)
+     - As l1i_rmw_poison with a single error. The merged instruction runs with no trap, ``COUNT_ECC_CORRECTED`` is 1 and memory holds the merged word with good check bits.
+   * - l1i_rmw_buffer
+     - ``+test=rmw``, run rmw_buffer (release 1.1)
+     - A fetch of a word whose line fill was uncorrectable faults, which leaves the word in the L1I word buffer. A byte store to it with an uncorrectable read, and a second jump to it, must fault again. Whether the second fault comes from the buffer or from a new fill is free, and the expected counts follow from the fills seen on the bus.
+   * - l1i_rmw_refill
+     - ``+test=rmw``, run rmw_refill (release 1.1)
+     - The byte store of l1i_rmw_poison 0 to 7 instructions before the fetch misses in its line, in eight variants. The order of the read-modify-write and the refill is free, and every variant must fault. In all eight the read-modify-write came first, so the run does not tell release 1.0 from 1.1.
+   * - l1i_rmw_bus_reset
+     - ``+test=rmw``, run rmw_bus_reset (release 1.1)
+     - ``bus_rst_n`` pulsed at the read-modify-write's read, at its merged write, and from before the store. The outcome of l1i_rmw_poison must follow each time, with the read issued once or twice.
+   * - l1i_rmw_core_reset
+     - ``+test=rmw``, run rmw_core_reset (release 1.1)
+     - ``core_rst_n`` pulsed at the read and then at the merged write, and a clean run after. After each restart the program runs again from the start, the merged write is either discarded or complete in memory, and the last run must end as l1i_rmw_poison.
 
 Probe build
 -----------

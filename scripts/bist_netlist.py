@@ -7,7 +7,6 @@ from pathlib import Path
 import own_check
 from own_check import CheckFailure, ROOT
 
-PROBES = ROOT / "tb" / "probes.sv"
 MONITOR = own_check.SCRIPTS / "bist_status_monitor.sv"
 RUN_SECONDS = 600
 FAIL_FIELD = 0x1FFF << 16
@@ -25,7 +24,7 @@ def arguments():
 
 
 def bench_binary(netlist, build, models):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(own_check.DESIGN.read_text())
     bench = [ROOT / name for name in design["bench"]["files"]]
     flags = [f"-I{ROOT / folder}" for folder in design["bench"].get("inc", [])]
     defines = design["bench"].get("defines") or []
@@ -34,10 +33,11 @@ def bench_binary(netlist, build, models):
     flags += [f"-D{define}" for define in defines]
 
     # the probe build, whose probes are bound by cell name and so reach the netlist's macros too
-    if PROBES.is_file():
-        if PROBES not in bench:
-            top = ROOT / "tb" / "pyrite_tb.sv"
-            bench.insert(bench.index(top) if top in bench else len(bench), PROBES)
+    top = next((file for file in bench if file.name == "pyrite_tb.sv"), ROOT / "tb" / "pyrite_tb.sv")
+    probes = top.parent / "probes.sv"
+    if probes.is_file():
+        if probes not in bench:
+            bench.insert(bench.index(top) if top in bench else len(bench), probes)
         flags.append("-DBENCH_PROBES")
     for file in bench:
         own_check.need_file(file, "testbench file")

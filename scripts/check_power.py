@@ -33,7 +33,7 @@ def arguments():
 
 
 def bench_binary(netlist, work):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(own_check.DESIGN.read_text())
     bench = [ROOT / name for name in design["bench"]["files"]]
     for file in bench:
         own_check.need_file(file, "testbench file")

@@ -20,7 +20,7 @@ def arguments():
 
 
 def rtl_sources(work, case):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(own_check.DESIGN.read_text())
     files = [ROOT / name for name in design["files"]]
     for file in files:
         own_check.need_file(file, "RTL file")

@@ -8,6 +8,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
+# the design description and sign-off run that the checks read, by default release 1.0's
+DESIGN = ROOT / os.environ.get("OWN_CHECK_DESIGN", "design.json")
+SIGNOFF_NAME = os.environ.get("OWN_CHECK_SIGNOFF", "pyrite")
 THREADS = str(min(4, int(os.environ.get("CHECK_THREADS", "4"))))
 
 
@@ -67,7 +70,7 @@ CORNERS = {
     "fast": {"stdcell": "fast_1p32V_m40C", "io": "fast_1p32V_3p6V_m40C", "sram": "fast_1p32V_m55C",
              "signoff": "fast_1p32V_m40C"},
 }
-SIGNOFF_PARASITICS = "build/signoff/pyrite/parasitics/{corner}.spef"
+SIGNOFF_PARASITICS = "build/signoff/" + SIGNOFF_NAME + "/parasitics/{corner}.spef"
 
 
 def parasitics(option, corner, database):
