@@ -279,6 +279,16 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router); 0 (DRC)
      - 909,040
      - 60%
+   * - S12
+     - 3159d8f and ``eco/eco1.patch``
+     - release 1.1, recorded (``make signoff-eco1`` from a clean checkout of 133583a, ECO on S11's database)
+     - +0.105 (sign-off, slow corner)
+     - 0
+     - met in every mode and corner (+0.133)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 909,160
+     - 60%
 
 The records below cover the runs that decided something.
 
@@ -299,3 +309,4 @@ The records below cover the runs that decided something.
    closure_s7
    closure_s9
    release_s11
+   eco1

@@ -20,3 +20,24 @@ pyrite,setup_slack_ns,0.107192
 pyrite,synth_cells,41008
 pyrite,timed_endpoints,49581
 pyrite,wire_length_um,4.187e+06
+pyrite_eco1,bench_bus_cycles_per_store,1.0078
+pyrite_eco1,bench_idle_end_ns,22107.1
+pyrite_eco1,bench_idle_start_ns,12107.1
+pyrite_eco1,bench_load_hit_cycles,3
+pyrite_eco1,bench_partial_end_ns,23212.3
+pyrite_eco1,bench_partial_start_ns,7807.1
+pyrite_eco1,bench_workload_end_ns,76752.3
+pyrite_eco1,bench_workload_start_ns,56112.3
+pyrite_eco1,cell_area_um2,909160
+pyrite_eco1,core_area_um2,3.51518e+06
+pyrite_eco1,die_area_um2,7.29e+06
+pyrite_eco1,excepted_endpoints,24462
+pyrite_eco1,exceptions,26
+pyrite_eco1,hold_slack_ns,0.132703
+pyrite_eco1,max_delays_ns,72.695
+pyrite_eco1,period_ns,8.695
+pyrite_eco1,power_mw,97.1568
+pyrite_eco1,setup_slack_ns,0.105064
+pyrite_eco1,synth_cells,41095
+pyrite_eco1,timed_endpoints,49581
+pyrite_eco1,wire_length_um,4.18812e+06

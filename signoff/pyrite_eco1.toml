@@ -137,8 +137,8 @@ reason = "Read data are held in clk_core from the acknowledge toggle until the n
 name = ["gen_mem_addr[*].u_pad.u_cell/pad", "gen_mem_dq[*].u_pad.u_cell/pad", "u_pad_mem_cs_n.u_cell/pad", "u_pad_mem_we_n.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "Every output pin carries the 10 pF board load, above the max_capacitance that the slow Liberty gives the 16 mA pads (2.10 pF output, 2.19 pF bidirectional), while their delay tables reach 15 and 10 pF. The load is held to the tables, as the Specification derives under Timing budgets."
 
-# The ECO's own targets: the nine cells of the derived change and the 19 nets that they
-# create or change, with the two neighbouring nets that the detailed router moved for spacing
+# The ECO's own targets: the nine cells of the derived change and the 20 nets that they
+# create or change, with the one neighbouring net that the detailed router moved for spacing
 # when the ECO stage was run.
 [[goal]]
 figure = "cells_added"

@@ -24,6 +24,17 @@ every recorded figure. The commits after cb2f47b change only this file, `doc/` a
 RTL is frozen at 219bd91; the three changes since are listed in the specification, section RTL
 freeze.
 
+## Releases
+
+| release | commit | change | sign-off verdict | run | rebuild |
+|---|---|---|---|---|---|
+| 1.0 | cb2f47b | first release | SIGNOFF OPEN, 27 passed, open only on R11 and the top-layer tool row | S11 (`runs/release_s11.rst`) | `make signoff` |
+| 1.1 | 133583a | ECO on 1.0's routed database: a poisoned read-modify-write leaves the L1I copy with inverted parity, so a fetch of it faults (`eco/eco1.patch`, `eco/eco1.tcl`); 9 cells added, none moved, 21 nets rerouted | SIGNOFF OPEN on `signoff/pyrite_eco1.toml`, 27 passed, open only on the same two rows; `frozen` and `equiv` pass | S12 (`runs/eco1.rst`) | `make signoff-eco1` |
+
+Release 1.1's figures match 1.0's in the table below except setup (+0.105 ns against +0.107)
+and hold (+0.133 ns against +0.149, on the new path into the L1I data macro), bench runs (17
+of 17) and mutants (27 of 30), all from S12. Neither release is signed off.
+
 ## Targets and results
 
 Each result names its run. Timing is the flat timing of the whole die with sign-off's
@@ -85,6 +96,8 @@ on the placed database. Other targets:
 | `make power-reports` | one power report for each workload (full, idle, partial) on the final netlist with extracted wires, and both ratios |
 | `make ir-map` | a static drop map of VDD and of VSS at 1.25 times full-load power, fed at the supply pads |
 | `make bist-netlist` | the bench's BIST run and a faulted BIST run on the final netlist (zero-delay) |
+| `make signoff-eco1` | release 1.0's views, the ECO of release 1.1 and its views, `signoff run signoff/pyrite_eco1.toml`, the own checks, power reports, IR map and netlist BIST on 1.1 (2 h 28 min in run S12 with 1.0 reused) |
+| `make eco1-bench`, `eco1-proof`, `eco1-proof-case`, `eco1-model` | the bench of release 1.1's patched copy, the induction proof that no L1I fill word meets a poisoned snoop and its bad case, and the ordering models of 1.1 |
 | `make own-checks-cases` | each own check against its bad case |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 17 minutes) |
 | `make lint` | Verilator lint of the RTL |
@@ -111,9 +124,10 @@ In short:
   `repair_timing` stopped on signal 11 in the global router's callback at its first move in that
   round of run S9. The cause inside OpenROAD was not found. The round cannot insert buffers, so
   a path that sizing cannot mend stays open after it.
-- Each ECO round routes every net to a macro or pad pin again (about 2,900 nets), because the
-  router refuses its own off-grid jogs to those pins when it reads them back. Those routes move
-  slews and slack by tens of picoseconds after the round's repair.
+- Each ECO round of release 1.0 routes every net to a macro or pad pin again (about 2,900 nets).
+  The refusal that led to it came from a database written after extraction, which drops the
+  router's patches; release 1.1's ECO keeps those wires and reroutes 21 nets (`runs/eco1.rst`).
+  The 1.0 flow is left as it was released.
 - The L2 registers are the latest clock sinks (3.47 ns), since their gate's tree crosses the L2
   rows, and the ECO's balance delays the rest of `clk_core` to within 0.45 ns of them. A tree for
   each group of a gate's registers beyond an SRAM row was tried and not finished
@@ -124,8 +138,15 @@ In short:
 - Mutants 11, 15 and 28 (BIST sequence and compare, L1I clock gate held open) are caught only by
   the probe build, which reaches inside the design; mutant 13 (CSR 0x243) is equivalent in
   behaviour, since the CSR write port never takes the address of an unimplemented CSR.
-- A read-modify-write whose read is uncorrectable snoops the merged word into the L1I copy,
-  because the snoop port has no invalidate. The word in memory is poisoned as specified.
+- Release 1.0 only: a read-modify-write whose read is uncorrectable snoops the merged word into
+  the L1I copy with good parity. Release 1.1 closes this (run S12, `+test=rmw`).
+- Review findings E11 and E12 (Design review, section Release 1.1) are faults of both releases
+  found by reasoning and not yet tested: a whole-word snoop in the cycle of a failed fill's tag
+  write can give the word buffer another word's data without a fault, and a snoop to the victim
+  line of an L1I refill can overwrite the new line's word. E13: a poisoned word loses its
+  poison after one more upset of `c[0]` or `c[1]`.
+- Release 1.1's worst hold is +0.133 ns at the fast corner, on its new path from `sub_poison`
+  to the L1I way 0 data macro through one delay cell.
 - The bench accepts 1 to 2 L2 parity counts for each L1 refill of an injected L2 line, because
   the specification leaves open whether the second double word is read after the first fails.
   The ordering model's counterexample T2 has no bench test, since the pins cannot produce it.
