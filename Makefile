@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # the landing checks, as CI runs them
 test: ci
@@ -18,6 +19,7 @@ test: ci
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco1-bench eco1-proof eco1-proof-case
+	$(MAKE) eco2-bench eco2-unit eco2-unit-case
 	$(MAKE) ci-flow THREADS=$(THREADS)
 	signoff run $(CONFIG) --early build/pyrite/4_place.odb
 
@@ -58,15 +60,16 @@ equiv:
 model:
 	models/run_models.sh
 
-lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-PINMISSING -Wno-DECLFILENAME -Wno-MULTITOP -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-	    +define+FUNCTIONAL --top-module pyrite -Irtl \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+LINT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_{256x48,64x64,512x64,512x32}_c2_bm_bist.v \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-PINMISSING -Wno-DECLFILENAME -Wno-MULTITOP -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	    +define+FUNCTIONAL --top-module pyrite -Irtl \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(LINT_MODELS)
 
 clean:
 	rm -rf build/pyrite build/signoff

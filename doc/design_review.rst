@@ -271,13 +271,13 @@ Release 1.1 sends ``snoop_poison`` (``commit_rmw & sub_poison``) from ``order_un
    * - E11
      - high
      - Release 1.0: a whole-word snoop that completes in the cycle of a failed fill's ``STATE_TAG`` reloads the word buffer after the tag branch has set it for the failed word. The buffer then holds the store's data under the failed word's address with no fault, and a fetch of the failed word executes it.
-     - Open in release 1.1, which does not change that path. The fix would skip the snoop update of the buffer in the cycle the buffer is reloaded.
-     - no test; traced only
+     - Open in release 1.1, which does not change that path. Closed in release 1.2, where the snoop does not update the buffer in the cycle it is reloaded (G1).
+     - block bench e11_buffer
    * - E12
      - high
      - Release 1.0: a store to a line that is the victim of an L1I refill, snooped during ``STATE_FILL``, hits the victim's still valid tag and writes after the fill burst into the refilled way's row, over the new line's word, with good parity.
-     - Open in release 1.1. The fix would treat a tag hit in the fill way as a miss during a refill of another line.
-     - no test; traced only
+     - Open in release 1.1. Closed in release 1.2, where a tag hit in the fill way at the refill's row counts as a miss (G4).
+     - block bench e12_victim
    * - E13
      - low
      - The poison inverts ``c[0]`` and ``c[1]``, so one more upset of either bit turns the word into a single error that is corrected with the merged data, and a later upset of several data bits can give a miscorrection. The Ordering model's rule that only a clean whole-word write clears the poison then does not hold.
@@ -288,3 +288,83 @@ Release 1.1 sends ``snoop_poison`` (``commit_rmw & sub_poison``) from ``order_un
      - ``snoop_poison`` is a path from the ``order_unit`` state and ``sub_poison`` registers to the L1I data macros' data pins and to ``buffer_fault``, across the floorplan, with no timing in release 1.0.
      - Timed in release 1.1's sign-off.
      - sign-off: timing on release 1.1
+
+Release 1.2: the L1I word buffer and the refill victim
+-----------------------------------------------------
+
+Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update in the cycle of ``buffer_reload`` (``STATE_TAG`` with ``fill_error_seen`` and no snoop tag read), when the tag branch loads it for the failed word. While a cached refill runs, a snoop's tag hit in the fill way at the refill's row (``snoop_victim_row``) counts as a miss, and the write way takes the same masked hit (``snoop_victim_hit1``). The change was reviewed before its netlist edit was written, by working the cases below through release 1.1's RTL and the change, and by a block bench of ``l1i`` alone (``eco/l1i_race_tb.sv``, ``make eco2-unit``). That bench drives the L1I's ports with a refill source of fixed latency that sends the four words in consecutive cycles, as ``S_FORWARD`` does, places each store at every cycle of its window, and models the core as a refetch after each retry. It reports 11 failures on release 1.1 and none on release 1.2 (``make eco2-unit-case`` and ``make eco2-unit``). X is the word whose fetch starts the failed refill, B an older word in the buffer, V the refill's victim and L the line being filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 44 24 18
+
+   * - No.
+     - Severity
+     - Case worked
+     - Verdict
+     - Covered by
+   * - G1
+     - none
+     - A whole-word store to B completes in ``SNOOP_WRITE`` in the ``STATE_TAG`` cycle that reloads the buffer for X. Only a snoop write can complete then, because no snoop starts while ``tag_write_wanted`` is set and a snoop in ``SNOOP_WAIT`` or ``SNOOP_COMPARE`` holds ``buffer_reload`` low. So ``buffer_reload`` blocks exactly the snoops that compared against the outgoing ``buffer_address``. The blocked update never concerns X, since a fetch that finds its word in the buffer never misses.
+     - Holds. Release 1.1 executes the stored word at X, and release 1.2 takes the fault.
+     - block bench e11_buffer
+   * - G2
+     - none
+     - A snoop and a fill completing in one cycle in the other states. ``STATE_IDLE`` and ``STATE_REQUEST`` carry no fill word. ``STATE_INVALIDATE`` before an uncached read readdresses the buffer with ``buffer_valid`` and ``buffer_written`` low, so a snoop of the old word then writes data that the uncached word replaces. In ``STATE_FILL`` a fill word holds snoop writes off, so only a compare miss completes with a word, and it updates the old, still valid buffer entry. ``buffer_reload`` is low in all of them, and ``refill_active`` is low for an uncached read.
+     - Holds, as in release 1.1.
+     - traced only; block bench e11_own_word for ``STATE_FILL`` ahead of the words
+   * - G3
+     - low
+     - A store to X itself during its failed refill. Its snoop is a fill hit and completes in the reload cycle at the earliest, so the buffer stays faulted at X although memory holds the stored word. A store completing earlier, ahead of the first fill word, also ends faulted, because the reload follows it. A store after ``STATE_TAG`` replaces the buffered word and clears the fault. The fetch faults and never executes a wrong word.
+     - Accepted with no RTL change, and the same in every release. Interface, Where requests meet, states it.
+     - block bench e11_own_word (16 start cycles)
+   * - G4
+     - none
+     - A store to V during ``STATE_REQUEST``, ``STATE_FILL`` or ``STATE_TAG`` of the refill of L. The hit in the fill way is masked, and the snoop completes in ``SNOOP_COMPARE`` as a miss with no write. V is evicted in every case, because a cached refill always passes ``STATE_TAG``, which writes the fill way's tag at that row, and only a core reset ends a refill sooner. No fetch issues between the refill start and ``STATE_IDLE``, so the stale copy of V cannot be read. A refetch of V refills it from the L2, which took the store before acceptance.
+     - Holds. Release 1.1 wrote the store over word 2 of L with good parity when it started 2 to 8 cycles after the request was accepted.
+     - block bench e12_victim (13 start cycles), victim_in_request, victim_twice
+   * - G5
+     - none
+     - Snoops that must stay hits during a refill: a line of the fill way at another row, the other way's line at the refill's row, and L itself. ``snoop_victim_row`` compares row bits 9 to 4 only and needs ``refill_active``, the other way is never masked, and ``snoop_fill_hit`` with ``fill_written`` is unchanged. A store to L after the refill hits again.
+     - Holds.
+     - block bench other_rows (5 start cycles, each stored word read back with no refill), refilled_line
+   * - G6
+     - low
+     - A tag that both ways of the refill's row hold. With ``fill_way`` 1, way 0's hit sets ``snoop_hit``, and a way select taken from the unmasked ``snoop_hit1`` writes the fill way, which brings E12 back. A refill starts only after both tags were read with good parity and neither matched, and no snoop or invalidation writes a valid tag, so only a double upset in one tag entry, which parity misses, leaves a duplicate.
+     - Fixed in release 1.2: the way select takes the masked hit. Not reachable from the pins, because injection reaches data parity only.
+     - block bench duplicate_tag (the duplicate written into the tag macro)
+   * - G7
+     - none
+     - Two snoops back to back, and the shortcut. A masked compare still records the unmasked ``snoop_line_hit`` and ``snoop_line_way``, but that record is never used. The shortcut is blocked while ``refill_active`` is set, and the ``STATE_TAG`` tag write clears ``snoop_line_valid``. A quick or compare hit of V in the cycle that starts the refill writes in ``STATE_REQUEST``, ahead of the first fill word, which then rewrites the row. After a snoop write in the reload cycle, the next snoop starts in ``STATE_IDLE`` and updates the reloaded entry.
+     - Holds.
+     - block bench back_to_back, victim_twice; the shortcut at the refill start traced only
+   * - G8
+     - none
+     - An uncached fetch with the buffer loaded, after a second parity error. ``buffer_reload`` needs ``STATE_TAG``, which an uncached read never enters, and the mask needs ``refill_active``, which is low while ``fill_uncached`` is set.
+     - Holds. E9 stands as in release 1.1.
+     - traced only
+   * - G9
+     - none
+     - A poisoned snoop in each window. ``snoop_poison`` is high only in ``S_SUB_WRITE``, which cannot meet ``STATE_FILL`` or ``STATE_TAG``, since the ordering unit serves the refill until ``S_FORWARD`` ends. In ``STATE_REQUEST`` a poisoned store to V is now dropped, where release 1.1 wrote V's row with inverted parity and the fill then overwrote it. Neither leaves an L1I copy, and the refetch of V meets the poisoned word in memory and faults.
+     - Holds.
+     - block bench victim_in_request (plain and poisoned)
+   * - G10
+     - none
+     - A core reset or a bus reset in each window. A core reset clears the refill, the snoop sequence and the buffer, and the sweep clears every valid bit before the first fetch. Fill words reach the L1I only after the whole line has arrived, so a bus reset only lengthens ``STATE_REQUEST`` and ``STATE_FILL`` ahead of the first word, and victim stores in that time are dropped as in G4.
+     - Holds.
+     - traced only; ``+test=core_reset`` and ``+test=bus_reset`` as in release 1.1
+   * - G11
+     - none
+     - BIST. ``mbist`` leaves its drain state only when the L1I is idle and the memory side quiet, so no refill or snoop is open when the March starts. ``bist_enable`` keeps snoops out and has priority in the buffer, and the sweep clears ``buffer_valid`` and ``snoop_line_valid``.
+     - Holds.
+     - ``+test=bist``
+   * - G12
+     - none
+     - The known-line list and fetches in flight at the refill start. A masked victim snoop no longer pulses ``snoop_writing``, so it no longer clears the list, but the first fill word and the ``STATE_TAG`` tag write still do, and no fetch issues during the refill. ``retry_address`` and ``fill_way``, which the mask reads, stay fixed for the whole refill, since ``retry_capture`` needs ``STATE_IDLE``.
+     - Holds.
+     - traced only
+   * - G13
+     - low
+     - The mask adds a gate after the tag compare, on the path from the tag macro through ``snoop_hit`` and ``snoop_ready`` into ``order_unit``, the path of E14. Its other inputs come from registers.
+     - To be timed.
+     - sign-off: timing on release 1.2

@@ -480,6 +480,12 @@ Memory system
      - The merged store bytes are kept across the restart.
    * - Store to a word that the L1I holds
      - The L1I copy is updated before the store is accepted, and fetches that start after acceptance see the new word. Instructions fetched before acceptance (at most the seven that follow the store in the pipeline) execute as fetched, so the order between the store and those fetches is free.
+   * - Store to a line that an L1I refill is evicting
+     - The victim's L1I copy is not updated, because its tag is replaced when the refill ends, and the new line is left as the fill writes it. A later fetch of the victim refills it with the stored word. In releases 1.0 and 1.1 such a store hit the victim's tag and could be written over the new line's word at the same offset, with good parity.
+   * - Store to the word in the L1I word buffer, completing in the cycle that a failed refill reloads the buffer
+     - The buffer takes the failed word with its fault, and the store does not reach it. In releases 1.0 and 1.1 the store's data replaced the failed word's with no fault, so a fetch of the failed word executed the stored data.
+   * - Store to the word whose fetch started an L1I refill that fails, accepted while the refill runs
+     - The fetch takes the access fault of the failed refill, although memory holds the stored word. A store to the word accepted after the refill has ended replaces the buffered word and clears the fault. All releases behave this way.
    * - Store behind a load miss to the same line
      - After the refill the store repeats its tag and data reads and updates the new copy.
    * - Two stores to the same L2 line in a row

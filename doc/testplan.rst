@@ -223,6 +223,47 @@ Runs and tests
    * - l1i_rmw_core_reset
      - ``+test=rmw``, run rmw_core_reset (release 1.1)
      - ``core_rst_n`` pulsed at the read and then at the merged write, and a clean run after. After each restart the program runs again from the start, the merged write is either discarded or complete in memory, and the last run must end as l1i_rmw_poison.
+   * - l1i_rmw_refill_first
+     - ``+test=rmw``, run rmw_refill_first (release 1.2)
+     - The byte store of l1i_rmw_poison sits among dependent loads and CSR reads that fall through into the poisoned word, which begins its L1I line, so the refill from memory is accepted before the store reaches the ordering unit, in four variants. The bench reports the order from the bus, and all four put the refill first. The fall-through and a jump to the word ten instructions later must both end in an instruction access fault, memory must hold the merged word poisoned after one single-word read, and ``COUNT_ECC_UNCORRECTABLE`` must be two for the read-modify-write and one for each fill of the line after the checkpoint. Release 1.1 passes it too, since its poisoned write arrives after the refill.
+   * - l1i_race_victim
+     - ``+test=rmw``, run l1i_race_victim (release 1.2)
+     - Lines of one L1I set are fetched in turn, so that the refill of line N, which the L2 holds, replaces line V. The code then falls through into N with a word store to V, at the offset of N's third word, among the instructions fetched ahead of the miss. Twelve variants of the instructions ahead of the store move its snoop from seven cycles before N's first fill word to that word. N's word must run as N's own instruction, and memory must hold the stored word. Release 1.1 runs the stored word wherever the snoop starts three cycles or less before the first fill word (seven of the twelve variants).
+   * - l1i_race_buffer
+     - ``+test=rmw``, run l1i_race_buffer (release 1.2)
+     - A jump to word 2 of a line whose fill is uncorrectable faults, and the fetch behind it leaves word 3 faulted in the word buffer. The code then falls through into word 0 with a word store to word 3 among the instructions fetched ahead of the miss, in twelve variants. The fetch of word 0 must fault, memory must hold the stored word, and ``COUNT_ECC_UNCORRECTABLE`` must be one for each fill of the line after the checkpoint. The store cannot be brought into the refill's ``STATE_TAG`` cycle from the pins, because the refill reads memory and at most seven instructions are in flight behind the miss, so its snoop comes at least 31 cycles before the first fill word. The run guards the path and passes on release 1.1 as well. The block bench (L1I races, below) makes the race.
+
+L1I races
+---------
+
+``make eco2-unit`` runs ``eco/l1i_race_tb.sv``, a bench of ``l1i`` alone, on the patched copy of release 1.2, and ``make eco2-unit-case`` runs it on release 1.1, where it must report failures (11). A refill source of fixed latency answers each request with the four words in consecutive cycles, as ``S_FORWARD`` sends them, and a store is placed at each cycle of the refill. A fetch that misses is repeated until it hits or faults, as the core does after a retry. Its runs, each of which must end with the fetched words equal to memory or with the expected fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it does and expects
+   * - e11_buffer
+     - A failed refill of one line loads word 0 faulted into the buffer, a fetch of word 1 starts a second failed refill, and a store to word 0 completes in its ``STATE_TAG`` cycle. The fetch of word 1 must fault. Release 1.1 executes the stored word.
+   * - e11_own_word
+     - A store to the failed word itself, started at each of 16 cycles of its refill. The fetch faults up to ``STATE_TAG`` and returns the stored word after it, in both releases.
+   * - back_to_back
+     - Two stores across ``STATE_TAG``, the first to the old buffered word and the second to the reloaded one. The second must reach the buffer.
+   * - e12_victim
+     - A store to the refill's victim, started at each of 13 cycles of the refill. Every word of the new line, the victim refetched and the other way's line must read as memory holds them.
+   * - victim_twice
+     - Two victim stores during the refill and a third after it, which takes the snoop shortcut.
+   * - other_rows
+     - Stores to a line of the fill way at another row and to the other way at the refill's row during the refill. Both must update their cached copies with no refill.
+   * - duplicate_tag
+     - The refill row's tag written into both ways, as only a double upset could leave it, and a store to that tag during the refill. The new line must stay intact.
+   * - victim_in_request
+     - A plain and a poisoned store to the victim while the request waits in ``STATE_REQUEST``. The poisoned word must fault when the victim is refetched.
+   * - refilled_line
+     - A store to the line just refilled, after the refill. It must update the cached copy.
+
+Seven faults of ``signoff/pyrite_eco2.toml``, each a mutant of a line that release 1.2 changed, must make this bench fail.
 
 Probe build
 -----------

@@ -1,0 +1,15 @@
+deliberate test bug: the hit masked during a refill is the other way's
+
+--- a/build/eco2/src/rtl/l1i.v
++++ b/build/eco2/src/rtl/l1i.v
+@@ -141,8 +141,8 @@
+     // A hit on the refill's victim counts as a miss. The victim's tag stays valid until
+     // STATE_TAG, but the fill is already writing the new line into that row.
+     wire snoop_victim_row = refill_active & snoop_hold_address[9:4] == retry_address[9:4];
+-    wire snoop_victim_hit1 = snoop_hit1 & ~(snoop_victim_row & fill_way);
+-    wire snoop_hit = (snoop_hit0 & ~(snoop_victim_row & ~fill_way)) | snoop_victim_hit1 | snoop_fill_hit;
++    wire snoop_victim_hit1 = snoop_hit1 & ~(snoop_victim_row & ~fill_way);
++    wire snoop_hit = (snoop_hit0 & ~(snoop_victim_row & fill_way)) | snoop_victim_hit1 | snoop_fill_hit;
+     wire snoop_hit_way = snoop_fill_hit ? fill_way : snoop_victim_hit1;
+     wire fill_word = state == STATE_FILL & l1i_fill_valid;
+     wire snoop_writing = snoop_state == SNOOP_WRITE & ~fill_word;

@@ -1,0 +1,465 @@
+`timescale 1ns/1ps
+module l1i_race_tb;
+    localparam FILL_DELAY = 6;
+
+    reg clock = 0;
+    always #5 clock = ~clock;
+    reg reset_n = 0;
+
+    reg fetch_request = 0;
+    reg [21:2] fetch_address = 0;
+    wire fetch_ready, fetch_hit, fetch_fault, fetch_retry, fetch_retry_drop, l1i_idle;
+    wire [31:0] fetch_instruction;
+    wire [21:2] fetch_retry_address;
+    wire l1i_request_valid, l1i_request_uncached;
+    wire [21:2] l1i_request_address;
+    reg l1i_request_ready = 0;
+    reg l1i_fill_valid = 0;
+    reg [1:0] l1i_fill_index = 0;
+    reg [31:0] l1i_fill_data = 0;
+    reg l1i_fill_error = 0;
+    reg l1i_fill_last = 0;
+    reg snoop_valid = 0;
+    reg [21:2] snoop_address = 0;
+    reg [31:0] snoop_data = 0;
+    reg snoop_poison = 0;
+    wire snoop_ready;
+    wire event_l1i_parity, l1i_hard_error, inject_l1i_taken, sweep_busy;
+    wire [2:0] bist_fail;
+
+    l1i dut (
+        .clock(clock), .reset_n(reset_n),
+        .fetch_request(fetch_request), .fetch_address(fetch_address), .fetch_ready(fetch_ready),
+        .fetch_flush(fetch_retry), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
+        .fetch_fault(fetch_fault), .fetch_retry(fetch_retry), .fetch_retry_address(fetch_retry_address),
+        .fetch_retry_drop(fetch_retry_drop), .l1i_idle(l1i_idle),
+        .l1i_request_valid(l1i_request_valid), .l1i_request_address(l1i_request_address),
+        .l1i_request_uncached(l1i_request_uncached), .l1i_request_ready(l1i_request_ready),
+        .l1i_fill_valid(l1i_fill_valid), .l1i_fill_index(l1i_fill_index), .l1i_fill_data(l1i_fill_data),
+        .l1i_fill_error(l1i_fill_error), .l1i_fill_last(l1i_fill_last),
+        .snoop_valid(snoop_valid), .snoop_address(snoop_address), .snoop_data(snoop_data),
+        .snoop_poison(snoop_poison), .snoop_ready(snoop_ready),
+        .event_l1i_parity(event_l1i_parity), .l1i_hard_error(l1i_hard_error),
+        .inject_l1i_next(1'b0), .inject_l1i_sticky(1'b0), .inject_l1i_taken(inject_l1i_taken),
+        .bist_enable(1'b0), .bist_access(1'b0), .bist_write(1'b0), .bist_address(9'd0), .bist_data(1'b0),
+        .bist_compare(1'b0), .bist_clear(1'b0), .bist_fail(bist_fail),
+        .sweep_start(1'b0), .sweep_busy(sweep_busy)
+    );
+
+    // memory image and uncorrectable lines
+    reg [31:0] memory [0:1048575];
+    reg memory_poisoned [0:1048575];
+    reg bad_line [0:262143];
+    integer i;
+    initial begin
+        for (i = 0; i < 1048576; i = i + 1) begin
+            memory[i] = 32'h1000_0000 ^ i;
+            memory_poisoned[i] = 0;
+        end
+        for (i = 0; i < 262144; i = i + 1) bad_line[i] = 0;
+    end
+
+    function [19:0] word_of(input [11:0] tag, input [5:0] row, input [1:0] word);
+        word_of = {tag, row, word};
+    endfunction
+
+    // window monitors
+    integer e11_windows = 0;
+    integer e12_windows = 0;
+    integer refills = 0;
+    always @(posedge clock) begin
+        if (dut.state == 3'd4 && dut.fill_error_seen && dut.snoop_state == 2'd3) e11_windows = e11_windows + 1;
+        if (dut.snoop_state == 2'd2 && dut.refill_active && dut.snoop_hold_address[9:4] == dut.retry_address[9:4]
+            && (dut.fill_way ? dut.snoop_hit1 : dut.snoop_hit0)) e12_windows = e12_windows + 1;
+    end
+
+    // snoop plan, started a set number of cycles after a request is accepted
+    event accepted;
+    event requested;
+    integer request_delay = 0;
+    reg plan_on_request = 0;
+    reg plan_poison = 0;
+    integer plan_count = 0;
+    integer plan_cycle = 0;
+    reg [19:0] plan_address [0:1];
+    reg [31:0] plan_data [0:1];
+
+    integer handshake_state = 0;
+    task automatic do_snoop(input [19:0] address, input [31:0] data, input poison);
+        begin
+            snoop_valid = 1;
+            snoop_address = address;
+            snoop_data = data;
+            snoop_poison = poison;
+            #4;
+            while (!snoop_ready) begin
+                @(negedge clock);
+                #4;
+            end
+            memory[address] = data;
+            memory_poisoned[address] = poison;
+            handshake_state = dut.state;
+            @(posedge clock);
+            #1 snoop_valid = 0;
+            snoop_poison = 0;
+        end
+    endtask
+
+    task automatic run_plan;
+        integer step;
+        begin
+            repeat (plan_cycle) @(negedge clock);
+            for (step = 0; step < plan_count; step = step + 1) begin
+                do_snoop(plan_address[step], plan_data[step], plan_poison);
+                if (step + 1 < plan_count) @(negedge clock);
+            end
+            plan_count = 0;
+        end
+    endtask
+
+    always begin
+        @(accepted);
+        if (plan_count > 0 && !plan_on_request) run_plan;
+    end
+
+    always begin
+        @(requested);
+        if (plan_count > 0 && plan_on_request) run_plan;
+    end
+
+    // refill responder, the words 0 to 3 in consecutive cycles as S_FORWARD sends them
+    reg [19:0] request_word;
+    reg request_uncached;
+    integer word_index;
+    integer k;
+    always begin
+        @(negedge clock);
+        if (l1i_request_valid) begin
+            request_word = l1i_request_address;
+            request_uncached = l1i_request_uncached;
+            -> requested;
+            repeat (request_delay) @(negedge clock);
+            l1i_request_ready = 1;
+            @(negedge clock);
+            l1i_request_ready = 0;
+            refills = refills + 1;
+            -> accepted;
+            repeat (FILL_DELAY - 1) @(negedge clock);
+            if (request_uncached) begin
+                l1i_fill_valid = 1;
+                l1i_fill_index = request_word[1:0];
+                l1i_fill_data = memory[request_word];
+                l1i_fill_error = memory_poisoned[request_word] | bad_line[request_word[19:2]];
+                l1i_fill_last = 1;
+                @(negedge clock);
+            end else begin
+                for (word_index = 0; word_index < 4; word_index = word_index + 1) begin
+                    l1i_fill_valid = 1;
+                    l1i_fill_index = word_index;
+                    l1i_fill_data = memory[{request_word[19:2], word_index[1:0]}];
+                    l1i_fill_error = bad_line[request_word[19:2]] | memory_poisoned[{request_word[19:2], word_index[1:0]}];
+                    l1i_fill_last = word_index == 3;
+                    @(negedge clock);
+                end
+            end
+            l1i_fill_valid = 0;
+            l1i_fill_last = 0;
+            l1i_fill_error = 0;
+        end
+    end
+
+    // one fetch, result in F3
+    task automatic fetch_once(input [19:0] address, output hit, output fault, output [31:0] data);
+        begin
+            @(negedge clock);
+            fetch_request = 1;
+            fetch_address = address;
+            #4;
+            while (!fetch_ready) begin
+                @(negedge clock);
+                #4;
+            end
+            @(posedge clock);
+            #1 fetch_request = 0;
+            @(posedge clock);
+            #4;
+            hit = fetch_hit;
+            fault = fetch_fault;
+            data = fetch_instruction;
+        end
+    endtask
+
+    // fetch until a hit or a fault, as the core does after each retry
+    task automatic fetch_word(input [19:0] address, output hit, output fault, output [31:0] data, output integer tries);
+        reg h, f;
+        reg [31:0] d;
+        begin
+            tries = 0;
+            h = 0;
+            f = 0;
+            while (!h && !f && tries < 6) begin
+                fetch_once(address, h, f, d);
+                tries = tries + 1;
+                if (!h && !f) begin
+                    @(negedge clock);
+                    while (!(dut.state == 0 && !fetch_retry && dut.snoop_state == 0)) @(negedge clock);
+                end
+            end
+            hit = h;
+            fault = f;
+            data = d;
+        end
+    endtask
+
+    task automatic wait_plan;
+        begin
+            while (plan_count != 0 || snoop_valid || dut.state != 0 || dut.snoop_state != 0 || fetch_retry) @(negedge clock);
+        end
+    endtask
+
+    integer failures = 0;
+    task automatic expect_word(input [8*48-1:0] label, input [19:0] address, input expect_fault);
+        reg h, f;
+        reg [31:0] d;
+        integer tries;
+        begin
+            fetch_word(address, h, f, d, tries);
+            if (expect_fault) begin
+                if (f) $display("  ok    %0s: 0x%05x faults", label, address);
+                else begin
+                    $display("  FAIL  %0s: 0x%05x gives 0x%08x (hit %0d), expected a fault", label, address, d, h);
+                    failures = failures + 1;
+                end
+            end else begin
+                if (h && d == memory[address] && !memory_poisoned[address])
+                    $display("  ok    %0s: 0x%05x gives 0x%08x after %0d fetches", label, address, d, tries);
+                else begin
+                    $display("  FAIL  %0s: 0x%05x gives 0x%08x (hit %0d fault %0d), memory holds 0x%08x", label, address, d, h, f, memory[address]);
+                    failures = failures + 1;
+                end
+            end
+        end
+    endtask
+
+    task automatic expect_cached_word(input [8*48-1:0] label, input [19:0] address);
+        integer refills_seen;
+        begin
+            refills_seen = refills;
+            expect_word(label, address, 0);
+            if (refills != refills_seen) begin
+                $display("  FAIL  %0s: 0x%05x needed a refill, the store did not update the cached copy", label, address);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    task automatic restart;
+        begin
+            reset_n = 0;
+            for (i = 0; i < 1048576; i = i + 1) begin
+                memory[i] = 32'h1000_0000 ^ i;
+                memory_poisoned[i] = 0;
+            end
+            for (i = 0; i < 262144; i = i + 1) bad_line[i] = 0;
+            repeat (3) @(negedge clock);
+            reset_n = 1;
+            @(negedge clock);
+            while (sweep_busy) @(negedge clock);
+        end
+    endtask
+
+    task automatic poke_tag(input way, input [5:0] row, input [11:0] tag, input valid);
+        reg [13:0] entry;
+        begin
+            entry = {tag, valid, ^{tag, valid}};
+            if (way) dut.u_tag.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row][45:32] = entry;
+            else dut.u_tag.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row][13:0] = entry;
+        end
+    endtask
+
+    integer cycle;
+    integer windows_before;
+    reg h, f;
+    reg [31:0] d;
+    integer tries;
+    localparam [5:0] ROW = 6'h05;
+    localparam LAST_WORD = FILL_DELAY + 2;
+    localparam [5:0] OTHER_ROW = 6'h06;
+
+    initial begin
+        // a snoop of the old buffer word completes in STATE_TAG of a failed refill
+        $display("e11_buffer");
+        restart;
+        bad_line[{12'h003, ROW}] = 1;
+        expect_word("first failed fill, buffer loaded", word_of(12'h003, ROW, 0), 1);
+        plan_count = 1;
+        plan_cycle = LAST_WORD;
+        plan_address[0] = word_of(12'h003, ROW, 0);
+        plan_data[0] = 32'hBAD0_0011;
+        windows_before = e11_windows;
+        fetch_word(word_of(12'h003, ROW, 1), h, f, d, tries);
+        wait_plan;
+        expect_word("failed word after the snoop in STATE_TAG", word_of(12'h003, ROW, 1), 1);
+        $display("  e11 windows hit: %0d", e11_windows - windows_before);
+
+        // a store to the failed word itself, landing at each cycle of the refill
+        $display("e11_own_word");
+        for (cycle = 0; cycle <= FILL_DELAY + 9; cycle = cycle + 1) begin
+            restart;
+            bad_line[{12'h003, ROW}] = 1;
+            expect_word("first failed fill", word_of(12'h003, ROW, 0), 1);
+            plan_count = 1;
+            plan_cycle = cycle;
+            plan_address[0] = word_of(12'h003, ROW, 1);
+            plan_data[0] = 32'h5700_0000 + cycle;
+            windows_before = e11_windows;
+            fetch_word(word_of(12'h003, ROW, 1), h, f, d, tries);
+            wait_plan;
+            fetch_word(word_of(12'h003, ROW, 1), h, f, d, tries);
+            $display("  store started %2d cycles after acceptance (words at %0d to %0d), state %0d at handshake: fetch %s, e11 window %0d",
+                     cycle, LAST_WORD - 3, LAST_WORD, handshake_state, f ? "faults" : (h ? "hits" : "misses"), e11_windows - windows_before);
+            if (h) $display("    word 0x%08x, memory 0x%08x", d, memory[word_of(12'h003, ROW, 1)]);
+        end
+
+        // two snoops back to back across STATE_TAG
+        $display("back_to_back");
+        restart;
+        bad_line[{12'h003, ROW}] = 1;
+        expect_word("first failed fill", word_of(12'h003, ROW, 0), 1);
+        plan_count = 2;
+        plan_cycle = LAST_WORD;
+        plan_address[0] = word_of(12'h003, ROW, 0);
+        plan_data[0] = 32'hBAD0_0021;
+        plan_address[1] = word_of(12'h003, ROW, 1);
+        plan_data[1] = 32'h600D_0022;
+        fetch_word(word_of(12'h003, ROW, 1), h, f, d, tries);
+        wait_plan;
+        fetch_word(word_of(12'h003, ROW, 1), h, f, d, tries);
+        if (h && d == 32'h600D_0022) $display("  ok    second store reaches the reloaded buffer: 0x%08x", d);
+        else begin
+            $display("  FAIL  second store: hit %0d fault %0d data 0x%08x", h, f, d);
+            failures = failures + 1;
+        end
+
+        // a store to the victim line during the refill, at each cycle
+        $display("e12_victim");
+        for (cycle = 0; cycle <= FILL_DELAY + 6; cycle = cycle + 1) begin
+            restart;
+            expect_word("victim installed", word_of(12'h001, ROW, 0), 0);
+            expect_word("other way installed", word_of(12'h002, ROW, 0), 0);
+            plan_count = 1;
+            plan_cycle = cycle;
+            plan_address[0] = word_of(12'h001, ROW, 2);
+            plan_data[0] = 32'hBAD0_1200 + cycle;
+            windows_before = e12_windows;
+            $display("  store to the victim started %0d cycles after acceptance", cycle);
+            fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+            wait_plan;
+            if (dut.fill_way != 0) $display("  note: fill way %0d", dut.fill_way);
+            expect_word("new line after the refill", word_of(12'h003, ROW, 0), 0);
+            for (k = 1; k < 4; k = k + 1) expect_word("new line after the refill", word_of(12'h003, ROW, k), 0);
+            $display("  e12 windows hit: %0d", e12_windows - windows_before);
+            expect_word("victim refetched after its eviction", word_of(12'h001, ROW, 2), 0);
+            expect_word("other way", word_of(12'h002, ROW, 0), 0);
+        end
+
+        // a victim snooped again straight after the refill, through the shortcut
+        $display("victim_twice");
+        restart;
+        expect_word("victim installed", word_of(12'h001, ROW, 0), 0);
+        expect_word("other way installed", word_of(12'h002, ROW, 0), 0);
+        plan_count = 2;
+        plan_cycle = LAST_WORD - 1;
+        plan_address[0] = word_of(12'h001, ROW, 2);
+        plan_data[0] = 32'hBAD0_1301;
+        plan_address[1] = word_of(12'h001, ROW, 3);
+        plan_data[1] = 32'hBAD0_1302;
+        fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+        wait_plan;
+        for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
+        @(negedge clock);
+        do_snoop(word_of(12'h001, ROW, 2), 32'hBAD0_1303, 0);
+        for (k = 0; k < 4; k = k + 1) expect_word("new line after a later victim store", word_of(12'h003, ROW, k), 0);
+
+        // stores to the fill way at another row, and to the other way at the refill's row
+        $display("other_rows");
+        for (cycle = 0; cycle <= FILL_DELAY + 6; cycle = cycle + 3) begin
+            restart;
+            expect_word("victim", word_of(12'h001, ROW, 0), 0);
+            expect_word("other way", word_of(12'h002, ROW, 0), 0);
+            expect_word("fill way, other row", word_of(12'h004, OTHER_ROW, 0), 0);
+            expect_word("other way, other row", word_of(12'h005, OTHER_ROW, 0), 0);
+            plan_count = 2;
+            plan_cycle = cycle;
+            plan_address[0] = word_of(12'h004, OTHER_ROW, 1);
+            plan_data[0] = 32'h600D_1401;
+            plan_address[1] = word_of(12'h002, ROW, 1);
+            plan_data[1] = 32'h600D_1402;
+            $display("  stores started %0d cycles after acceptance", cycle);
+            fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+            wait_plan;
+            expect_cached_word("fill way, other row, stored", word_of(12'h004, OTHER_ROW, 1));
+            expect_cached_word("other way, refill row, stored", word_of(12'h002, ROW, 1));
+            for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
+        end
+
+        // a duplicate tag in the two ways of the refill's row, as only a double upset could leave
+        $display("duplicate_tag");
+        restart;
+        expect_word("way 0", word_of(12'h001, ROW, 0), 0);
+        expect_word("way 1", word_of(12'h002, ROW, 0), 0);
+        expect_word("toggle the replacement way", word_of(12'h004, OTHER_ROW, 0), 0);
+        poke_tag(0, ROW, 12'h002, 1);
+        plan_count = 1;
+        plan_cycle = LAST_WORD - 2;
+        plan_address[0] = word_of(12'h002, ROW, 1);
+        plan_data[0] = 32'hBAD0_1501;
+        fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+        wait_plan;
+        $display("  fill way %0d", dut.fill_way);
+        for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
+
+        // a store to the victim while the request waits in STATE_REQUEST, plain and poisoned
+        $display("victim_in_request");
+        for (cycle = 0; cycle < 2; cycle = cycle + 1) begin
+            restart;
+            expect_word("victim installed", word_of(12'h001, ROW, 0), 0);
+            expect_word("other way installed", word_of(12'h002, ROW, 0), 0);
+            request_delay = 8;
+            plan_on_request = 1;
+            plan_poison = cycle;
+            plan_count = 1;
+            plan_cycle = 2;
+            plan_address[0] = word_of(12'h001, ROW, 2);
+            plan_data[0] = 32'hBAD0_1600 + cycle;
+            fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+            wait_plan;
+            $display("  %0s store, state %0d at handshake", cycle ? "poisoned" : "plain", handshake_state);
+            request_delay = 0;
+            plan_on_request = 0;
+            plan_poison = 0;
+            for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
+            expect_word("victim refetched", word_of(12'h001, ROW, 2), cycle);
+            expect_word("other way", word_of(12'h002, ROW, 0), 0);
+        end
+
+        // a store to the line just refilled, once the refill is over
+        $display("refilled_line");
+        restart;
+        expect_word("victim", word_of(12'h001, ROW, 0), 0);
+        expect_word("other way", word_of(12'h002, ROW, 0), 0);
+        expect_word("new line", word_of(12'h003, ROW, 0), 0);
+        @(negedge clock);
+        do_snoop(word_of(12'h003, ROW, 1), 32'h600D_1701, 0);
+        expect_cached_word("new line, stored after the refill", word_of(12'h003, ROW, 1));
+
+        $display("RESULT %0d failures", failures);
+        $finish;
+    end
+
+    initial begin
+        #20000000;
+        $display("RESULT time-out");
+        $finish;
+    end
+endmodule
