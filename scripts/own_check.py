@@ -214,7 +214,11 @@ def verilate(top, sources, work, binary, flags=(), timeout=3600):
     if executable.exists() and stamp.exists() and stamp.read_text() == key:
         return executable
     stamp.unlink(missing_ok=True)
+    # The bench's test sequence becomes one C++ coroutine of about 40 MB of source, which g++
+    # compiled for over 20 minutes at -Os and at -O1 alike. The sign-off bench compiles that
+    # function unoptimized, and so do these builds.
     command = ["verilator", "--binary", "--timing", "-j", THREADS, "--threads", "1",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-ASSIGNIN",
                "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT", "-Wno-SPECIFYIGN",
                "--timescale", "1ns/1ps", "-DFUNCTIONAL", "--output-split", "20000",
