@@ -272,12 +272,12 @@ Release 1.1 sends ``snoop_poison`` (``commit_rmw & sub_poison``) from ``order_un
      - high
      - Release 1.0: a whole-word snoop that completes in the cycle of a failed fill's ``STATE_TAG`` reloads the word buffer after the tag branch has set it for the failed word. The buffer then holds the store's data under the failed word's address with no fault, and a fetch of the failed word executes it.
      - Open in release 1.1, which does not change that path. Closed in release 1.2, where the snoop does not update the buffer in the cycle it is reloaded (G1).
-     - block bench e11_buffer
+     - block bench e11_buffer (``make eco2-unit-case``)
    * - E12
      - high
      - Release 1.0: a store to a line that is the victim of an L1I refill, snooped during ``STATE_FILL``, hits the victim's still valid tag and writes after the fill burst into the refilled way's row, over the new line's word, with good parity.
      - Open in release 1.1. Closed in release 1.2, where a tag hit in the fill way at the refill's row counts as a miss (G4).
-     - block bench e12_victim
+     - ``+test=rmw`` run l1i_race_victim; block bench e12_victim
    * - E13
      - low
      - The poison inverts ``c[0]`` and ``c[1]``, so one more upset of either bit turns the word into a single error that is corrected with the merged data, and a later upset of several data bits can give a miscorrection. The Ordering model's rule that only a clean whole-word write clears the poison then does not hold.
@@ -307,7 +307,7 @@ Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update
      - none
      - A whole-word store to B completes in ``SNOOP_WRITE`` in the ``STATE_TAG`` cycle that reloads the buffer for X. Only a snoop write can complete then, because no snoop starts while ``tag_write_wanted`` is set and a snoop in ``SNOOP_WAIT`` or ``SNOOP_COMPARE`` holds ``buffer_reload`` low. So ``buffer_reload`` blocks exactly the snoops that compared against the outgoing ``buffer_address``. The blocked update never concerns X, since a fetch that finds its word in the buffer never misses.
      - Holds. Release 1.1 executes the stored word at X, and release 1.2 takes the fault.
-     - block bench e11_buffer
+     - block bench e11_buffer; ``+test=rmw`` run l1i_race_buffer guards the path, but the pins cannot bring the store into ``STATE_TAG``
    * - G2
      - none
      - A snoop and a fill completing in one cycle in the other states. ``STATE_IDLE`` and ``STATE_REQUEST`` carry no fill word. ``STATE_INVALIDATE`` before an uncached read readdresses the buffer with ``buffer_valid`` and ``buffer_written`` low, so a snoop of the old word then writes data that the uncached word replaces. In ``STATE_FILL`` a fill word holds snoop writes off, so only a compare miss completes with a word, and it updates the old, still valid buffer entry. ``buffer_reload`` is low in all of them, and ``refill_active`` is low for an uncached read.
@@ -322,7 +322,7 @@ Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update
      - none
      - A store to V during ``STATE_REQUEST``, ``STATE_FILL`` or ``STATE_TAG`` of the refill of L. The hit in the fill way is masked, and the snoop completes in ``SNOOP_COMPARE`` as a miss with no write. V is evicted in every case, because a cached refill always passes ``STATE_TAG``, which writes the fill way's tag at that row, and only a core reset ends a refill sooner. No fetch issues between the refill start and ``STATE_IDLE``, so the stale copy of V cannot be read. A refetch of V refills it from the L2, which took the store before acceptance.
      - Holds. Release 1.1 wrote the store over word 2 of L with good parity when it started 2 to 8 cycles after the request was accepted.
-     - block bench e12_victim (13 start cycles), victim_in_request, victim_twice
+     - ``+test=rmw`` run l1i_race_victim (7 of 12 variants fail on release 1.1); block bench e12_victim (13 start cycles), victim_in_request, victim_twice
    * - G5
      - none
      - Snoops that must stay hits during a refill: a line of the fill way at another row, the other way's line at the refill's row, and L itself. ``snoop_victim_row`` compares row bits 9 to 4 only and needs ``refill_active``, the other way is never masked, and ``snoop_fill_hit`` with ``fill_written`` is unchanged. A store to L after the refill hits again.
@@ -366,5 +366,5 @@ Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update
    * - G13
      - low
      - The mask adds a gate after the tag compare, on the path from the tag macro through ``snoop_hit`` and ``snoop_ready`` into ``order_unit``, the path of E14. Its other inputs come from registers.
-     - To be timed.
+     - Holds. The new cells' paths have 0.9 ns of setup slack or more, and the worst setup of release 1.2 is release 1.1's path into ``buffer_data`` (+0.123 ns, run S13).
      - sign-off: timing on release 1.2

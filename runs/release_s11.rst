@@ -298,7 +298,7 @@ top-layer item on the 73 bond pad ports; they are the items under the two rows o
 the store cost, the load hit latency and the die area within their goals. The verdict lines are those of the release check on
 S10.
 
-Release 1.0 is commit cb2f47b, tagged ``v1.0``: the commit that S11 ran, whose committed
+Release 1.0 is commit cb2f47b, the commit that S11 ran, whose committed
 ``runs/signoff.csv`` is the record S11 wrote. The commits after it change only the README,
 ``doc/`` and ``runs/``. The GDS of S11 differs from S10's only in the date fields of its
 library header and of its 361 structure headers; every other record is the same.

@@ -271,7 +271,7 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 60%
    * - S11
      - 3159d8f
-     - the release run, recorded (``make signoff`` from a clean checkout of cb2f47b, tag ``v1.0``)
+     - the release run, recorded (``make signoff`` from a clean checkout of cb2f47b)
      - +0.107 (sign-off, slow corner; 0.000 after the sixth round on the flow's extraction)
      - 0
      - met in every mode and corner (+0.149)
@@ -288,6 +288,16 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0
      - 0 (router); 0 (DRC)
      - 909,160
+     - 60%
+   * - S13
+     - 3159d8f, ``eco/eco1.patch`` and ``eco/eco2.patch``
+     - release 1.2, recorded (``make signoff-eco2`` from an empty build folder, 1.0 and 1.1 built in the same run from their committed files, checkout 4da5024)
+     - +0.123 (sign-off, slow corner)
+     - 0
+     - met in every mode and corner (+0.117)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 909,339
      - 60%
 
 The records below cover the runs that decided something.
@@ -310,3 +320,4 @@ The records below cover the runs that decided something.
    closure_s9
    release_s11
    eco1
+   eco2

@@ -10,7 +10,7 @@ error injection and the memory BIST start. The chip is implemented flat, pad rin
 
 ![routed layout of run S11, release 1.0](doc/images/layout.png)
 
-Release 1.0 is tag `v1.0`, commit cb2f47b. It is not signed off: it ends in SIGNOFF OPEN on the
+Release 1.0 is commit cb2f47b. It is not signed off: it ends in SIGNOFF OPEN on the
 two misses that its sign-off plan allows, and nothing else. Run S11 is `make signoff` from a
 clean checkout of that commit with an empty build folder (`runs/release_s11.rst`), recorded in
 `runs/signoff.csv`: 27 classes passed, and routing and electrical stay open on their two pending
@@ -30,10 +30,19 @@ freeze.
 |---|---|---|---|---|---|
 | 1.0 | cb2f47b | first release | SIGNOFF OPEN, 27 passed, open only on R11 and the top-layer tool row | S11 (`runs/release_s11.rst`) | `make signoff` |
 | 1.1 | 133583a | ECO on 1.0's routed database: a poisoned read-modify-write leaves the L1I copy with inverted parity, so a fetch of it faults (`eco/eco1.patch`, `eco/eco1.tcl`); 9 cells added, none moved, 21 nets rerouted | SIGNOFF OPEN on `signoff/pyrite_eco1.toml`, 27 passed, open only on the same two rows; `frozen` and `equiv` pass | S12 (`runs/eco1.rst`) | `make signoff-eco1` |
+| 1.2 | 4da5024 (own checks 5777db2) | ECO on 1.1's routed database: a store to the victim of an L1I refill no longer reaches the new line, and a store completing as a failed refill reloads the word buffer no longer replaces the failed word (review findings E11 and E12; `eco/eco2.patch`, `eco/eco2.tcl`); 8 cells added, none moved, 29 nets rerouted (21 changed, 8 moved by the router) | SIGNOFF OPEN on `signoff/pyrite_eco2.toml`, 29 passed, open only on the same two rows; `lock`, `frozen`, `equiv` and `faults` pass | S13 (`runs/eco2.rst`) | `make signoff-eco2` |
 
 Release 1.1's figures match 1.0's in the table below except setup (+0.105 ns against +0.107)
 and hold (+0.133 ns against +0.149, on the new path into the L1I data macro), bench runs (17
-of 17) and mutants (27 of 30), all from S12. Neither release is signed off.
+of 17) and mutants (27 of 30), all from S12. Release 1.2's run S13 built 1.0, 1.1 and 1.2 in
+one empty build folder from committed files. It gives setup +0.123 ns and hold +0.117 ns, bench
+runs 17 of 17, gate-level runs 24 of 24, mutants 26 of 30 (control 17 of 20) and coverage 97.6%
+and 96.9%, with its other figures in `runs/eco2.rst`. S13's own rebuild of 1.1 reads +0.124 and +0.117
+ns, so the ECO of 1.2 costs 1 ps of setup; the rebuild does not repeat S11 and S12 exactly
+(`runs/eco2.rst`). `signoff run --release` on S13 fails on exactly the two allowed rows. S13's sign-off run is
+of commit 4da5024. Its own checks stopped on a bench build that g++ had not finished after
+25 minutes, and ran again, all passing, after commit 5777db2 built those benches unoptimized,
+so they are of 5777db2 (`runs/eco2.rst`). No release is signed off.
 
 ## Targets and results
 
@@ -82,9 +91,10 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/pyrite.toml --only lock,design,bench,coverage,mutants`, the flow
-through placement with the floorplan and scan check (`make ci-flow`), and `signoff run --early`
-on the placed database. Other targets:
+It runs `signoff run signoff/pyrite.toml --only lock,design,bench,coverage,mutants`, the
+benches of the patched copies of releases 1.1 and 1.2 with the proof of 1.1 and the L1I block
+bench of 1.2 (each with its bad case), the flow through placement with the floorplan and scan
+check (`make ci-flow`), and `signoff run --early` on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
@@ -98,6 +108,8 @@ on the placed database. Other targets:
 | `make bist-netlist` | the bench's BIST run and a faulted BIST run on the final netlist (zero-delay) |
 | `make signoff-eco1` | release 1.0's views, the ECO of release 1.1 and its views, `signoff run signoff/pyrite_eco1.toml`, the own checks, power reports, IR map and netlist BIST on 1.1 (2 h 28 min in run S12 with 1.0 reused) |
 | `make eco1-bench`, `eco1-proof`, `eco1-proof-case`, `eco1-model` | the bench of release 1.1's patched copy, the induction proof that no L1I fill word meets a poisoned snoop and its bad case, and the ordering models of 1.1 |
+| `make signoff-eco2` | releases 1.0 and 1.1 as above, the ECO of release 1.2 and its views, `signoff run signoff/pyrite_eco2.toml`, the own checks, power reports, IR map and netlist BIST on 1.2 (run S13: 1 h 21 min to 1.1's views, then 53 min to the sign-off verdict and 27 min of own checks) |
+| `make eco2-bench`, `eco2-unit`, `eco2-unit-case`, `eco2-model`, `eco2-lint`, `eco2-picture` | the bench of release 1.2's patched copy, the L1I block bench on 1.2 and on 1.1 (which must fail), the ordering models and lint of 1.2, and its layout pictures |
 | `make own-checks-cases` | each own check against its bad case |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 17 minutes) |
 | `make lint` | Verilator lint of the RTL |
@@ -140,13 +152,24 @@ In short:
   behaviour, since the CSR write port never takes the address of an unimplemented CSR.
 - Release 1.0 only: a read-modify-write whose read is uncorrectable snoops the merged word into
   the L1I copy with good parity. Release 1.1 closes this (run S12, `+test=rmw`).
-- Review findings E11 and E12 (Design review, section Release 1.1) are faults of both releases
-  found by reasoning and not yet tested: a whole-word snoop in the cycle of a failed fill's tag
-  write can give the word buffer another word's data without a fault, and a snoop to the victim
-  line of an L1I refill can overwrite the new line's word. E13: a poisoned word loses its
+- Review findings E11 and E12 are faults of releases 1.0 and 1.1, closed in release 1.2 (run
+  S13): a store completing as a failed refill reloaded the word buffer gave it another word's
+  data without a fault, and a store to the victim of an L1I refill could overwrite the new
+  line's word. E12 is made from the pins (`+test=rmw`, l1i_race_victim, 7 of 12 variants fail
+  on 1.1). E11 is not: the pins cannot bring a store into the refill's tag cycle, so only the
+  L1I block bench (`make eco2-unit-case`) shows it on 1.1. E13: a poisoned word loses its
   poison after one more upset of `c[0]` or `c[1]`.
-- Release 1.1's worst hold is +0.133 ns at the fast corner, on its new path from `sub_poison`
-  to the L1I way 0 data macro through one delay cell.
+- In every release a store to the word whose failed L1I refill is still running leaves that
+  fetch's access fault standing, though memory holds the stored word (review finding G3), and
+  each further fetch of a failed line refills it again and counts once more in
+  `COUNT_ECC_UNCORRECTABLE`.
+- The worst hold of releases 1.1 and 1.2 is +0.117 ns at the fast corner in S13 (+0.133 ns in
+  S12), on 1.1's path from `sub_poison` to the L1I way 0 data macro through one delay cell.
+- S13's rebuild of releases 1.0 and 1.1 differs from S11 and S12 (1.0 setup +0.127 against
+  +0.107 ns, hold +0.140 against +0.149), although the stages ran at the same thread count from
+  the same files. The cause was not found.
+- Duplicates: `eco/eco_edit.tcl` repeats the placement and routing steps of `eco/eco1.tcl`,
+  which stays as released so that release 1.1 does not rebuild.
 - The bench accepts 1 to 2 L2 parity counts for each L1 refill of an injected L2 line, because
   the specification leaves open whether the second double word is read after the first fails.
   The ordering model's counterexample T2 has no bench test, since the pins cannot produce it.
