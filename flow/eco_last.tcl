@@ -115,8 +115,11 @@ proc macro_input_limits {} {
 # Each SRAM input whose slew on extracted wires is above this share of its limit gets a larger
 # driver, in place. In run S9 the fifth round left every SRAM input within its limit, and the
 # sixth round's route of the macro pin nets took L1I way 0's A_BIST_WEN from within it to
-# 0.5962 ns against 0.5952 ns.
-set macro_slew_share 0.85
+# 0.5962 ns against 0.5952 ns. With a share of 0.85 the same pin went from 0.503 ns (0.845 of
+# its limit, so left as it was) to 0.630 ns in run S14, on 15% more wire. The route of this
+# round raised no SRAM input that stood above half its limit by more than 30% in runs S13 and
+# S14 (426 such pins in S14), so drivers are sized from 0.75 of the limit, which leaves a third.
+set macro_slew_share 0.75
 proc size_up_macro_inputs {margin} {
     set db [ord::get_db]
     set block [ord::get_db_block]
