@@ -225,10 +225,10 @@ Runs and tests
      - ``core_rst_n`` pulsed at the read and then at the merged write, and a clean run after. After each restart the program runs again from the start, the merged write is either discarded or complete in memory, and the last run must end as l1i_rmw_poison.
    * - l1i_rmw_refill_first
      - ``+test=rmw``, run rmw_refill_first (release 1.2)
-     - The byte store of l1i_rmw_poison sits among dependent loads and CSR reads that fall through into the poisoned word, which begins its L1I line, so the refill from memory is accepted before the store reaches the ordering unit, in four variants. The bench reports the order from the bus, and all four put the refill first. The fall-through and a jump to the word ten instructions later must both end in an instruction access fault, memory must hold the merged word poisoned after one single-word read, and ``COUNT_ECC_UNCORRECTABLE`` must be two for the read-modify-write and one for each fill of the line after the checkpoint. Release 1.1 passes it too, since its poisoned write arrives after the refill.
+     - The byte store of l1i_rmw_poison sits among dependent loads and CSR reads that fall through into the poisoned word, which begins its L1I line, so the refill from memory is accepted before the store reaches the ordering unit, in four variants. The bench reports the order from the bus, and all four put the refill first. The fall-through and a jump to the word ten instructions later must both end in an instruction access fault, memory must hold the merged word poisoned after one single-word read, and ``COUNT_ECC_UNCORRECTABLE`` must be two for the read-modify-write and one for each fill of the line after the checkpoint. Releases 1.0 and 1.1 pass it too (run S14, ``runs/eco2_release.rst``), so it does not tell them apart: a refill after the checkpoint reads the uncorrectable word, so the L1I holds no valid copy of the line for release 1.0's poisoned snoop to write with good parity.
    * - l1i_race_victim
      - ``+test=rmw``, run l1i_race_victim (release 1.2)
-     - Lines of one L1I set are fetched in turn, so that the refill of line N, which the L2 holds, replaces line V. The code then falls through into N with a word store to V, at the offset of N's third word, among the instructions fetched ahead of the miss. Twelve variants of the instructions ahead of the store move its snoop from seven cycles before N's first fill word to that word. N's word must run as N's own instruction, and memory must hold the stored word. Release 1.1 runs the stored word wherever the snoop starts three cycles or less before the first fill word (seven of the twelve variants).
+     - Lines of one L1I set are fetched in turn, so that the refill of line N, which the L2 holds, replaces line V. The code then falls through into N with a word store to V, at the offset of N's third word, among the instructions fetched ahead of the miss. Twelve variants of the instructions ahead of the store move its snoop from seven cycles before N's first fill word to that word. N's word must run as N's own instruction, and memory must hold the stored word. Release 1.1 runs the stored word wherever the snoop starts three cycles or less before the first fill word (seven of the twelve variants). Release 1.0 runs it in eight (run S14).
    * - l1i_race_buffer
      - ``+test=rmw``, run l1i_race_buffer (release 1.2)
      - A jump to word 2 of a line whose fill is uncorrectable faults, and the fetch behind it leaves word 3 faulted in the word buffer. The code then falls through into word 0 with a word store to word 3 among the instructions fetched ahead of the miss, in twelve variants. The fetch of word 0 must fault, memory must hold the stored word, and ``COUNT_ECC_UNCORRECTABLE`` must be one for each fill of the line after the checkpoint. The store cannot be brought into the refill's ``STATE_TAG`` cycle from the pins, because the refill reads memory and at most seven instructions are in flight behind the miss, so its snoop comes at least 31 cycles before the first fill word. The run guards the path and passes on release 1.1 as well. The block bench (L1I races, below) makes the race.

@@ -299,6 +299,26 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router); 0 (DRC)
      - 909,339
      - 60%
+   * - S14
+     - 3159d8f, ``eco/eco1.patch`` and ``eco/eco2.patch``
+     - release 1.2, recorded (``make signoff-eco2`` from a clean checkout of 2b0b0f3 with an empty build folder); SIGNOFF FAIL on one SRAM input's slew, 0.6296 ns against 0.5952 ns, left by release 1.0's last ECO round
+     - +0.101 (sign-off, slow corner)
+     - 0
+     - met in every mode and corner (+0.126)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 909,198
+     - 60%
+   * - S15
+     - 3159d8f, ``eco/eco1.patch`` and ``eco/eco2.patch``
+     - release 1.2, recorded (``make signoff-eco2`` from a clean checkout of 07bc8f9 with a copy of S14's build folder, from release 1.0's last ECO round on); SIGNOFF OPEN on the two allowed rows
+     - +0.101 (sign-off, slow corner)
+     - 0
+     - met in every mode and corner (+0.116)
+     - 0
+     - 0 (router); 0 (DRC)
+     - 909,343
+     - 60%
 
 The records below cover the runs that decided something.
 
@@ -321,3 +341,4 @@ The records below cover the runs that decided something.
    release_s11
    eco1
    eco2
+   eco2_release

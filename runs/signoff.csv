@@ -49,16 +49,16 @@ pyrite_eco2,bench_partial_end_ns,23212.3
 pyrite_eco2,bench_partial_start_ns,7807.1
 pyrite_eco2,bench_workload_end_ns,76752.3
 pyrite_eco2,bench_workload_start_ns,56112.3
-pyrite_eco2,cell_area_um2,909339
+pyrite_eco2,cell_area_um2,909343
 pyrite_eco2,core_area_um2,3.51518e+06
 pyrite_eco2,die_area_um2,7.29e+06
 pyrite_eco2,excepted_endpoints,24462
 pyrite_eco2,exceptions,26
-pyrite_eco2,hold_slack_ns,0.116827
+pyrite_eco2,hold_slack_ns,0.116444
 pyrite_eco2,max_delays_ns,72.695
 pyrite_eco2,period_ns,8.695
-pyrite_eco2,power_mw,97.1517
-pyrite_eco2,setup_slack_ns,0.123469
+pyrite_eco2,power_mw,97.1548
+pyrite_eco2,setup_slack_ns,0.101345
 pyrite_eco2,synth_cells,41043
 pyrite_eco2,timed_endpoints,49581
-pyrite_eco2,wire_length_um,4.18923e+06
+pyrite_eco2,wire_length_um,4.18919e+06

@@ -20,8 +20,9 @@ clock insertion and skew, power ratios, signal layers and the floorplan. The two
 `signoff/pending` and below, are the `mem_dq` pad load of review finding R11 and the routing
 check's top-layer item, which is open as a fault of the check. `signoff run --release` on S11
 fails on exactly those two rows. S11 repeats the earlier run S10 (`runs/closure_s9.rst`) in
-every recorded figure. The commits after cb2f47b change only this file, `doc/` and `runs/`. The
-RTL is frozen at 219bd91; the three changes since are listed in the specification, section RTL
+every recorded figure. Of release 1.0's flow, the commits after cb2f47b change only the last
+ECO round's SRAM slew margin (07bc8f9, below); the rest are the ECO releases' files and
+targets and the own checks' bench builds. The RTL is frozen at 219bd91; the three changes since are listed in the specification, section RTL
 freeze.
 
 ## Releases
@@ -30,19 +31,26 @@ freeze.
 |---|---|---|---|---|---|
 | 1.0 | cb2f47b | first release | SIGNOFF OPEN, 27 passed, open only on R11 and the top-layer tool row | S11 (`runs/release_s11.rst`) | `make signoff` |
 | 1.1 | 133583a | ECO on 1.0's routed database: a poisoned read-modify-write leaves the L1I copy with inverted parity, so a fetch of it faults (`eco/eco1.patch`, `eco/eco1.tcl`); 9 cells added, none moved, 21 nets rerouted | SIGNOFF OPEN on `signoff/pyrite_eco1.toml`, 27 passed, open only on the same two rows; `frozen` and `equiv` pass | S12 (`runs/eco1.rst`) | `make signoff-eco1` |
-| 1.2 | 4da5024 (own checks 5777db2) | ECO on 1.1's routed database: a store to the victim of an L1I refill no longer reaches the new line, and a store completing as a failed refill reloads the word buffer no longer replaces the failed word (review findings E11 and E12; `eco/eco2.patch`, `eco/eco2.tcl`); 8 cells added, none moved, 29 nets rerouted (21 changed, 8 moved by the router) | SIGNOFF OPEN on `signoff/pyrite_eco2.toml`, 29 passed, open only on the same two rows; `lock`, `frozen`, `equiv` and `faults` pass | S13 (`runs/eco2.rst`) | `make signoff-eco2` |
+| 1.2 | 4da5024 (run S15 at 07bc8f9) | ECO on 1.1's routed database: a store to the victim of an L1I refill no longer reaches the new line, and a store completing as a failed refill reloads the word buffer no longer replaces the failed word (review findings E11 and E12; `eco/eco2.patch`, `eco/eco2.tcl`); 8 cells added, none moved, 29 nets rerouted (21 changed, 8 moved by the router) | SIGNOFF OPEN on `signoff/pyrite_eco2.toml`, 29 passed, open only on the same two rows; `lock`, `frozen`, `equiv` and `faults` pass | S13 (`runs/eco2.rst`); S15, the whole chain at 07bc8f9 (`runs/eco2_release.rst`) | `make signoff-eco2` |
 
 Release 1.1's figures match 1.0's in the table below except setup (+0.105 ns against +0.107)
 and hold (+0.133 ns against +0.149, on the new path into the L1I data macro), bench runs (17
 of 17) and mutants (27 of 30), all from S12. Release 1.2's run S13 built 1.0, 1.1 and 1.2 in
-one empty build folder from committed files. It gives setup +0.123 ns and hold +0.117 ns, bench
-runs 17 of 17, gate-level runs 24 of 24, mutants 26 of 30 (control 17 of 20) and coverage 97.6%
-and 96.9%, with its other figures in `runs/eco2.rst`. S13's own rebuild of 1.1 reads +0.124 and +0.117
-ns, so the ECO of 1.2 costs 1 ps of setup; the rebuild does not repeat S11 and S12 exactly
-(`runs/eco2.rst`). `signoff run --release` on S13 fails on exactly the two allowed rows. S13's sign-off run is
-of commit 4da5024. Its own checks stopped on a bench build that g++ had not finished after
-25 minutes, and ran again, all passing, after commit 5777db2 built those benches unoptimized,
-so they are of 5777db2 (`runs/eco2.rst`). No release is signed off.
+one empty build folder from committed files, and ended in SIGNOFF OPEN on the two allowed rows
+with setup +0.123 ns and hold +0.117 ns (`runs/eco2.rst`), but its sign-off run was of commit
+4da5024 and its own checks of 5777db2. Run S14, `make signoff-eco2` from a clean checkout of
+2b0b0f3 with an empty build folder, ended in SIGNOFF FAIL: its rebuild of release 1.0 left L1I
+way 0's `A_BIST_WEN` at 0.630 ns against its 0.5952 ns slew limit, after the last ECO round's
+route, and both ECOs carried it. Commit 07bc8f9 makes that round size up SRAM input drivers from
+0.75 of their limit instead of 0.85. Run S15 is `make signoff-eco2` on a clean checkout of
+07bc8f9 with a copy of S14's build folder, whose stamps held every stage up to the fifth ECO
+round, so S15 ran release 1.0's last round and everything after it. It ends in SIGNOFF OPEN on
+`pyrite_eco2`, 29 classes passed, open only on the R11 and top-layer rows; `lock`, `frozen`
+(8 cells added, none moved, 29 nets rerouted), `equiv` and `faults` pass, setup is +0.101 ns and
+hold +0.116 ns, and every mode and corner is met; the own checks, power ratios, IR map and
+netlist BIST pass, and `signoff run --release` fails on exactly the two allowed rows (`runs/eco2_release.rst`). From
+07bc8f9 on, a rebuild of release 1.0 differs from S11's, since its last round sizes more
+drivers. No release is signed off.
 
 ## Targets and results
 
@@ -108,7 +116,7 @@ check (`make ci-flow`), and `signoff run --early` on the placed database. Other 
 | `make bist-netlist` | the bench's BIST run and a faulted BIST run on the final netlist (zero-delay) |
 | `make signoff-eco1` | release 1.0's views, the ECO of release 1.1 and its views, `signoff run signoff/pyrite_eco1.toml`, the own checks, power reports, IR map and netlist BIST on 1.1 (2 h 28 min in run S12 with 1.0 reused) |
 | `make eco1-bench`, `eco1-proof`, `eco1-proof-case`, `eco1-model` | the bench of release 1.1's patched copy, the induction proof that no L1I fill word meets a poisoned snoop and its bad case, and the ordering models of 1.1 |
-| `make signoff-eco2` | releases 1.0 and 1.1 as above, the ECO of release 1.2 and its views, `signoff run signoff/pyrite_eco2.toml`, the own checks, power reports, IR map and netlist BIST on 1.2 (run S13: 1 h 21 min to 1.1's views, then 53 min to the sign-off verdict and 27 min of own checks) |
+| `make signoff-eco2` | releases 1.0 and 1.1 as above, the ECO of release 1.2 and its views, `signoff run signoff/pyrite_eco2.toml`, the own checks, power reports, IR map and netlist BIST on 1.2 (run S14 from an empty build folder: 1 h 28 min to 1.0's views, 25 min more to 1.2's, then 39 min to the sign-off verdict and 29 min of checks) |
 | `make eco2-bench`, `eco2-unit`, `eco2-unit-case`, `eco2-model`, `eco2-lint`, `eco2-picture` | the bench of release 1.2's patched copy, the L1I block bench on 1.2 and on 1.1 (which must fail), the ordering models and lint of 1.2, and its layout pictures |
 | `make own-checks-cases` | each own check against its bad case |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 17 minutes) |
@@ -152,8 +160,8 @@ In short:
   behaviour, since the CSR write port never takes the address of an unimplemented CSR.
 - Release 1.0 only: a read-modify-write whose read is uncorrectable snoops the merged word into
   the L1I copy with good parity. Release 1.1 closes this (run S12, `+test=rmw`).
-- Review findings E11 and E12 are faults of releases 1.0 and 1.1, closed in release 1.2 (run
-  S13): a store completing as a failed refill reloaded the word buffer gave it another word's
+- Review findings E11 and E12 are faults of releases 1.0 and 1.1, closed in release 1.2 (runs
+  S13 and S15): a store completing as a failed refill reloaded the word buffer gave it another word's
   data without a fault, and a store to the victim of an L1I refill could overwrite the new
   line's word. E12 is made from the pins (`+test=rmw`, l1i_race_victim, 7 of 12 variants fail
   on 1.1). E11 is not: the pins cannot bring a store into the refill's tag cycle, so only the
@@ -163,11 +171,19 @@ In short:
   fetch's access fault standing, though memory holds the stored word (review finding G3), and
   each further fetch of a failed line refills it again and counts once more in
   `COUNT_ECC_UNCORRECTABLE`.
-- The worst hold of releases 1.1 and 1.2 is +0.117 ns at the fast corner in S13 (+0.133 ns in
-  S12), on 1.1's path from `sub_poison` to the L1I way 0 data macro through one delay cell.
-- S13's rebuild of releases 1.0 and 1.1 differs from S11 and S12 (1.0 setup +0.127 against
-  +0.107 ns, hold +0.140 against +0.149), although the stages ran at the same thread count from
-  the same files. The cause was not found.
+- The worst hold of releases 1.1 and 1.2 is +0.116 ns at the fast corner in S15 (+0.117 ns in
+  S13, +0.133 ns in S12), on 1.1's path from `sub_poison` to the L1I way 0 data macro through one delay cell.
+- Rebuilds of release 1.0 from the same files do not all give the same layout. S13's and
+  S14's stage outputs are equal up to detailed routing and part in the first ECO round, whose
+  second legalization starts from a different placement; two more runs of that round from
+  S14's routed database repeat S14 exactly, and the cause of S13's difference was not found.
+  S11 and S13 differ as well (1.0 setup +0.107 against +0.127 ns). The last ECO round's SRAM
+  slew margin was raised after S14's rebuild missed it (`runs/eco2_release.rst`); a later
+  rebuild can still differ from S15's.
+- The bench run rmw_refill_first passes on release 1.0 as well as 1.1 (run S14), so it does not
+  tell them apart: with the refill after the checkpoint the L1I holds no valid copy of the line
+  for 1.0's poisoned snoop to write. l1i_race_victim fails on release 1.0 in 8 of its 12
+  variants and on 1.1 in 7.
 - Duplicates: `eco/eco_edit.tcl` repeats the placement and routing steps of `eco/eco1.tcl`,
   which stays as released so that release 1.1 does not rebuild.
 - The bench accepts 1 to 2 L2 parity counts for each L1 refill of an injected L2 line, because
