@@ -187,7 +187,8 @@ flops), the four-state reset check, clocks (``clk_core`` 3.469 ns of insertion a
 of skew at the slow corner, 0.406 ns at the fast corner), power ratios (idle 2.7%, partial
 56.5% of full load) and signal layers; the floorplan check, ``make power-reports``, ``make
 ir-map`` (VDD 0.87%, VSS 0.90% at 1.25 times full load) and ``make bist-netlist`` (the clean and
-the faulted BIST run) passed too.
+the faulted BIST run) passed too. ``make eco2-model`` in the S15 checkout passed every model
+(510 s).
 
 ``signoff run signoff/pyrite_eco2.toml --release`` on S15's build folder failed on exactly the
 two allowed rows, the nine ``electrical`` capacitance items of R11 and the routing check's
