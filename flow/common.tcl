@@ -316,6 +316,39 @@ proc split_spread_leaves {span prefix} {
     return $split
 }
 
+# The constraints of one mode, in a session that may hold another's. read_sdc adds to what the
+# session holds, so func's false hold paths to the scan data pins stayed when shift was read
+# after it, and the repairs of hold in shift after global route and in the ECO round saw no
+# miss: run S16 met shift hold there with a margin of 0.12 ns and missed it by 0.130 ns at
+# sign-off's fast corner, on a path that a session reading shift alone showed at -0.139 ns.
+# Clocks, case analysis, port delays, derates and the exceptions of either mode go first, and
+# the session's constraints, written out, must then hold none of them.
+proc read_mode {mode} {
+    delete_clock -all
+    unset_case_analysis [all_inputs]
+    unset_case_analysis [get_pins -quiet */A_BIST_EN]
+    unset_input_delay [all_inputs]
+    unset_output_delay [all_outputs]
+    unset_timing_derate
+    set scan_data_pins [get_pins -quiet */SCD]
+    if {[llength $scan_data_pins]} {
+        unset_path_exceptions -to $scan_data_pins
+    }
+    unset_path_exceptions -from [get_ports {irq core_rst_n bus_rst_n spi_rst_n}]
+    unset_path_exceptions -from [get_ports irq]
+    unset_path_exceptions -to [get_ports spi_miso]
+    set written $::scratch/read_mode_cleared.sdc
+    write_sdc $written
+    set file [open $written]
+    set left [regexp -all -line {^\s*(create_clock|create_generated_clock|set_case_analysis|set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_input_delay|set_output_delay|set_timing_derate)} [read $file]]
+    close $file
+    if {$left} {
+        stop "$left constraints of the mode before remain ahead of reading $mode ($written)"
+    }
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
 proc report_corners {stage} {
     foreach corner {slow fast} {
         foreach {check min_max} {setup max hold min} {

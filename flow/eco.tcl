@@ -70,8 +70,7 @@ proc design_is_routed {args} {
 source flow/balance.tcl
 unset_timing_derate
 puts "$stage: [balance_clock_tree $eco_balance_window $clock_balance_quantile eco_clktree {}] clock balancing cells"
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_mode func
 
 # repair in func
 set_max_transition $repair_max_transition [current_design]
@@ -81,12 +80,10 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 
 # hold in shift
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
+read_mode shift
 report_corners ${stage}_shift
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_mode func
 report_corners ${stage}_repaired
 rename design_is_routed {}
 rename design_is_routed_of_the_tool design_is_routed

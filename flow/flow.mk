@@ -127,7 +127,32 @@ spare-list-cases: $(SPARE_DATABASE)
 	    else echo "$$case: rejected ($$(grep -m1 'FLOW FAIL' $(FLOW_SCRATCH)/$$(basename $$case .tcl).log))"; fi; \
 	done
 
-ci-flow: place check-floorplan spare-list
+# A session that changes mode by read_mode times each mode as a fresh session of that mode
+# does, from func to shift and back; with read_sdc alone, as the bad case, it must not.
+.PHONY: mode-switch mode-switch-case
+MODE_SWITCH = $(FLOW_ENV) DATABASE=$(FLOW_RESULTS)/4_place.odb $(OPENROAD) scripts/mode_switch.tcl
+define MODE_SWITCH_COMPARE
+	@mkdir -p $(FLOW_SCRATCH)
+	@MODES=func SWITCH=read_mode $(MODE_SWITCH) > $(FLOW_SCRATCH)/mode_fresh_func.log 2>&1
+	@MODES=shift SWITCH=read_mode $(MODE_SWITCH) > $(FLOW_SCRATCH)/mode_fresh_shift.log 2>&1
+	@MODES="func shift func" SWITCH=$(1) $(MODE_SWITCH) > $(FLOW_SCRATCH)/mode_$(1).log 2>&1
+	@grep -h '^MODE' $(FLOW_SCRATCH)/mode_fresh_func.log $(FLOW_SCRATCH)/mode_fresh_shift.log $(FLOW_SCRATCH)/mode_fresh_func.log > $(FLOW_SCRATCH)/mode_expected.txt
+	@grep '^MODE' $(FLOW_SCRATCH)/mode_$(1).log > $(FLOW_SCRATCH)/mode_$(1).txt || true
+	@test $$(wc -l < $(FLOW_SCRATCH)/mode_expected.txt) -eq 3 || { echo "CHECK FAIL mode-switch: a fresh session did not report, see $(FLOW_SCRATCH)"; exit 1; }
+endef
+mode-switch: $(FLOW_RESULTS)/4_place.odb
+	$(call MODE_SWITCH_COMPARE,read_mode)
+	@diff $(FLOW_SCRATCH)/mode_expected.txt $(FLOW_SCRATCH)/mode_read_mode.txt > /dev/null || \
+	    { diff $(FLOW_SCRATCH)/mode_expected.txt $(FLOW_SCRATCH)/mode_read_mode.txt; echo "CHECK FAIL mode-switch: func, shift and func in one session differ from fresh sessions"; exit 1; }
+	@echo "CHECK PASS mode-switch: func, shift and func again in one session time as fresh sessions do"
+
+mode-switch-case: $(FLOW_RESULTS)/4_place.odb
+	$(call MODE_SWITCH_COMPARE,read_sdc)
+	@if diff $(FLOW_SCRATCH)/mode_expected.txt $(FLOW_SCRATCH)/mode_read_sdc.txt > /dev/null; then \
+	    echo "mode-switch-case: read_sdc alone timed as fresh sessions, so the comparison shows nothing"; exit 1; \
+	else echo "mode-switch-case: rejected (read_sdc alone: $$(diff $(FLOW_SCRATCH)/mode_expected.txt $(FLOW_SCRATCH)/mode_read_sdc.txt | grep -c '^>') of 3 modes differ)"; fi
+
+ci-flow: place check-floorplan spare-list mode-switch mode-switch-case
 
 # this build's stage outputs against another build's, by hash:
 # make compare-builds OTHER=/elsewhere/build/pyrite [THROUGH=6_2_droute]

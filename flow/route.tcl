@@ -70,8 +70,7 @@ unset_timing_derate
 puts "groute clock balance: [balance_clock_tree $clock_balance_window $clock_balance_quantile groute_clktree {estimate_parasitics -global_routing}] cells at gated branches"
 estimate_parasitics -global_routing
 puts "groute clock balance: [balance_clock_leaves $clock_balance_window groute_clkpad {estimate_parasitics -global_routing}] cells at leaves"
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_mode func
 estimate_parasitics -global_routing
 report_corners groute_balanced
 
@@ -89,12 +88,10 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 # hold in shift on the routed estimates of the bus and spi trees, which the test muxes feed
 # from the core's root in that mode
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
+read_mode shift
 report_corners groute_shift
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_mode func
 # The repaired design is routed globally again in full: the incremental route of run S2's
 # first attempts spent over 25 minutes in maze routing on its dirty nets, where a full route
 # takes about two.
