@@ -75,6 +75,8 @@ read_mode func
 # repair in func
 set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+source flow/macro_pins.tcl
+puts "$stage: [repair_macro_pins $macro_pin_share $macro_pin_buffer] buffers at SRAM pins"
 repair_setup {} $eco_setup_margin
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
@@ -91,8 +93,9 @@ rename design_is_routed_of_the_tool design_is_routed
 # legalization around the routed cells
 # Unchanged cells are locked, so that only new and resized cells move, each within the ECO's
 # displacement limit. Where one finds no site, the unchanged cells within 40 um of it are freed
-# for a second attempt under the same limit. In run D2 three cells found no site with the
-# cells within 15 um freed.
+# for another attempt under the same limit, then those within 80 and 120 um. In run D2 three
+# cells found no site with the cells within 15 um freed, and in a trial on run S16's routed
+# design one hold buffer found none with those within 40 um freed.
 proc legalize_changes {cells_before} {
     set locked {}
     set changed {}
@@ -108,10 +111,15 @@ proc legalize_changes {cells_before} {
     }
     set report $::scratch/${::stage}_legalize.json
     file delete $report
+    set failed {}
     if {[catch {detailed_placement -max_displacement $::eco_max_displacement -report_file_name $report} message]} {
-        puts "$::stage: legalization failed within $::eco_max_displacement um ($message), neighbours within 40 um freed"
-        set radius [dbu 40]
-        foreach cell [placement_failures $report $changed] {
+        set failed [placement_failures $report $changed]
+    }
+    foreach reach {40 80 120} {
+        if {![llength $failed]} break
+        puts "$::stage: legalization failed within $::eco_max_displacement um ($message) on [llength $failed] cells, neighbours within $reach um freed"
+        set radius [dbu $reach]
+        foreach cell $failed {
             set box [$cell getBBox]
             foreach inst $locked {
                 set near [$inst getBBox]
@@ -120,16 +128,21 @@ proc legalize_changes {cells_before} {
                 }
             }
         }
-        if {[catch {detailed_placement -max_displacement $::eco_max_displacement} message]} {
-            # The round still ends with a legal layout, and the log says how far it had to go.
-            puts "$::stage: legalization failed within $::eco_max_displacement um again ($message), limit raised to 300 150 um"
-            detailed_placement -max_displacement {300 150}
-            puts "$::stage: legalization within 300 150 um: legal"
-            foreach inst $locked {
-                $inst setPlacementStatus PLACED
-            }
-            return
+        file delete $report
+        set failed {}
+        if {[catch {detailed_placement -max_displacement $::eco_max_displacement -report_file_name $report} message]} {
+            set failed [placement_failures $report $changed]
         }
+    }
+    if {[llength $failed]} {
+        # The round still ends with a legal layout, and the log says how far it had to go.
+        puts "$::stage: legalization failed within $::eco_max_displacement um again ($message), limit raised to 300 150 um"
+        detailed_placement -max_displacement {300 150}
+        puts "$::stage: legalization within 300 150 um: legal"
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        return
     }
     puts "$::stage: legalization within $::eco_max_displacement um: legal"
     foreach inst $locked {

@@ -223,6 +223,10 @@ set eco_hold_margin 0.12
 # slew and capacitance margins of the ECO round, in percent; it reads extracted wires on every
 # net but its own
 set eco_electrical_margin 5
+# share of an SRAM pin's transition or capacitance limit above which the ECO round buffers it
+# on extracted wires, and the buffer
+set macro_pin_share 0.95
+set macro_pin_buffer sg13g2_buf_4
 # displacement allowed to a cell that the ECO round adds or resizes, in um
 set eco_max_displacement {40 20}
 
