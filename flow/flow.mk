@@ -151,6 +151,11 @@ mode-switch-case: $(FLOW_RESULTS)/4_place.odb
 	@if diff $(FLOW_SCRATCH)/mode_expected.txt $(FLOW_SCRATCH)/mode_read_sdc.txt > /dev/null; then \
 	    echo "mode-switch-case: read_sdc alone timed as fresh sessions, so the comparison shows nothing"; exit 1; \
 	else echo "mode-switch-case: rejected (read_sdc alone: $$(diff $(FLOW_SCRATCH)/mode_expected.txt $(FLOW_SCRATCH)/mode_read_sdc.txt | grep -c '^>') of 3 modes differ)"; fi
+	@if MODES="func shift" SWITCH=read_mode LEFTOVER=1 $(MODE_SWITCH) > $(FLOW_SCRATCH)/mode_leftover.log 2>&1; then \
+	    echo "mode-switch-case: read_mode went on with an exception it does not clear"; exit 1; \
+	elif grep -q 'FLOW FAIL: 1 constraints' $(FLOW_SCRATCH)/mode_leftover.log; then \
+	    echo "mode-switch-case: rejected ($$(grep -m1 'FLOW FAIL' $(FLOW_SCRATCH)/mode_leftover.log | cut -c1-80))"; \
+	else echo "mode-switch-case: read_mode did not run, see $(FLOW_SCRATCH)/mode_leftover.log"; exit 1; fi
 
 ci-flow: place check-floorplan spare-list mode-switch mode-switch-case
 

@@ -1,6 +1,7 @@
 # Timing figures of a sequence of modes in one session, for the flow's mode switch:
 # DATABASE, MODES (the first is read into the fresh session), SWITCH (read_mode, or read_sdc
-# for the bad case). Prints one line for each mode of the sequence.
+# for the bad case), and LEFTOVER set to 1 for a bad case with an exception that read_mode does
+# not clear, on which it must stop. Prints one line for each mode of the sequence.
 source flow/settings.tcl
 source flow/common.tcl
 read_db $::env(DATABASE)
@@ -14,6 +15,9 @@ foreach mode $::env(MODES) {
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
         set first 0
+        if {[info exists ::env(LEFTOVER)] && $::env(LEFTOVER)} {
+            set_false_path -hold -through [lindex [get_pins -hierarchical */Q] 0]
+        }
     } elseif {$::env(SWITCH) eq "read_mode"} {
         read_mode $mode
     } else {
