@@ -72,11 +72,14 @@ unset_timing_derate
 puts "$stage: [balance_clock_tree $eco_balance_window $clock_balance_quantile eco_clktree {}] clock balancing cells"
 read_mode func
 
+# edges and loads on the extracted wires, before any other edit gives a net an estimate
+source flow/macro_pins.tcl
+puts "$stage: [repair_macro_pins $macro_pin_share $macro_pin_buffer] buffers at SRAM pins"
+puts "$stage: [repair_cell_slews $cell_slew_share $cell_max_transition] drivers sized up for standard-cell edges"
+
 # repair in func
 set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-source flow/macro_pins.tcl
-puts "$stage: [repair_macro_pins $macro_pin_share $macro_pin_buffer] buffers at SRAM pins"
 repair_setup {} $eco_setup_margin
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100

@@ -32,8 +32,9 @@ proc sram_pin_limits {} {
 # repair_design leaves the SRAM pins alone: run S16 signed off with 76.3 and 68.2 fF on two
 # A_DOUT pins, against 64 fF, and 1.082 ns at an A_BIST_EN pin, against 1.0 ns, which the round
 # read before its repairs as 78.1 fF and 1.082 ns. An output over the share of its limit gets a
-# buffer beside the pin that drives the wire in its place. An input over its share gets a
-# buffer beside its driver, which drives that pin and the antenna diodes near it alone.
+# buffer beside the pin that drives the wire in its place. An input over its share that is its
+# net's only load gets a larger driver where that suffices; otherwise a buffer beside the pin
+# drives that pin and the antenna diodes near it.
 proc repair_macro_pins {share buffer} {
     set limits [sram_pin_limits]
     set scene [sta::find_scene slow]
@@ -74,15 +75,120 @@ proc repair_macro_pins {share buffer} {
                         lappend loads [sta_pin $load]
                     }
                 }
-                set location [lmap value [[$driver getInst] getLocation] {microns $value}]
+                set others [llength [lmap load [net_loads $net] {
+                    expr {$load eq $iterm || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : 1}
+                }]]
+                # A pin that is its net's only load first tries a larger driver.
+                if {!$others && [size_up_driver [$driver getInst] $pin [expr {$share * $limit}]]} {
+                    puts "$::stage: [get_full_name $pin] [format %.3f $slew] ns of $limit ns, driver [[$driver getInst] getName] now [[[$driver getInst] getMaster] getName], [format %.3f [get_property $pin slew_max]] ns"
+                    continue
+                }
+                # The buffer goes beside the pin, so that its own net is short and the long wire
+                # ends at a cell input. Beside the driver, in run D10, the buffer of L2 parity's
+                # A_WEN drove 550 um around the L2 rows, which its estimate read at 0.304 ns and
+                # the route left at 0.67 ns against 0.5952 ns.
+                set box [$inst getBBox]
+                set y [expr {abs($py - [$box yMin]) < abs($py - [$box yMax]) ? [$box yMin] - [dbu [expr {$::macro_halo + 4.0}]] : [$box yMax] + [dbu [expr {$::macro_halo + 1.0}]]}]
+                set location [list [microns $px] [microns $y]]
+                set where "beside it"
                 insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $loads \
                     -location $location -buffer_name macro_pin_$index -net_name macro_pin_net
-                puts "$::stage: [get_full_name $pin] [format %.3f $slew] ns of $limit ns, buffer macro_pin_$index beside its driver for it and [expr {[llength $loads] - 1}] diodes"
+                puts "$::stage: [get_full_name $pin] [format %.3f $slew] ns of $limit ns, buffer macro_pin_$index $where for it and [expr {[llength $loads] - 1}] diodes, [format %.3f [get_property $pin slew_max]] ns"
                 incr index
             }
         }
     }
     return $index
+}
+
+# Sizes up a driver one drive at a time while that lowers the pin's edge, and takes one drive
+# more once the edge reads within the target, since a net whose driver changed reads the
+# placement estimate until it is routed again, and that estimate does not see the detours that
+# made the edge. Returns 1 when the edge reads within the target.
+proc size_up_driver {driver pin target} {
+    set met 0
+    while {1} {
+        set met [expr {[get_property $pin slew_max] <= $target}]
+        set larger [larger_master [$driver getMaster]]
+        if {$larger eq ""} break
+        set original [$driver getMaster]
+        set before [get_property $pin slew_max]
+        $driver swapMaster $larger
+        if {[get_property $pin slew_max] >= $before} {
+            $driver swapMaster $original
+            break
+        }
+        if {$met} break
+    }
+    expr {[get_property $pin slew_max] <= $target}
+}
+
+# the next drive of a master's family, or "" where there is none
+proc larger_master {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem drive]} {
+        return ""
+    }
+    foreach size {2 4 8 16} {
+        set name $stem$size
+        if {$size > $drive && [[ord::get_db] findMaster $name] ne "NULL" && ![dont_use_cell $name]} {
+            return [[ord::get_db] findMaster $name]
+        }
+    }
+    return ""
+}
+
+# Standard-cell inputs near the kit's edge limit on extracted wires
+# repair_design reads the placement estimate of the nets that it weighs, so a net that the
+# route took round a macro row keeps its driver: in run D11 a buf_1 drove 385 fF from above
+# the L1I ways to a load below them, and its load's edge went from 2.48 ns before the round to
+# 2.54 ns after it, against 2.5074 ns, once its neighbours were routed again. Each net with an
+# input above the share of the limit on the extracted wires gets a larger driver.
+proc repair_cell_slews {share limit} {
+    set_max_transition [expr {$share * $limit}] [current_design]
+    set report $::scratch/${::stage}_cell_slews.rpt
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set nets [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name pin_limit slew slack]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [sta::is_clock $pin]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master isPad] || ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
+            dict set nets [$net getName] $slew
+            dict set worst [$net getName] $pin
+        }
+    }
+    set sized 0
+    dict for {name slew} $nets {
+        set net [$::block findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+        set before [[$inst getMaster] getName]
+        set met [size_up_driver $inst [dict get $worst $name] [expr {$share * $limit}]]
+        if {[[$inst getMaster] getName] ne $before} {
+            incr sized
+        }
+        puts "$::stage: [$net getName] $slew ns at [get_full_name [dict get $worst $name]], driver [$inst getName] $before to [[$inst getMaster] getName][expr {$met ? {} : {, still over}}]"
+    }
+    set_max_transition $::repair_max_transition [current_design]
+    return $sized
+}
+
+proc dont_use_cell {name} {
+    foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc iterm_centre {iterm} {

@@ -224,8 +224,13 @@ set eco_hold_margin 0.12
 # net but its own
 set eco_electrical_margin 5
 # share of an SRAM pin's transition or capacitance limit above which the ECO round buffers it
-# on extracted wires, and the buffer
-set macro_pin_share 0.95
+# on extracted wires, and the buffer; a pin at 99.7% of its limit before the round of run D11
+# ended 6% higher, once its neighbours were routed again
+set macro_pin_share 0.9
+# share of the kit's edge limit on standard-cell inputs, 2.5074 ns at the slow corner, above
+# which the ECO round sizes up a net's driver on extracted wires
+set cell_slew_share 0.9
+set cell_max_transition 2.5074
 set macro_pin_buffer sg13g2_buf_4
 # displacement allowed to a cell that the ECO round adds or resizes, in um
 set eco_max_displacement {40 20}
