@@ -280,11 +280,109 @@ rounds did after routing, was tried on S16's tree stage (run D6): it put 37 buff
 outputs and 371 at SRAM inputs, and the balance then added 3,235 leaf chains against S16's
 1,949. It was stopped at global route and is not in the flow.
 
+Hold in shift and the mode switch
+---------------------------------
+
+S16's shift misses are not on the flow's record because the flow never saw them after the tree
+stage. ``read_sdc`` adds to the constraints that a session holds, and ``func`` declares the
+scan data pins free of hold checks. The global route stage and the ECO round read ``func``
+first and ``shift`` after it, so the false paths to every ``SCD`` pin stayed, and both repairs
+of hold in ``shift`` found nothing (S16's round: met with 0.12 ns to spare). A session of
+``shift`` alone on the round's own parasitics reads the S16 path at -0.139 ns and 25 failing
+endpoints, as sign-off does at its fast corner (-0.130 ns, 25 endpoints).
+
+``read_mode`` (``flow/common.tcl``, commit 5b5dd72) clears clocks, case analysis, port delays,
+derates and both modes' exceptions before it reads a mode, and stops if the written
+constraints still hold any. ``make mode-switch`` times ``func``, ``shift`` and ``func`` again
+in one session on the placed design and finds each equal to a fresh session of that mode;
+``make mode-switch-case`` is rejected with ``read_sdc`` alone (2 of 3 modes differ) and with an
+exception that ``read_mode`` does not clear. On S16's routed database, its slack figures after
+``func``, ``shift`` and ``func`` again equal fresh sessions' in every corner (shift fast hold
+-0.1392 ns, 25 endpoints).
+
+SRAM pins in the ECO round
+--------------------------
+
+``repair_design`` leaves SRAM pins alone: S16's round read ``A_DOUT[2]`` of L1D way 1 at
+78.1 fF and ``A_BIST_EN`` of L2 data 3 at 1.082 ns before its repairs and left both.
+``flow/macro_pins.tcl`` (commit cd0c234) reads each SRAM pin's limits from the kit's slow views
+and buffers any pin above 95% of its limit on extracted wires: an output gets a buffer beside
+the pin, an input a buffer beside its driver that drives that pin and its nearby diodes alone.
+
+Run D8 is the ECO round alone on S16's routed database with both changes. It buffered the three
+S16 pins and three others within 1% of their limits, and repaired hold in ``shift`` with 93
+buffers. After its route the flow's extraction read the two outputs at 14.8 and 13.5 fF and
+``A_BIST_EN`` at 0.830 ns, hold in ``shift`` at +0.08 ns (fast) and +0.147 ns (typical), and
+``func`` met. One hold buffer found no site within 40 by 20 um with its neighbours within 40 um
+freed, and D8 fell back to 300 by 150 um; the round now frees 80 and then 120 um first.
+
+A fourth clock tree trial (D9)
+------------------------------
+
+D9 gave each clock net's registers between one pair of macro rows a buffer of their own ahead
+of the tree builder, so that each band's tree stays between its rows and only the nets to the
+bands cross them (17 band buffers on the CPU, L1D, L1I, L2 and bus gates). The builder skips a
+net that already holds one of its own cells (CTS-0105), so the first attempt, with ``buf_16``
+band buffers, built no tree under them; ``buf_2`` band buffers cost the bus tree 0.4 ns; with
+the band buffers removed after the tree, the tree stage's figures matched S16's (``clk_core``
+2.68 to 3.27 ns against 2.69 to 3.30 ns on placement estimates), but the bus tree rose to 3.36
+to 4.04 ns, the global route stage added 3,823 leaf chains against S16's 1,949, and its repair
+ended at -4.908 ns. It was stopped at global route and is not in the flow.
+
+Run S18
+-------
+
+S18 is ``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout
+of 98c5b03 beside the project, with an empty build folder; it took 1 h 58 min, and
+``make power-reports``, ``ir-map`` and ``bist-netlist`` 13 min more. Its tree stage and
+everything before it repeat S16's, and its global route, detailed route and ECO round repeat
+run D10's, which started from S16's tree stage with the same flow (the round's log lines are
+equal: 11 SRAM pin buffers, 126 cells added, 137 resized, 74 moved, 20 removed, 616 nets
+released, legal within 40 by 20 um).
+
+::
+
+   groute slow setup wns -0.214 tns -0.343
+   6_3_eco_before slow setup wns -0.394 tns -7.439
+   6_3_eco: cells added 126, resized 137, moved 74, removed 20
+   SIGNOFF FAIL pyrite (not signed off): 27 passed; failed: antenna, electrical; open: routing
+   CHECK FAIL clocks slow clk_core: insertion 3.604 ns at u_core.u_l1d.buffer_address[19]$_DFFE_PN0P_/CLK, limit 3.5 ns; slow clk_bus: insertion 3.712 ns ..., limit 3.5 ns
+
+``slack`` passed in every mode and corner: setup +0.257 ns (``func`` and ``bist``, slow), hold
++0.119 ns at worst (fast), and ``shift`` hold +0.119 ns fast, +0.131 ns typical and +0.127 ns
+slow. The shift misses of S16 are gone with the mode switch. Sign-off failed on:
+
+- ``electrical``: L2 parity's ``A_WEN`` at 0.6726 ns against 0.5952 ns, on the buffer that the
+  round put beside the pin's driver, 550 um from the pin (the same figure as D10). The other
+  ten pins that the round buffered are within their limits, and so are S16's three.
+- ``antenna``: ``u_core.u_l1i.u_way1.read_data[13]`` at ``hold40533/A`` on Metal2, ratio
+  217.51 against 200. The round's own check found it too and its three antenna rounds each
+  inserted a diode and left it (``6_3_eco_antenna.rpt``); ``antenna_rounds`` is 3.
+
+The other 27 classes passed, ``lock`` with the locked bench and LVS with the spare cells among
+them, and ``routing`` is open on its top-layer row. The own checks passed scan, reset, power
+(idle 3.2%, partial 55.8%), signal layers and the floorplan (worst placed window 0.802), and
+failed the clock check: ``clk_core`` 3.604 ns with 0.591 ns of skew, ``clk_bus`` 3.712 ns.
+``make ir-map`` gave 0.93% on VDD and 0.98% on VSS, and ``make bist-netlist`` passed.
+``signoff run --release`` was not run, since S18 failed without it, and its ``signoff.csv``
+rows are not committed.
+
+Commit 25e5552 changes the round after S18: an SRAM input's buffer goes beside the pin, a pin
+that is its net's only load first gets a larger driver, standard-cell inputs above 90% of the
+kit's 2.5074 ns get a larger driver, and both steps read the extracted wires before
+``repair_design`` edits a net, at a share of 0.9. Run D11, the round with the buffer beside the
+pin at a share of 0.95 on D10's routed database, left ``A_WEN`` within its limit, but a buf_1
+driving 385 fF round the L1I ways rose from 2.48 to 2.54 ns against 2.5074 ns and L1I way 1's
+``A_DOUT[13]`` from 63.8 to 67.8 fF against 64 fF once their neighbours were routed again;
+those two are what the cell-edge step and the lower share address. The cell-edge step was run
+in a session on D10's routed database (3 drivers sized up, 2 s), and the round of 25e5552 has
+not run end to end. The antenna miss has no change yet.
+
 Targets
 -------
 
-Figures are S16's at the slow corner in ``func`` and ``bist`` on sign-off's extraction unless a
-row says otherwise, with release 1.2's run S15 beside them.
+Figures are S16's and S18's at the slow corner in ``func`` and ``bist`` on sign-off's extraction
+unless a row says otherwise, with release 1.2's run S15 beside them.
 
 .. list-table::
    :header-rows: 1
@@ -297,29 +395,29 @@ row says otherwise, with release 1.2's run S15 beside them.
      - state and attempts
    * - 1. setup after detailed route, before the ECO round
      - at least 0 ns, TNS 0
-     - -0.735 ns, TNS -8.07 ns, 43 endpoints (the flow's extraction, as sign-off makes it)
+     - S16 -0.735 ns, TNS -8.07 ns, 43 endpoints; S18 -0.394 ns, TNS -7.44 ns (the flow's extraction, as sign-off makes it)
      - -0.347 ns (S11)
      - missed; attempts D1 (calibrated wire RC, repair margins), D2 (head registers in the RTL), S16 (balance on the global route's estimates). The worst path, from ``u_core.snoop_address[4]`` to ``snoop_address[14]`` in the head-register loop, read -0.192 ns at global route and -0.735 ns extracted, because its launch register hangs on the L1D branch that the route made late
    * - 2. post-route ECO rounds
      - one, about 100 cells, nets it touches only, every legalization within 40 by 20 um
-     - one round; 289 cells (99 added, 152 resized, 10 moved, 28 removed); 512 nets released; legal within 40 by 20 um
+     - one round; S16 289 cells (99 added, 152 resized, 10 moved, 28 removed), 512 nets released; S18 357 cells (126 added, 137 resized, 74 moved, 20 removed), 616 nets; both legal within 40 by 20 um
      - six rounds of 1,703, 926, 271 and fewer cells
-     - round count, rerouted nets and legalization met; cell count missed (D1 298, D2 265, S16 289)
+     - round count, rerouted nets and legalization met; cell count missed (D1 298, D2 265, S16 289, S18 357)
    * - 3. final setup
      - at least +0.30 ns
-     - +0.218 ns
+     - S16 +0.218 ns; S18 +0.257 ns
      - +0.101 ns
      - missed; the ECO round repairs to +0.33 ns and stopped at RSZ-0062 on the head-register loop
    * - 4. hold
      - at least +0.10 ns in every mode and corner
-     - func and bist +0.086 ns (fast); shift -0.130 ns (fast), -0.083 ns (typical)
+     - S16: func and bist +0.086 ns (fast); shift -0.130 ns (fast), -0.083 ns (typical). S18: +0.119 ns at worst (fast), every mode and corner met
      - +0.116 ns
-     - missed; the tree stage repairs shift hold at both corners, the global route stage again, and the ECO round once more before its route
+     - met in S18; the shift repairs after the tree now see the scan data pins (commit 5b5dd72)
    * - 5. clock trees, slow corner
      - clk_core at most 3.30 ns and 0.50 ns skew; clk_bus and clk_spi at most 3.30 ns
-     - clk_core 3.635 ns, 0.681 ns; clk_bus 3.738 ns; clk_spi 3.1 ns by design
+     - S16 clk_core 3.635 ns, 0.681 ns, clk_bus 3.738 ns; S18 clk_core 3.604 ns, 0.591 ns, clk_bus 3.712 ns; clk_spi 3.1 ns by design
      - clk_core 3.469 ns, 0.472 ns
-     - missed; attempts S16 (balance at the global route), D4, D5 and D7 (above). The L1D and L2 trees cross macro rows
+     - missed; attempts S16 (balance at the global route), D4, D5, D7 and D9 (above). The L1D and L2 trees cross macro rows
    * - 6. placed density
      - no 50 um window above 85%
      - 0.802 at placement, none over; 5 over after the tree stage; 104 over on the final layout, worst 0.982 in the L2 channel
@@ -342,9 +440,9 @@ row says otherwise, with release 1.2's run S15 beside them.
      - met
    * - 10. release 1.0's other targets
      - as release 1.0
-     - bench 17 of 17 at 1.0078 bus cycles per store and 3 cycles per load hit; coverage 97.6% and 97.0%; mutants 26 of 30; DRC, LVS and antennas clean; idle 3.2%, partial 55.7%; SRAM pins missed on three
+     - bench 17 of 17 at 1.0078 bus cycles per store and 3 cycles per load hit; coverage 97.6% and 97.0%; mutants 26 of 30; DRC and LVS clean; idle 3.2% and 3.2%, partial 55.7% and 55.8%; SRAM pins missed on three in S16 and one in S18; antennas clean in S16, one net at 217.51 against 200 in S18
      - met
-     - SRAM pin limits missed (S16)
+     - SRAM pin limits missed (S16, S18); one antenna (S18)
    * - 11. merged flow code
      - the two duplicates of the README merged
      - merged (32a77cb)
@@ -354,10 +452,14 @@ row says otherwise, with release 1.2's run S15 beside them.
 What was not run or not checked
 -------------------------------
 
-- ``signoff run --release`` was not run on S16, which failed without it.
+- ``signoff run --release`` was not run on S16 or S18, which failed without it.
+- No second build of 98c5b03 was made; S18's stages through detailed routing equal D10's,
+  which started from S16's tree stage, and S16's equal S17's from the tree stage on.
+- The ECO round of commit 25e5552 has not run end to end, and no build of it has been
+  signed off.
 - S17 was built through detailed routing only.
 - The ECO round's form of ``repair_timing`` was checked on S15's and D2's and S16's databases;
   a tool upgrade needs ``scripts/repair_crash.tcl`` run again.
 - The fitted wire figures rest on S14 alone.
 - The hold of the typical corner is not repaired by the flow, which reads the slow and fast
-  corners.
+  corners; in S18 it was +0.131 ns in ``shift`` and +0.131 ns in ``func``.

@@ -409,6 +409,58 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      -
      -
      -
+   * - D8
+     - 1606359
+     - the ECO round alone on S16's detailed route, with the mode switch of 5b5dd72 and the SRAM pin buffers of cd0c234 (8 buffers); 200 cells added, 152 resized, 49 moved, 28 removed, of them 93 hold buffers in shift; one hold buffer found no site within 40 by 20 um and the round fell back to 300 by 150 um
+     - met (after the round, the flow's extraction)
+     - 0
+     - +0.08 (shift, fast); +0.147 (shift, typical)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - D9
+     - 1606359
+     - global route from S16's placement, each clock net's registers between one pair of macro rows given a buffer ahead of the tree builder (17 buffers, removed after the tree); 3,823 balancing cells at the global route's leaves against S16's 1,949
+     - -4.908 (global route, after repair), on the core reset's recovery path
+     - -132.8
+     - -0.024 (global route)
+     - 0
+     -
+     -
+     -
+
+   * - D10
+     - 1606359
+     - detailed route and the ECO round from S16's tree stage, with the mode switch of 5b5dd72 and the SRAM pin buffers of cd0c234 (11 buffers); 126 cells added, 137 resized, 74 moved, 20 removed, 616 nets released, legal within 40 by 20 um; after the round L2 parity's ``A_WEN`` read 0.67 ns against 0.5952 ns, its buffer beside a driver 550 um away
+     - -0.394 (detailed route, extracted); -0.214 at global route; met after the round (the flow's extraction)
+     - -7.44
+     - met (shift, fast, +0.12); +0.131 (shift, typical)
+     - 0
+     - 0 (router)
+     -
+     -
+
+   * - D11
+     - 1606359
+     - the ECO round alone on D10's detailed route, SRAM input buffers beside the pin at a share of 0.95 (10 buffers); 125 cells added, 137 resized, 74 moved, 20 removed; after the round no SRAM input over its limit, L1I way 1's ``A_DOUT[13]`` at 67.8 fF against 64 fF and one buf_1 load at 2.54 ns against 2.5074 ns
+     - met (after the round, the flow's extraction)
+     - 0
+     - met (shift, fast, +0.12); +0.131 (shift, typical)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - S18
+     - 1606359
+     - release 1.3's second build (``make signoff`` from a clean checkout of 98c5b03 with an empty build folder); SIGNOFF FAIL on L2 parity's ``A_WEN`` slew and one antenna, own clock check failed; equal to D10 from the global route on
+     - +0.257 (sign-off, slow corner); -0.394 after detailed route, extracted
+     - 0; -7.44 after detailed route
+     - +0.119 (fast)
+     - 0
+     - 0 (router); 0 (DRC)
+     -
+     - 61%
 
 The records below cover the runs that decided something.
 

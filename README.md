@@ -13,18 +13,19 @@ error injection and the memory BIST start. The chip is implemented flat, pad rin
 Release 1.3 is a full build from the RTL, with the changes of releases 1.1 and 1.2 merged into
 the RTL, bench and models, one post-route ECO round in place of six, wire estimates calibrated
 to sign-off's extraction, 984 spare cells and a placed-density limit. It is not released and
-not signed off. Run S16 is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-655c341 beside the project, with an empty build folder (`runs/release_1_3.rst`). It ends in
-SIGNOFF FAIL, 27 classes passed: hold in `shift` misses at the typical and fast corners (worst
--0.130 ns), and beyond R11 three SRAM pins miss their electrical limits (L2 data 3's
-`A_BIST_EN` slew at 1.082 ns against 1.0 ns, L1D way 1's `A_DOUT[2]` at 76.3 fF and L1I way
-1's `A_DOUT[22]` at 68.2 fF against 64 fF). `lock`, `equiv`, `rtl`, bench, gate-level runs,
-DRC, LVS (27 of 27, spare cells included), `faults` (7 of 7), IR drop and power pass, and setup
-is met everywhere, worst +0.218 ns. The own clock check fails: `clk_core` reaches 3.635 ns
-with 0.681 ns of skew, and `clk_bus` 3.738 ns, against 3.5 and 0.6 ns. A second build of the
-same commit (S17) repeats every stage through detailed routing except one cell's orientation in
-the placed database. Release 1.2 (S15, `runs/eco2_release.rst`) stays the latest release with
-a complete record; no release is signed off.
+not signed off. Its latest build, run S18, is `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 98c5b03 beside the project, with an empty build folder
+(`runs/release_1_3.rst`). It ends in SIGNOFF FAIL, 27 classes passed: beyond R11, L2 parity's
+`A_WEN` slew is 0.6726 ns against 0.5952 ns, and one net (`u_core.u_l1i.u_way1.read_data[13]`)
+breaks the antenna rule at a ratio of 217.51 against 200. Timing is met in every mode and
+corner, setup +0.257 ns and hold +0.119 ns at worst; `lock`, `equiv`, `rtl`, bench, gate-level
+runs, DRC, LVS (spare cells included), `faults`, IR drop and power pass. The own clock check
+fails on insertion: `clk_core` reaches 3.604 ns (skew 0.591 ns) and `clk_bus` 3.712 ns, against
+3.5 ns. The earlier build S16 (655c341) failed on hold in `shift`, which the flow did not see
+after the tree stage, and on three SRAM pins; commits 5b5dd72 and cd0c234 fixed both, and
+commit 25e5552 changes the ECO round's SRAM pin and cell edge repairs after S18, untried end to
+end. Release 1.2 (S15, `runs/eco2_release.rst`) stays the latest release with a complete
+record; no release is signed off.
 
 ## Releases
 
@@ -33,7 +34,7 @@ a complete record; no release is signed off.
 | 1.0 | cb2f47b | first release | SIGNOFF OPEN, 27 passed, open only on R11 and the top-layer tool row | S11 (`runs/release_s11.rst`) | worktree of cb2f47b, `make signoff` |
 | 1.1 | 133583a | ECO on 1.0's routed database: a poisoned read-modify-write leaves the L1I copy with inverted parity, so a fetch of it faults (`eco/eco1.patch`, `eco/eco1.tcl`); 9 cells added, none moved, 21 nets rerouted | SIGNOFF OPEN on `signoff/pyrite_eco1.toml`, 27 passed, open only on the same two rows; `frozen` and `equiv` pass | S12 (`runs/eco1.rst`) | worktree of 133583a, `make signoff-eco1` |
 | 1.2 | 4da5024 (run S15 at 07bc8f9) | ECO on 1.1's routed database: a store to the victim of an L1I refill no longer reaches the new line, and a store completing as a failed refill reloads the word buffer no longer replaces the failed word (review findings E11 and E12; `eco/eco2.patch`, `eco/eco2.tcl`); 8 cells added, none moved, 29 nets rerouted (21 changed, 8 moved by the router) | SIGNOFF OPEN on `signoff/pyrite_eco2.toml`, 29 passed, open only on the same two rows; `lock`, `frozen`, `equiv` and `faults` pass | S13 (`runs/eco2.rst`); S15, the whole chain at 07bc8f9 (`runs/eco2_release.rst`) | worktree of 07bc8f9, `make signoff-eco2` |
-| 1.3 (not released) | 655c341 (run S16) | full build from the RTL with the changes of 1.1 and 1.2 merged, RTL paths shortened, one ECO round, spare cells (`runs/release_1_3.rst`) | SIGNOFF FAIL, 27 passed; failed `slack` (shift hold) and `electrical` (three SRAM pins beyond R11); own clock check fails | S16; S17 the second build | `make signoff` |
+| 1.3 (not released) | 98c5b03 (run S18); 655c341 (run S16) | full build from the RTL with the changes of 1.1 and 1.2 merged, RTL paths shortened, one ECO round, spare cells (`runs/release_1_3.rst`) | S18: SIGNOFF FAIL, 27 passed; failed `electrical` (one SRAM pin beyond R11) and `antenna` (one net); own clock check fails. S16: failed `slack` (shift hold) and `electrical` | S18; S16, S17 the second build of 655c341 | `make signoff` |
 
 Each release is rebuilt from its own commit, in a worktree with its own build folder. For
 release 1.2, for example:
@@ -83,8 +84,8 @@ S15 release 1.2's (07bc8f9, `runs/eco2_release.rst`).
 
 | target | limit | S16, release 1.3 (655c341) | S11, release 1.0; S15, release 1.2 |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.218 ns | +0.107 ns; +0.101 ns |
-| hold | met in every mode and corner | missed in shift: -0.130 ns fast, -0.083 ns typical (25 and 8 endpoints); func and bist +0.086 ns fast | +0.149 ns; +0.116 ns |
+| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.218 ns; S18 +0.257 ns | +0.107 ns; +0.101 ns |
+| hold | met in every mode and corner | missed in shift: -0.130 ns fast, -0.083 ns typical (25 and 8 endpoints); func and bist +0.086 ns fast; S18 met everywhere, worst +0.119 ns (fast) | +0.149 ns; +0.116 ns |
 | bus cycles per store (workload) | at most 1.01 | 1.0078 | 1.0078; 1.0078 |
 | load hit cycles | at most 4 | 3 | 3; 3 |
 | bench runs on the RTL | all pass | 17 of 17 | 16 of 16; 17 of 17 |
@@ -95,16 +96,16 @@ S15 release 1.2's (07bc8f9, `runs/eco2_release.rst`).
 | core utilization | 53%, square core | 54.7% placed, 61.4% at sign-off, 1,874.88 um side, die 2,700 um | 54% and 60%; 60% |
 | die area | at most 7,290,000 um² | 7,290,000 um² | the same |
 | cells | about 31,000 planned; the limit of 62,000 is a ceiling at twice the plan | 31,885 without buffers and ties at sign-off; 41,768 after synthesis with buffers, 5,662 registers; 984 spare cells | 31,277, 41,008 and 5,570; S15 as S11 plus 17 ECO cells |
-| clock insertion | under 3.5 ns from the pad | missed: clk_core 3.635 ns, clk_bus 3.738 ns (slow) | clk_core 3.467 ns; 3.469 ns |
-| clock skew | under 0.6 ns | missed: clk_core 0.681 ns (slow) | 0.474 ns; 0.472 ns |
+| clock insertion | under 3.5 ns from the pad | missed: clk_core 3.635 ns, clk_bus 3.738 ns (slow); S18 3.604 and 3.712 ns | clk_core 3.467 ns; 3.469 ns |
+| clock skew | under 0.6 ns | missed: clk_core 0.681 ns (slow); S18 0.591 ns | 0.474 ns; 0.472 ns |
 | idle standard-cell power | at most 15% of full load | 3.2% (2.57 of 80.16 mW) | 2.7%; 2.7% |
 | partial-load power, cells and macros | at most 60% of full load | 55.7% (51.81 of 92.94 mW) | 56.5%; 56.5% |
 | clock pin slew | 150 ps at the typical corner | met | met; met |
-| SRAM input slew | Liberty limits, 0.38 to 1.0 ns | missed on one pin: L2 data 3 `A_BIST_EN` 1.082 ns against 1.0 ns | met; met |
-| SRAM output load | Liberty limits, 64 fF | missed on two pins: L1D way 1 `A_DOUT[2]` 76.3 fF, L1I way 1 `A_DOUT[22]` 68.2 fF | met; met |
+| SRAM input slew | Liberty limits, 0.38 to 1.0 ns | missed on one pin: L2 data 3 `A_BIST_EN` 1.082 ns against 1.0 ns; S18 missed on L2 parity `A_WEN`, 0.6726 ns against 0.5952 ns | met; met |
+| SRAM output load | Liberty limits, 64 fF | missed on two pins: L1D way 1 `A_DOUT[2]` 76.3 fF, L1I way 1 `A_DOUT[22]` 68.2 fF; S18 met | met; met |
 | DRC | clean | nothing in any deck | clean; clean |
 | LVS | clean | 27 of 27 | 27 of 27; 27 of 27 |
-| antennas | clean | no violation | clean; clean |
+| antennas | clean | no violation; S18 one net at 217.51 against 200 | clean; clean |
 | static IR drop | 1.6% at full load | 0.45% (5.4 mV) at the sign-off workload's 102.3 mW | 0.42%; 0.42% |
 | IR map at 1.25 times full load | 2% | VDD 0.93% (11.1 mV), VSS 0.97% (11.7 mV) | VDD 0.87%, VSS 0.90%; the same |
 
@@ -123,7 +124,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/pyrite.toml --only lock,design,bench,coverage,mutants`, the
 induction proof that no L1I fill word meets a poisoned snoop, the L1I block bench of refill
 races, the equivalence proof of the L1D and the lockstep bench of the CPU (each with its bad
-case), the flow through placement with the floorplan, density, scan and spare-cell checks
+case), the flow through placement with the floorplan, density, scan, spare-cell and mode-switch checks
 (`make ci-flow`), and `signoff run --early` on the placed database. Other targets:
 
 | target | what it does |
@@ -133,6 +134,7 @@ case), the flow through placement with the floorplan, density, scan and spare-ce
 | `make final`, `gds`, `views` | fill and netlists, the GDS with seal ring and fill, and the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode |
 | `make check-floorplan-cases` | the floorplan check, with its 85% placed-density rule, against each of its bad cases |
 | `make spare-list`, `spare-list-cases` | the list of spare cells of a database (`SPARE_DATABASE`, the placed one by default), which fails on a spare that drives anything, has an open input or is not fixed, and its bad case |
+| `make mode-switch`, `mode-switch-case` | func, shift and func again in one session on the placed design, each against a fresh session of that mode, and the same with `read_sdc` alone or with an exception that the switch does not clear, which must fail |
 | `make compare-builds OTHER=... [THROUGH=stage]`, `compare-builds-case` | this build's stage outputs against another build's, by hash, and a copy with one stage swapped, which must fail |
 | `make own-checks` | scan shift, four-state reset, clock insertion and skew, power ratios, signal layers |
 | `make power-reports` | one power report for each workload (full, idle, partial) on the final netlist with extracted wires, and both ratios |
@@ -156,15 +158,18 @@ S1's misses by class, and `runs/estimates_and_eco.rst`, `runs/closure_s2.rst`,
 the closure work since, and `runs/release_1_3.rst` the build of release 1.3.
 In short:
 
-- Release 1.3's build S16 misses hold in `shift` at the typical and fast corners (-0.130 ns on
-  scan links inside the L1D tree), three SRAM pin limits, and the clock insertion and skew
-  limits. The L1D and L2 trees cross macro rows and detour round them once routed, so their
-  latest sinks arrive 0.3 to 0.4 ns after the rest, and balancing pads the rest up to them.
-- Release 1.3's own targets beyond sign-off, from S16: setup after detailed route -0.735 ns
-  against at least 0 (S11 -0.347 ns); the ECO round changed 289 cells against about 100; final
-  setup +0.218 ns against +0.30; hold +0.086 ns in func against +0.10; clk_core 3.635 ns
-  against 3.30 ns; 104 windows of 50 um above 85% placed density on the final layout, none at
-  placement. Each is listed with its attempts in `runs/release_1_3.rst`.
+- Release 1.3's build S18 misses one SRAM pin limit (L2 parity `A_WEN`, on a buffer that the
+  ECO round put beside the pin's driver, 550 um away), one antenna ratio (217.51 against 200,
+  left after the round's three antenna rounds), and the clock insertion limit. The L1D and L2
+  trees cross macro rows and detour round them once routed, so their latest sinks arrive 0.3
+  to 0.4 ns after the rest, and balancing pads the rest up to them. Commit 25e5552 changes the
+  round's pin and edge repairs after S18 and has not run end to end; the antenna miss has no
+  change yet.
+- Release 1.3's own targets beyond sign-off, from S18: setup after detailed route -0.394 ns
+  against at least 0 (S11 -0.347 ns); the ECO round changed 357 cells against about 100; final
+  setup +0.257 ns against +0.30; clk_core 3.604 ns against 3.30 ns; 104 windows of 50 um above
+  85% placed density on S16's final layout, none at placement. Each is listed with its attempts
+  in `runs/release_1_3.rst`. Hold met +0.10 ns everywhere in S18.
 - The spare cells are 2.4% of the cells, not about 1%, because the groups' contents and the
   150 um reach set the count (82 groups of 12).
 - S16 and S17, two builds of one commit at 8 threads, differ at the placed database in one
