@@ -374,9 +374,15 @@ kit's 2.5074 ns get a larger driver, and both steps read the extracted wires bef
 pin at a share of 0.95 on D10's routed database, left ``A_WEN`` within its limit, but a buf_1
 driving 385 fF round the L1I ways rose from 2.48 to 2.54 ns against 2.5074 ns and L1I way 1's
 ``A_DOUT[13]`` from 63.8 to 67.8 fF against 64 fF once their neighbours were routed again;
-those two are what the cell-edge step and the lower share address. The cell-edge step was run
-in a session on D10's routed database (3 drivers sized up, 2 s), and the round of 25e5552 has
-not run end to end. The antenna miss has no change yet.
+those two are what the cell-edge step and the lower share address. Run D12 is the round of
+25e5552 alone on S18's routed database: it buffered 25 SRAM pins, sized up 3 SRAM input drivers
+and 3 standard-cell drivers, changed 413 cells (129 added, 140 resized, 124 moved, 20 removed),
+released 690 nets and stayed within 40 by 20 um. On the flow's extraction after its route no
+pin is over its edge limit (``A_WEN`` and the buf_1 load included), ``func`` and ``shift`` meet
+at both corners (shift hold +0.12 ns fast, +0.125 ns typical), but L1I way 1's ``A_DOUT[13]``,
+below the share before the round, is over 64 fF after it, and ``u_core.u_l1i.u_way1.read_data[13]``
+keeps S18's antenna miss (the round's own check, after its three antenna rounds). D12 was not
+signed off.
 
 Targets
 -------
@@ -455,8 +461,8 @@ What was not run or not checked
 - ``signoff run --release`` was not run on S16 or S18, which failed without it.
 - No second build of 98c5b03 was made; S18's stages through detailed routing equal D10's,
   which started from S16's tree stage, and S16's equal S17's from the tree stage on.
-- The ECO round of commit 25e5552 has not run end to end, and no build of it has been
-  signed off.
+- The ECO round of commit 25e5552 ran only on S18's routed database (D12), and no build of it
+  has been signed off.
 - S17 was built through detailed routing only.
 - The ECO round's form of ``repair_timing`` was checked on S15's and D2's and S16's databases;
   a tool upgrade needs ``scripts/repair_crash.tcl`` run again.

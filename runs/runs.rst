@@ -462,6 +462,17 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      -
      - 61%
 
+   * - D12
+     - 1606359
+     - the ECO round of 25e5552 alone on S18's detailed route: 25 SRAM pin buffers, 6 drivers sized up; 129 cells added, 140 resized, 124 moved, 20 removed, 690 nets released, legal within 40 by 20 um; after the round no edge over its limit, L1I way 1's ``A_DOUT[13]`` over 64 fF, S18's antenna net left
+     - met (after the round, the flow's extraction)
+     - 0
+     - met (shift, fast, +0.12); +0.125 (typical)
+     - 0
+     - 0 (router)
+     -
+     -
+
 The records below cover the runs that decided something.
 
 .. toctree::

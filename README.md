@@ -23,8 +23,8 @@ runs, DRC, LVS (spare cells included), `faults`, IR drop and power pass. The own
 fails on insertion: `clk_core` reaches 3.604 ns (skew 0.591 ns) and `clk_bus` 3.712 ns, against
 3.5 ns. The earlier build S16 (655c341) failed on hold in `shift`, which the flow did not see
 after the tree stage, and on three SRAM pins; commits 5b5dd72 and cd0c234 fixed both, and
-commit 25e5552 changes the ECO round's SRAM pin and cell edge repairs after S18, untried end to
-end. Release 1.2 (S15, `runs/eco2_release.rst`) stays the latest release with a complete
+commit 25e5552 changes the ECO round's SRAM pin and cell edge repairs after S18, tried only
+as a round on S18's routed database (D12). Release 1.2 (S15, `runs/eco2_release.rst`) stays the latest release with a complete
 record; no release is signed off.
 
 ## Releases
@@ -163,8 +163,9 @@ In short:
   left after the round's three antenna rounds), and the clock insertion limit. The L1D and L2
   trees cross macro rows and detour round them once routed, so their latest sinks arrive 0.3
   to 0.4 ns after the rest, and balancing pads the rest up to them. Commit 25e5552 changes the
-  round's pin and edge repairs after S18 and has not run end to end; the antenna miss has no
-  change yet.
+  round's pin and edge repairs after S18; run D12, that round alone on S18's routed database,
+  met every edge limit but left L1I way 1's `A_DOUT[13]` over 64 fF and the antenna net, which
+  has no change yet.
 - Release 1.3's own targets beyond sign-off, from S18: setup after detailed route -0.394 ns
   against at least 0 (S11 -0.347 ns); the ECO round changed 357 cells against about 100; final
   setup +0.257 ns against +0.30; clk_core 3.604 ns against 3.30 ns; 104 windows of 50 um above
