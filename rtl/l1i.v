@@ -30,6 +30,7 @@ module l1i (
     input [31:0] snoop_data,
     input snoop_poison,
     output snoop_ready,
+    output snoop_accept,
 
     output reg event_l1i_parity,
     output reg l1i_hard_error,
@@ -159,7 +160,10 @@ module l1i (
     wire snoop_early = snoop_state == SNOOP_WAIT & ~snoop_hold_poison;
     wire snoop_late = (snoop_state == SNOOP_COMPARE & snoop_hold_poison & ~snoop_hit) | (snoop_writing & ~snoop_acknowledged);
     wire snoop_finishing = snoop_state == SNOOP_COMPARE | snoop_state == SNOOP_WRITE;
-    assign snoop_ready = snoop_valid & (snoop_quick_miss | snoop_early | snoop_late);
+    // snoop_accept says that a snoop offered now is taken; it does not depend on snoop_valid
+    wire snoop_quick_accept = snoop_state == SNOOP_IDLE & ~bist_enable & ~tag_write_wanted & snoop_shortcut & ~snoop_line_hit;
+    assign snoop_accept = snoop_quick_accept | snoop_early | snoop_late;
+    assign snoop_ready = snoop_valid & snoop_accept;
 
     // f3 tag compare
     wire [11:0] f3_tag = f3_address[21:10];

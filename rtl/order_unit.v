@@ -36,6 +36,7 @@ module order_unit (
     output [31:0] snoop_data,
     output snoop_poison,
     input snoop_ready,
+    input snoop_accept,
 
     output reg event_l2_parity,
     output reg event_hard_error_l2,
@@ -92,31 +93,35 @@ module order_unit (
     localparam KIND_LINE = 2'd2;
     localparam KIND_WORD = 2'd3;
 
+    // The codes group the states that the store path decodes, so that each
+    // group is one compare of a few top bits: 16 to 18 queue a read, 5'b1010x
+    // commits a sub-word store, and 5'b110xx holds whole-word stores back.
+    // Codes 19, 22, 23 and 28 to 31 are unused and decode to no group.
     localparam S_IDLE = 5'd0;
     localparam S_LOOKUP = 5'd1;
     localparam S_LOOKUP_WAIT = 5'd2;
     localparam S_READ = 5'd3;
     localparam S_READ_WAIT = 5'd4;
-    localparam S_HOLD = 5'd5;
-    localparam S_INVAL = 5'd6;
-    localparam S_FILL_INVAL = 5'd7;
-    localparam S_FILL_QUEUE = 5'd8;
-    localparam S_FILL_WAIT = 5'd9;
-    localparam S_FILL_FAIL = 5'd10;
-    localparam S_INSTALL = 5'd11;
-    localparam S_FORWARD = 5'd12;
-    localparam S_FORWARD_ONE = 5'd13;
-    localparam S_UNCACHED_QUEUE = 5'd14;
-    localparam S_UNCACHED_WAIT = 5'd15;
-    localparam S_SUB_LOOKUP = 5'd16;
-    localparam S_SUB_LOOKUP_WAIT = 5'd17;
-    localparam S_SUB_DECIDE = 5'd18;
-    localparam S_SUB_READ = 5'd19;
-    localparam S_SUB_READ_WAIT = 5'd20;
-    localparam S_SUB_COMMIT = 5'd21;
-    localparam S_SUB_QUEUE = 5'd22;
-    localparam S_SUB_WAIT = 5'd23;
-    localparam S_SUB_WRITE = 5'd24;
+    localparam S_FILL_WAIT = 5'd5;
+    localparam S_FILL_FAIL = 5'd6;
+    localparam S_FORWARD = 5'd7;
+    localparam S_FORWARD_ONE = 5'd8;
+    localparam S_UNCACHED_WAIT = 5'd9;
+    localparam S_SUB_LOOKUP = 5'd10;
+    localparam S_SUB_LOOKUP_WAIT = 5'd11;
+    localparam S_SUB_DECIDE = 5'd12;
+    localparam S_SUB_READ = 5'd13;
+    localparam S_SUB_READ_WAIT = 5'd14;
+    localparam S_SUB_WAIT = 5'd15;
+    localparam S_FILL_QUEUE = 5'd16;
+    localparam S_UNCACHED_QUEUE = 5'd17;
+    localparam S_SUB_QUEUE = 5'd18;
+    localparam S_SUB_COMMIT = 5'd20;
+    localparam S_SUB_WRITE = 5'd21;
+    localparam S_HOLD = 5'd24;
+    localparam S_INVAL = 5'd25;
+    localparam S_FILL_INVAL = 5'd26;
+    localparam S_INSTALL = 5'd27;
 
     // where an invalidation goes on to
     localparam AFTER_REPLAY = 2'd0;
@@ -225,15 +230,15 @@ module order_unit (
     // store classes
     assign store_whole = store_full | (store_mask == 4'hf);
     assign store_fill_hit = fill_active & (store_address[21:5] == fill_line);
-    assign store_hold = (state == S_HOLD) | (state == S_INVAL) | (state == S_FILL_INVAL) | (state == S_INSTALL);
+    assign store_hold = state[4:2] == 3'b110;
 
     // A whole word goes straight through, in parallel with whatever the main
     // sequence does. A sub-word store commits from the main sequence once its
     // other bytes are known, from the l2 or from a read of memory.
     assign fast = store_valid & store_whole & ~store_hold;
-    assign commit_sub = state == S_SUB_COMMIT;
-    assign commit_rmw = state == S_SUB_WRITE;
-    assign commit = fast | commit_sub | commit_rmw;
+    assign commit_sub = (state[4:1] == 4'b1010) & ~state[0];
+    assign commit_rmw = (state[4:1] == 4'b1010) & state[0];
+    assign commit = fast | (state[4:1] == 4'b1010);
     assign commit_word = store_whole ? store_data : merged_word;
     assign need_queue = commit;
     assign need_l2 = fast | commit_sub;
@@ -244,9 +249,13 @@ module order_unit (
     assign snoop_address = store_address;
     assign snoop_data = commit_word;
     assign snoop_poison = commit_rmw & sub_poison;
-    assign snoop_ok = snoop_done | (snoop_valid & snoop_ready);
+    // The L1I takes a snoop whenever snoop_accept is high and one is offered.
+    // With commit high, snoop_valid equals ~snoop_done, so the store may go
+    // once the snoop is done or the L1I accepts; snoop_accept does not wait
+    // for commit, which keeps the state decode off the L1I's handshake.
+    assign snoop_ok = snoop_done | snoop_accept;
 
-    assign queue_ok = ~need_queue | (~main_queue_valid & queue_ready);
+    assign queue_ok = ~need_queue | (~((state[4:2] == 3'b100) & (state[1:0] != 2'b11)) & queue_ready);
     assign l2_ok = ~need_l2 | (~main_l2_valid & l2_request_ready);
     assign store_ready = commit & snoop_ok & queue_ok & l2_ok;
 

@@ -307,6 +307,7 @@ module pyrite_core #(
     wire [31:0] snoop_data;
     wire        snoop_poison;
     wire        snoop_ready;
+    wire        snoop_accept;
     wire        l1i_request_ready_gated;
     wire        l1d_request_ready_gated;
     wire        store_ready_gated;
@@ -365,6 +366,7 @@ module pyrite_core #(
         .snoop_data           (snoop_data),
         .snoop_poison         (snoop_poison),
         .snoop_ready          (snoop_ready),
+        .snoop_accept         (snoop_accept),
         .event_l1i_parity     (event_l1i_parity),
         .l1i_hard_error       (l1i_hard_error),
         .inject_l1i_next      (inject_l1i_next),
@@ -504,6 +506,7 @@ module pyrite_core #(
         .snoop_data               (snoop_data),
         .snoop_poison             (snoop_poison),
         .snoop_ready              (snoop_ready),
+        .snoop_accept             (snoop_accept),
         .event_l2_parity          (event_l2_parity),
         .event_hard_error_l2      (event_hard_error_l2),
         .event_ecc_corrected      (event_ecc_corrected),
