@@ -165,6 +165,32 @@ proc insert_chain {chain pins prefix index} {
     return $index
 }
 
+# Clock sinks in groups of nearby ones: a sink joins the first group whose first sink lies
+# within half the span, in order of x.
+proc near_groups {pins span} {
+    set sinks {}
+    foreach pin $pins {
+        lassign [sink_centre [list $pin]] x y
+        lappend sinks [list $x $y $pin]
+    }
+    set groups {}
+    foreach sink [lsort -integer -index 0 $sinks] {
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index 0] x y
+            if {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y) <= [dbu [expr {$span / 2.0}]]} {
+                lset groups $index end+1 $sink
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $sink]
+        }
+    }
+    lmap group $groups {lmap sink $group {lindex $sink 2}}
+}
+
 proc balance_clock_leaves {window prefix update} {
     set padded 0
     for {set pass 0} {$pass < 4} {incr pass} {
@@ -200,8 +226,14 @@ proc balance_clock_leaves {window prefix update} {
                 # 430 um away with a 299 ps edge at the typical corner in run S2. The chain's
                 # input takes the leaf driver's wire, as the sinks did.
                 lappend chain $::clock_balance_leaf_cell
-                set padded [insert_chain $chain $loads $prefix $padded]
-                incr inserted [llength $chain]
+                # A net above the leaves can carry a few registers far apart: in run S19 one
+                # chain at the centre of three such registers of clk_core drove them over
+                # 1,078 um of wire, with a 231 ps edge at the typical corner. Each group of
+                # nearby sinks gets a chain of its own.
+                foreach group [near_groups $loads $::clock_leaf_span] {
+                    set padded [insert_chain $chain $group $prefix $padded]
+                    incr inserted [llength $chain]
+                }
             }
         }
         puts "clock balance pass $pass: $inserted buffers"

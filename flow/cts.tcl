@@ -53,7 +53,7 @@ split_clock_fanout clkfan
 # spread leaves
 # The typical corner read up to 299 ps edges at clock pins of leaves that spread far from
 # their driver in run S2, against 150 ps.
-split_spread_leaves 250.0 clkspread
+split_spread_leaves $clock_leaf_span clkspread
 
 # root buffers beside their drivers
 # The clock pads, the clock muxes and the root gates (sg13g2_slgcp_1) are weak, and the tree

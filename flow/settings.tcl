@@ -199,6 +199,8 @@ set clock_balance_ceiling 3.3
 set clock_balance_late 0.05
 set clock_rehang_reach 200.0
 set clock_rehang_gain 0.15
+# the widest spread, x plus y in um, of the registers that one leaf buffer drives
+set clock_leaf_span 250.0
 # window of the ECO round's balance on extracted wires, for a skew of 0.5 ns against the limit of 0.6 ns
 set eco_balance_window 0.45
 
