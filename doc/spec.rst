@@ -605,8 +605,11 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - a44c35c
      - ``order_unit`` serves a second parity error on one refill by one uncached word read, and the L1 that asked switches its refill to the uncached kind, so nothing is installed
      - ``l2_sticky_refill`` (``+test=parity``): with ``L2_STICKY`` the second error was served by a line read that the L1D installed
+   * - fb0d7d7
+     - ``order_unit`` gives its states grouped codes, so that the hold, commit and queue decodes of the store path are compares of three or four top bits, and accepts a store on ``snoop_accept`` from ``l1i``, which does not wait for the store's commit decode (``make order-equiv``)
+     - the sign-off setup report of run S19, -0.678 ns from ``u_core.u_order.state[1]`` through the commit decode and the L1I snoop handshake to ``u_core.snoop_address[2]``, a head register of the L1D store port
 
-Releases 1.1 and 1.2 carried the last two changes as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
+Releases 1.1 and 1.2 carried the changes of 133583a and 4da5024 as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
 
 Store buffer depth
 ------------------

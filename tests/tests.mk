@@ -69,6 +69,28 @@ l1d-equiv-case:
 	    echo "l1d-equiv-case: rejected ($$(grep -oE '[0-9]+ unproven' $(TESTS_DIR)/l1d_case/equiv.log | tail -1 | grep -oE '^[0-9]+') equivalence cells unproven)"; \
 	else echo "l1d-equiv-case: the proof did not run, see $(TESTS_DIR)/l1d_case/equiv.log"; exit 1; fi
 
+.PHONY: order-equiv order-equiv-case
+
+# The ordering unit against 436bae4's, whose state codes it regroups and whose store acceptance
+# it takes from the L1I's snoop_accept
+order-equiv:
+	@rm -rf $(TESTS_DIR)/order_equiv
+	@tests/order_codes_equiv.sh rtl/order_unit.v $(TESTS_DIR)/order_equiv || \
+	    { grep -E "unproven|ERROR" $(TESTS_DIR)/order_equiv/equiv.log | tail -3; echo "CHECK FAIL order-equiv: the ordering unit differs from 436bae4's, or the proof did not finish, see $(TESTS_DIR)/order_equiv/equiv.log"; exit 1; }
+	@echo "CHECK PASS order-equiv: every output and register of the ordering unit equals that of 436bae4's with its state codes renumbered, $$(grep -oE '[0-9]+ are proven' $(TESTS_DIR)/order_equiv/equiv.log | tail -1 | grep -oE '^[0-9]+') equivalence cells proven"
+
+# a hold decode that also takes the unused codes 28 to 31 must fail the proof
+order-equiv-case:
+	@rm -rf $(TESTS_DIR)/order_case
+	@mkdir -p $(TESTS_DIR)/order_case/rtl
+	@cp rtl/order_unit.v $(TESTS_DIR)/order_case/rtl/
+	@patch -s -d $(TESTS_DIR)/order_case -p1 < tests/cases/order_hold_unused_codes.patch
+	@if tests/order_codes_equiv.sh $(TESTS_DIR)/order_case/rtl/order_unit.v $(TESTS_DIR)/order_case/proof; then \
+	    echo "order-equiv-case: the proof passed a bad ordering unit"; exit 1; \
+	elif grep -qE 'Found [0-9]+ unproven .equiv cells in .equiv_status' $(TESTS_DIR)/order_case/proof/equiv.log; then \
+	    echo "order-equiv-case: rejected ($$(grep -oE '[0-9]+ unproven' $(TESTS_DIR)/order_case/proof/equiv.log | tail -1 | grep -oE '^[0-9]+') equivalence cells unproven)"; \
+	else echo "order-equiv-case: the proof did not run, see $(TESTS_DIR)/order_case/proof/equiv.log"; exit 1; fi
+
 # The CPU in lockstep with the CPU before its instruction queue had head registers, both driven
 # by the same random fetch, data and interrupt inputs, every output compared in every cycle
 CPU_LOCKSTEP = mkdir -p $(2) && git show f5a9424:rtl/cpu.v | sed -E 's/^(\s*module\s+)cpu\b/\1cpu_base/' > $(2)/cpu_base.v && \

@@ -154,6 +154,7 @@ stage's inputs hold the scripts that it runs and sources (each with its bad case
 | `make poison-proof`, `poison-proof-case` | the induction proof over `order_unit` that no L1I fill word goes out with a poisoned snoop, and the same proof on a unit that must fail it |
 | `make l1i-race`, `l1i-race-case` | the block bench of `l1i` against refill races, on the RTL and on release 1.1's `l1i`, which must fail it (11 failures) |
 | `make l1d-equiv`, `l1d-equiv-case`, `cpu-lockstep`, `cpu-lockstep-case` | the L1D proved equal at its ports to the L1D before its head registers, the CPU in lockstep with the CPU before its head registers, and a bad case of each |
+| `make order-equiv`, `order-equiv-case` | the ordering unit proved equal at its outputs and registers to 436bae4's, whose state codes it regroups, and a unit that must fail the proof |
 | `make own-checks-cases` | each own check against its bad case |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 17 minutes) |
 | `make lint` | Verilator lint of the RTL |
