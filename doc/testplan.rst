@@ -78,7 +78,7 @@ Runs and tests
      - ``spi_rst_n`` falls right after edge 48 of a write frame, and the write stands. A reset at edge 30 of a write frame and a frame cut short at 40 edges write nothing, and a frame of 56 edges writes normally.
    * - first_access_after_reset
      - ``+test=spi``, ``+test=core_reset``, ``+test=bus_reset``
-     - A frame starts 3 ``clk_spi`` edges after ``spi_rst_n`` rises, at power-up and after each SPI reset. After a core reset the first fetch comes from address 0 with caches swept. After each bus reset the bench reports the first write cycle, and queued stores must resume.
+     - A frame whose edge 1 is the 4th ``clk_spi`` rising edge after ``spi_rst_n`` rises, at power-up and after each SPI reset, must be heard. The Interface allows such a frame to be missed only where the reset synchronizer takes 3 edges, and the RTL's takes 2. After a core reset the first fetch comes from address 0 with caches swept. After each bus reset the bench reports the first write cycle, and queued stores must resume.
    * - counter_clear
      - ``+test=spi``
      - Three words with single errors give ``COUNT_ECC_CORRECTED`` 3, and a write clears it to 0. Writes to every counter address leave them all at 0.
@@ -87,10 +87,10 @@ Runs and tests
      - WFI with ``mie.MEIE`` set resumes after the WFI when ``mstatus.MIE`` is clear, and takes the interrupt trap when it is set. The program sees ``mip.MEIP`` fall after the bench lowers ``irq``.
    * - store_into_refill
      - ``+test=isa``
-     - A word store into the second word of a code line that only the L2 holds, then a jump to that line, so that the L1I refill and the store meet. The first run of the word may execute either value. A run more than seven instructions later and a load of the word must see the stored one.
+     - A word store into the second word of a code line that only the L2 holds, then a jump to that line, so that the L1I refill and the store meet. The first run of the word may execute either value. A run more than seven instructions later and a load of the word must see the stored one. The Interface lets fetches made before the store is accepted execute the old word, so this holds only while the store, which no older store delays, is accepted before that run is fetched. The bench does not measure when it is accepted.
    * - isa
      - ``+test=isa``
-     - Every RV32I instruction on edge operands, all branch outcomes, ``jal`` and ``jalr`` links, loads of every width and sign, the CSR instructions on ``mscratch`` and ``mtvec``, and traps for ``ecall``, ``ebreak``, an illegal instruction, a load, store and fetch above 4 MB. A word store into a cached code word is executed more than seven instructions later.
+     - Every RV32I instruction on edge operands, all branch outcomes, ``jal`` and ``jalr`` links, loads of every width and sign, the CSR instructions on ``mscratch`` and ``mtvec``, and traps for ``ecall``, ``ebreak``, an illegal instruction, a load, store and fetch above 4 MB. A word store into a cached code word is executed more than seven instructions later, which relies on the store being accepted before that fetch, as in store_into_refill.
    * - register_walk
      - ``+test=isa``
      - Registers x1 to x31 are loaded with distinct patterns and stored, then loaded with the inverse patterns and stored again, so every bit of every register is seen at 1 and at 0 in memory.
@@ -192,7 +192,7 @@ Runs and tests
      - Two stores go into one cached code line, then a loop running from the L1I keeps storing into it. A later run of that code executes the stored words.
    * - store_before_code_fill
      - ``+test=isa``
-     - A store goes into a code line that no cache holds, 0 to 7 instructions before the fetch reaches that line. A run more than seven instructions later and a load of the word see the stored value.
+     - A store goes into a code line that no cache holds, 0 to 7 instructions before the fetch reaches that line. A run more than seven instructions later and a load of the word see the stored value, which relies on the store being accepted before that fetch, as in store_into_refill.
    * - store_over_faulted_code
      - ``+test=ecc``
      - A word store over the code word whose fetch faulted on an uncorrectable error, and a later run of that word, which must execute the stored instruction.
