@@ -207,6 +207,10 @@ proc balance_clock_leaves {window prefix update} {
                 }
                 dict lappend sinks $net $pin
             }
+            # Sinks that the branch balancing left later than its ceiling set no target: in the
+            # first build of the store path's new decode, 45 such registers of clk_core, up to
+            # 3.64 ns, had 954 earlier leaves padded and raised the insertion by 0.25 ns.
+            set latest [expr {min($latest, $::clock_balance_ceiling + $::clock_balance_late)}]
             dict for {net arrival} $leaves {
                 set deficit [expr {$latest - $window - $arrival}]
                 if {$deficit <= 0.0} continue
