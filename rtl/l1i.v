@@ -417,7 +417,10 @@ module l1i (
     assign l1i_idle = state == STATE_IDLE & ~fetch_retry & snoop_state == SNOOP_IDLE & ~sweep_busy;
 
     // single word buffer for uncached reads and uncorrectable fills
-    wire snoop_hold_match_buffer = (snoop_quick_miss ? snoop_address : snoop_hold_address) == buffer_address;
+    // both compares run ahead of the quick-miss select, which comes late from the store's commit
+    wire snoop_quick_match = snoop_address == buffer_address;
+    wire snoop_held_match = snoop_hold_address == buffer_address;
+    wire snoop_hold_match_buffer = snoop_quick_miss ? snoop_quick_match : snoop_held_match;
     wire snoop_buffer_match = snoop_done & snoop_hold_match_buffer;
     wire [31:0] snoop_word = snoop_quick_miss ? snoop_data : snoop_hold_data;
     wire snoop_word_poison = snoop_quick_miss ? snoop_poison : snoop_hold_poison;
