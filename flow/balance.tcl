@@ -35,6 +35,22 @@ proc net_loads {net} {
     return $loads
 }
 
+# whether every load of a net lies within a distance of the driver of another net
+proc sinks_within {net upper reach} {
+    set driver [net_driver $upper]
+    if {$driver eq ""} {
+        return 0
+    }
+    lassign [[$driver getInst] getLocation] x y
+    foreach iterm [net_loads $net] {
+        lassign [[$iterm getInst] getLocation] sx sy
+        if {abs($sx - $x) + abs($sy - $y) > $reach} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -207,8 +223,13 @@ proc balance_clock_tree {window quantile prefix update} {
                 if {$best eq ""} {
                     set driver [[net_driver $node] getInst]
                     set above [clock_input $driver]
+                    # The cell above must lie near the leaf's sinks: in the first build of
+                    # fb0d7d7 the global route's balance cut one out, and the L1D head register
+                    # store_mask[3] then hung 662 um from a branch buffer, with a 500 ps edge at
+                    # the typical corner.
                     if {[regexp {^(clkpad|clktree)_} [$driver getName]] && $above ne ""
-                        && [llength [net_loads [$above getNet]]] + [llength [net_loads $node]] <= 9} {
+                        && [llength [net_loads [$above getNet]]] + [llength [net_loads $node]] <= 9
+                        && [sinks_within $node [$above getNet] [dbu [expr {$::clock_leaf_span / 2.0}]]]} {
                         dict set shortcut [$driver getName] 1
                     } else {
                         incr unplaced
