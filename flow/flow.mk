@@ -62,6 +62,9 @@ $(STAMPS)/6_2_droute: $(call stage_scripts,flow/droute.tcl) $(FLOW_SCRIPTS) $(FL
 $(STAMPS)/6_3_eco: $(call stage_scripts,flow/eco.tcl) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
+$(STAMPS)/6_4_recheck: $(call stage_scripts,flow/eco_recheck.tcl) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
 # Runs one stage and then the constraint checks in every mode. An endpoint may be untimed
 # in some modes, never in all. A stage that fails loses its checkpoint.
 define flow_stage
@@ -198,9 +201,10 @@ $(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/6_1_groute
 	$(call flow_stage,$(OPENROAD) flow/route.tcl,6_1_groute)
 	@grep -E "^groute (slow|fast)|violating endpoints|Total  " $(FLOW_SCRATCH)/6_1_groute.log
 
-.PHONY: droute eco
+.PHONY: droute eco recheck
 droute: $(FLOW_RESULTS)/6_2_droute.odb
 eco: $(FLOW_RESULTS)/6_3_eco.odb
+recheck: $(FLOW_RESULTS)/6_4_recheck.odb
 
 $(FLOW_RESULTS)/6_2_droute.odb: $(FLOW_RESULTS)/6_1_groute.odb $(STAMPS)/6_2_droute
 	$(call flow_stage,$(OPENROAD) flow/droute.tcl,6_2_droute)
@@ -210,5 +214,10 @@ $(FLOW_RESULTS)/6_2_droute.odb: $(FLOW_RESULTS)/6_1_groute.odb $(STAMPS)/6_2_dro
 $(FLOW_RESULTS)/6_3_eco.odb: $(FLOW_RESULTS)/6_2_droute.odb $(STAMPS)/6_3_eco
 	$(call flow_stage,$(OPENROAD) flow/eco.tcl,6_3_eco)
 	@grep -E "^6_3_eco|violating endpoints|Design area" $(FLOW_SCRATCH)/6_3_eco.log
+
+# the SRAM pins and cell edges again on the round's wires, in a session of its own
+$(FLOW_RESULTS)/6_4_recheck.odb: $(FLOW_RESULTS)/6_3_eco.odb $(STAMPS)/6_4_recheck
+	$(call flow_stage,$(OPENROAD) flow/eco_recheck.tcl,6_4_recheck)
+	@grep -E "^6_4_recheck|violating endpoints|Design area" $(FLOW_SCRATCH)/6_4_recheck.log
 
 include flow/final.mk

@@ -1,0 +1,48 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# SRAM pins and cell edges again on the ECO round's own wires
+# In run D12 an SRAM output below the share before the round ended at 67.8 fF against 64 fF,
+# once the nets around it were routed again. Pins over the recheck share get the same repairs
+# and one more routing pass. The recheck runs in a session of its own: in the round's session
+# every repair stopped on EST-0104 (inconsistent parasitics state), and run S22 signed off with
+# three L2 data A_BIST_ADDR pins at up to 0.6099 ns against 0.5952 ns.
+set stage 6_4_recheck
+read_db $results/6_3_eco.odb
+read_corner_libs
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+wire_settings
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+extract_aside ${stage}_before
+est::set_parasitics_src placement
+read_mode func
+
+source flow/eco_procs.tcl
+source flow/balance.tcl
+source flow/macro_pins.tcl
+remove_fillers
+set cells_before [cell_state]
+set pins_before [net_state]
+edits_unrouted
+set rechecked [expr {[repair_macro_pins $macro_pin_recheck_share $macro_pin_buffer macro_pin_recheck] + [repair_cell_slews $macro_pin_recheck_share $cell_max_transition]}]
+edits_done
+puts "$stage: $rechecked pins repaired"
+if {$rechecked > 0} {
+    reroute_changes recheck $cells_before $pins_before
+} else {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+
+# saved ahead of extraction, which drops the router's patches
+save $stage
+extract ${stage}_after
+report_corners ${stage}_after
+puts "setup violating endpoints [sta::endpoint_violation_count max]"
+puts "hold violating endpoints [sta::endpoint_violation_count min]"
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
