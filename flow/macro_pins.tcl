@@ -35,15 +35,17 @@ proc sram_pin_limits {} {
 # buffer beside the pin that drives the wire in its place. An input over its share that is its
 # net's only load gets a larger driver where that suffices; otherwise a buffer beside the pin
 # drives that pin and the antenna diodes near it.
+# Every pin is read before the first edit: a pin repaired on a net that feeds several macros
+# gives that net an estimate, and in run S22 the L2 data 2 macro's A_BIST_ADDR[8], on the net
+# whose data 0 pin had just been buffered, then read under its share and signed off at
+# 0.6035 ns against 0.5952 ns.
 proc repair_macro_pins {share buffer {prefix macro_pin}} {
     set limits [sram_pin_limits]
     set scene [sta::find_scene slow]
-    set index 0
-    set sized 0
+    set over {}
     foreach inst [$::block getInsts] {
         set master [[$inst getMaster] getName]
         if {![dict exists $limits $master]} continue
-        set box [$inst getBBox]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
@@ -51,53 +53,70 @@ proc repair_macro_pins {share buffer {prefix macro_pin}} {
             set pin [sta_pin $iterm]
             if {[$iterm isOutputSignal] && [dict exists $limits $master $port max_capacitance]} {
                 set limit [expr {[dict get $limits $master $port max_capacitance] * 1e-12}]
-                set load [[get_nets -of_objects $pin] capacitance $scene max]
-                if {$load <= $share * $limit} continue
-                lassign [iterm_centre $iterm] x y
-                # beside the pin, outside the macro's halo
-                set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - [dbu [expr {$::macro_halo + 4.0}]] : [$box yMax] + [dbu [expr {$::macro_halo + 1.0}]]}]
-                set loads [lmap sink [net_loads $net] {sta_pin $sink}]
-                insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $loads \
-                    -location [list [microns $x] [microns $y]] -buffer_name ${prefix}_$index -net_name ${prefix}_net
-                puts "$::stage: [get_full_name $pin] [format %.1f [expr {$load * 1e15}]] fF of [format %.1f [expr {$limit * 1e15}]] fF, buffer ${prefix}_$index beside it"
-                incr index
+                set value [[get_nets -of_objects $pin] capacitance $scene max]
             } elseif {[$iterm isInputSignal] && [dict exists $limits $master $port max_transition] && ![sta::is_clock $pin]} {
                 set limit [dict get $limits $master $port max_transition]
-                set slew [get_property $pin slew_max]
-                if {$slew <= $share * $limit} continue
-                set driver [net_driver $net]
-                if {$driver eq ""} continue
-                lassign [iterm_centre $iterm] px py
-                set loads [list $pin]
-                foreach load [net_loads $net] {
-                    if {$load eq $iterm || [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
-                    lassign [[$load getInst] getLocation] dx dy
-                    if {abs($dx - $px) + abs($dy - $py) <= [dbu 60]} {
-                        lappend loads [sta_pin $load]
-                    }
-                }
-                set others [llength [lmap load [net_loads $net] {
-                    expr {$load eq $iterm || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : 1}
-                }]]
-                # A pin that is its net's only load first tries a larger driver.
-                if {!$others && [size_up_driver [$driver getInst] $pin [expr {$share * $limit}]]} {
-                    puts "$::stage: [get_full_name $pin] [format %.3f $slew] ns of $limit ns, driver [[$driver getInst] getName] now [[[$driver getInst] getMaster] getName], [format %.3f [get_property $pin slew_max]] ns"
-                    incr sized
-                    continue
-                }
-                # The buffer goes beside the pin, so that its own net is short and the long wire
-                # ends at a cell input. Beside the driver, in run D10, the buffer of L2 parity's
-                # A_WEN drove 550 um around the L2 rows, which its estimate read at 0.304 ns and
-                # the route left at 0.67 ns against 0.5952 ns.
-                set box [$inst getBBox]
-                set y [expr {abs($py - [$box yMin]) < abs($py - [$box yMax]) ? [$box yMin] - [dbu [expr {$::macro_halo + 4.0}]] : [$box yMax] + [dbu [expr {$::macro_halo + 1.0}]]}]
-                set location [list [microns $px] [microns $y]]
-                set where "beside it"
-                insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $loads \
-                    -location $location -buffer_name ${prefix}_$index -net_name ${prefix}_net
-                puts "$::stage: [get_full_name $pin] [format %.3f $slew] ns of $limit ns, buffer ${prefix}_$index $where for it and [expr {[llength $loads] - 1}] diodes, [format %.3f [get_property $pin slew_max]] ns"
-                incr index
+                set value [get_property $pin slew_max]
+            } else {
+                continue
             }
+            if {$value > $share * $limit} {
+                lappend over [list $inst $iterm $limit $value]
+            }
+        }
+    }
+
+    set index 0
+    set sized 0
+    foreach entry $over {
+        lassign $entry inst iterm limit value
+        set net [$iterm getNet]
+        set pin [sta_pin $iterm]
+        set box [$inst getBBox]
+        if {[$iterm isOutputSignal]} {
+            set load $value
+            lassign [iterm_centre $iterm] x y
+            # beside the pin, outside the macro's halo
+            set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - [dbu [expr {$::macro_halo + 4.0}]] : [$box yMax] + [dbu [expr {$::macro_halo + 1.0}]]}]
+            set loads [lmap sink [net_loads $net] {sta_pin $sink}]
+            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $loads \
+                -location [list [microns $x] [microns $y]] -buffer_name ${prefix}_$index -net_name ${prefix}_net
+            puts "$::stage: [get_full_name $pin] [format %.1f [expr {$load * 1e15}]] fF of [format %.1f [expr {$limit * 1e15}]] fF, buffer ${prefix}_$index beside it"
+            incr index
+        } else {
+            set slew $value
+            set driver [net_driver $net]
+            if {$driver eq ""} continue
+            lassign [iterm_centre $iterm] px py
+            set loads [list $pin]
+            foreach load [net_loads $net] {
+                if {$load eq $iterm || [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+                lassign [[$load getInst] getLocation] dx dy
+                if {abs($dx - $px) + abs($dy - $py) <= [dbu 60]} {
+                    lappend loads [sta_pin $load]
+                }
+            }
+            set others [llength [lmap load [net_loads $net] {
+                expr {$load eq $iterm || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : 1}
+            }]]
+            # A pin that is its net's only load first tries a larger driver.
+            if {!$others && [size_up_driver [$driver getInst] $pin [expr {$share * $limit}]]} {
+                puts "$::stage: [get_full_name $pin] [format %.3f $slew] ns of $limit ns, driver [[$driver getInst] getName] now [[[$driver getInst] getMaster] getName], [format %.3f [get_property $pin slew_max]] ns"
+                incr sized
+                continue
+            }
+            # The buffer goes beside the pin, so that its own net is short and the long wire
+            # ends at a cell input. Beside the driver, in run D10, the buffer of L2 parity's
+            # A_WEN drove 550 um around the L2 rows, which its estimate read at 0.304 ns and
+            # the route left at 0.67 ns against 0.5952 ns.
+            set box [$inst getBBox]
+            set y [expr {abs($py - [$box yMin]) < abs($py - [$box yMax]) ? [$box yMin] - [dbu [expr {$::macro_halo + 4.0}]] : [$box yMax] + [dbu [expr {$::macro_halo + 1.0}]]}]
+            set location [list [microns $px] [microns $y]]
+            set where "beside it"
+            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $loads \
+                -location $location -buffer_name ${prefix}_$index -net_name ${prefix}_net
+            puts "$::stage: [get_full_name $pin] [format %.3f $slew] ns of $limit ns, buffer ${prefix}_$index $where for it and [expr {[llength $loads] - 1}] diodes, [format %.3f [get_property $pin slew_max]] ns"
+            incr index
         }
     }
     return [expr {$index + $sized}]
