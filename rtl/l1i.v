@@ -112,26 +112,47 @@ module l1i (
     reg [31:0] snoop_hold_data;
     reg snoop_hold_way;
     reg snoop_hold_poison;
-    reg snoop_acknowledged;
+    reg snoop_hold_invalidate;
     reg snoop_line_valid;
     reg [21:4] snoop_line;
     reg snoop_line_hit;
     reg snoop_line_way;
+
+    // snoops taken while the sequence is busy, oldest first
+    reg [1:0] queue_valid;
+    reg [21:2] queue_address0;
+    reg [21:2] queue_address1;
+    reg [31:0] queue_data0;
+    reg [31:0] queue_data1;
 
     wire [63:0] tag_read_data;
     wire [47:0] way0_read_data;
     wire [47:0] way1_read_data;
 
     // tag port arbitration
-    wire snoop_reading = snoop_state == SNOOP_WAIT | snoop_state == SNOOP_COMPARE;
+    wire snoop_tag_busy = snoop_state == SNOOP_WAIT | snoop_state == SNOOP_COMPARE | (snoop_state == SNOOP_WRITE & snoop_hold_invalidate);
     wire tag_write_wanted = sweep_busy | state == STATE_INVALIDATE | state == STATE_TAG;
-    wire tag_write = sweep_busy | ((state == STATE_INVALIDATE | state == STATE_TAG) & ~snoop_reading);
+    wire tag_write = sweep_busy | ((state == STATE_INVALIDATE | state == STATE_TAG) & ~snoop_tag_busy);
     wire refill_active = ~fill_uncached & (state == STATE_REQUEST | state == STATE_FILL | state == STATE_TAG);
 
+    // The sequence takes the oldest queued snoop, or the offered one when none is queued.
+    // Any other offered snoop is queued, so that a store is accepted while the sequence
+    // still compares the one before. A poisoned snoop is never queued: it waits for the
+    // queue to drain and is acknowledged only when done, so that the ordering unit stays
+    // in S_SUB_WRITE until the L1I copy is marked.
+    wire queue_full = queue_valid[1];
+    wire snoop_free = snoop_state == SNOOP_IDLE & ~bist_enable & ~tag_write_wanted;
+    wire [21:2] source_address = queue_valid[0] ? queue_address0 : snoop_address;
+    wire [31:0] source_data = queue_valid[0] ? queue_data0 : snoop_data;
+    wire source_poison = ~queue_valid[0] & snoop_poison;
+    wire snoop_can_start = snoop_free & (queue_valid[0] | snoop_valid);
+    wire queue_pop = snoop_free & queue_valid[0];
+    wire queue_push = snoop_valid & ~snoop_poison & ~queue_full & ~(snoop_free & ~queue_valid[0]);
+
     // snoop start, a repeat of the last snooped line skips the tag read
-    wire [21:4] snoop_request_line = snoop_address[21:4];
-    wire snoop_shortcut = snoop_line_valid & snoop_line == snoop_request_line & ~refill_active;
-    wire snoop_can_start = snoop_state == SNOOP_IDLE & snoop_valid & ~bist_enable & ~tag_write_wanted;
+    wire port_shortcut = snoop_line_valid & snoop_line == snoop_address[21:4] & ~refill_active;
+    wire queue_shortcut = snoop_line_valid & snoop_line == queue_address0[21:4] & ~refill_active;
+    wire snoop_shortcut = queue_valid[0] ? queue_shortcut : port_shortcut;
     wire snoop_tag_read = snoop_can_start & ~snoop_shortcut;
     wire snoop_quick_miss = snoop_can_start & snoop_shortcut & ~snoop_line_hit;
     wire snoop_quick_hit = snoop_can_start & snoop_shortcut & snoop_line_hit;
@@ -150,20 +171,27 @@ module l1i (
     wire snoop_hit = (snoop_hit0 & ~(snoop_victim_row & ~fill_way)) | snoop_victim_hit1 | snoop_fill_hit;
     wire snoop_hit_way = snoop_fill_hit ? fill_way : snoop_victim_hit1;
     wire fill_word = state == STATE_FILL & l1i_fill_valid;
-    wire snoop_writing = snoop_state == SNOOP_WRITE & ~fill_word;
-    wire snoop_done = snoop_quick_miss | (snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing;
 
-    // A tag-read snoop is acknowledged in SNOOP_WAIT, ahead of its compare and write, so that a
-    // store stream through new lines keeps up with the L2. Fetches wait out SNOOP_COMPARE and
-    // SNOOP_WRITE instead. A poisoned snoop is acknowledged only when done, so that the ordering
-    // unit stays in S_SUB_WRITE until the L1I copy is marked.
-    wire snoop_early = snoop_state == SNOOP_WAIT & ~snoop_hold_poison;
-    wire snoop_late = (snoop_state == SNOOP_COMPARE & snoop_hold_poison & ~snoop_hit) | (snoop_writing & ~snoop_acknowledged);
-    wire snoop_finishing = snoop_state == SNOOP_COMPARE | snoop_state == SNOOP_WRITE;
-    // snoop_accept says that a snoop offered now is taken; it does not depend on snoop_valid
-    wire snoop_quick_accept = snoop_state == SNOOP_IDLE & ~bist_enable & ~tag_write_wanted & snoop_shortcut & ~snoop_line_hit;
-    assign snoop_accept = snoop_quick_accept | snoop_early | snoop_late;
+    // A hit on an installed line clears its valid bit, one tag write for the whole line, and
+    // later stores to the line miss through the shortcut. A hit on the line being filled, or a
+    // poisoned hit, writes the word instead.
+    wire snoop_writing = snoop_state == SNOOP_WRITE & ~snoop_hold_invalidate & ~fill_word;
+    wire snoop_invalidating = snoop_state == SNOOP_WRITE & snoop_hold_invalidate;
+    wire snoop_invalidate_write = snoop_invalidating & ~sweep_busy;
+    wire snoop_done = snoop_quick_miss | (snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing | snoop_invalidating;
+
+    // snoop_accept says that a snoop offered now is taken; for an unpoisoned one it does not
+    // depend on snoop_valid or on the address
+    wire poison_quick_accept = snoop_free & ~queue_valid[0] & port_shortcut & ~snoop_line_hit;
+    wire poison_late = snoop_hold_poison & ((snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing);
+    assign snoop_accept = snoop_poison ? (poison_quick_accept | poison_late) : ~queue_full;
     assign snoop_ready = snoop_valid & snoop_accept;
+
+    // fetches of a line with a snoop queued or under way wait for it
+    wire [21:4] fetch_line = fetch_address[21:4];
+    wire snoop_pending_line = (queue_valid[0] & queue_address0[21:4] == fetch_line)
+        | (queue_valid[1] & queue_address1[21:4] == fetch_line)
+        | (snoop_state != SNOOP_IDLE & snoop_hold_address[21:4] == fetch_line);
 
     // f3 tag compare
     wire [11:0] f3_tag = f3_address[21:10];
@@ -171,7 +199,6 @@ module l1i (
     wire hit1 = tag_entry1[1] & tag_entry1[13:2] == f3_tag;
 
     // fetch issue
-    wire [21:4] fetch_line = fetch_address[21:4];
     wire [KNOWN_ENTRIES-1:0] known_f1_match;
     wire [KNOWN_ENTRIES-1:0] known_f3_match;
     genvar k;
@@ -197,7 +224,7 @@ module l1i (
     wire way_selected = f3_gives_way ? hit1 : known_way_f1;
     wire read_way0 = ~buffer_match & (~way_known | ~way_selected);
     wire read_way1 = ~buffer_match & (~way_known | way_selected);
-    assign fetch_ready = state == STATE_IDLE & ~fetch_retry & ~sweep_busy & ~bist_enable & ~snoop_finishing & ~(snoop_tag_read & needs_tag);
+    assign fetch_ready = state == STATE_IDLE & ~fetch_retry & ~sweep_busy & ~bist_enable & snoop_state != SNOOP_WRITE & ~(snoop_tag_read & needs_tag) & ~snoop_pending_line;
     wire fetch_issue = fetch_request & fetch_ready;
 
     always @(posedge clock or negedge reset_n) begin
@@ -309,7 +336,7 @@ module l1i (
             known_line <= {18*KNOWN_ENTRIES{1'b0}};
             known_way <= {KNOWN_ENTRIES{1'b0}};
             known_next <= 2'd0;
-        end else if (tag_write | fill_word | snoop_writing | bist_enable) begin
+        end else if (tag_write | fill_word | snoop_writing | snoop_invalidating | bist_enable) begin
             known_valid <= {KNOWN_ENTRIES{1'b0}};
         end else if (f3_valid & f3_tagged) begin
             known_valid[known_next] <= known_insert;
@@ -365,7 +392,7 @@ module l1i (
                     end
                 end
                 STATE_INVALIDATE: begin
-                    if (~snoop_reading) begin
+                    if (~snoop_tag_busy) begin
                         state <= fill_uncached ? STATE_REQUEST : STATE_IDLE;
                     end
                 end
@@ -394,7 +421,7 @@ module l1i (
                     end
                 end
                 default: begin
-                    if (~snoop_reading) begin
+                    if (~snoop_tag_busy) begin
                         state <= STATE_IDLE;
                         fill_dropped <= 1'b0;
                         inject_l1i_taken <= fill_inject & ~fill_error_seen & inject_l1i_next;
@@ -414,18 +441,20 @@ module l1i (
     assign l1i_request_valid = state == STATE_REQUEST;
     assign l1i_request_address = retry_address;
     assign l1i_request_uncached = fill_uncached;
-    assign l1i_idle = state == STATE_IDLE & ~fetch_retry & snoop_state == SNOOP_IDLE & ~sweep_busy;
+    assign l1i_idle = state == STATE_IDLE & ~fetch_retry & snoop_state == SNOOP_IDLE & ~queue_valid[0] & ~sweep_busy;
 
     // single word buffer for uncached reads and uncorrectable fills
     // both compares run ahead of the quick-miss select, which comes late from the store's commit
-    wire snoop_quick_match = snoop_address == buffer_address;
+    wire port_match = snoop_address == buffer_address;
+    wire queue_match = queue_address0 == buffer_address;
     wire snoop_held_match = snoop_hold_address == buffer_address;
+    wire snoop_quick_match = queue_valid[0] ? queue_match : port_match;
     wire snoop_hold_match_buffer = snoop_quick_miss ? snoop_quick_match : snoop_held_match;
     wire snoop_buffer_match = snoop_done & snoop_hold_match_buffer;
-    wire [31:0] snoop_word = snoop_quick_miss ? snoop_data : snoop_hold_data;
-    wire snoop_word_poison = snoop_quick_miss ? snoop_poison : snoop_hold_poison;
+    wire [31:0] snoop_word = snoop_quick_miss ? source_data : snoop_hold_data;
+    wire snoop_word_poison = snoop_quick_miss ? source_poison : snoop_hold_poison;
     wire uncached_active = fill_uncached & (state == STATE_REQUEST | state == STATE_FILL);
-    wire buffer_reload = state == STATE_TAG & fill_error_seen & ~snoop_reading;
+    wire buffer_reload = state == STATE_TAG & fill_error_seen & ~snoop_tag_busy;
     // the snoop compared the word being replaced, so it must not overwrite the new one
     wire buffer_snooped = snoop_buffer_match & (buffer_valid | uncached_active) & ~buffer_reload;
     always @(posedge clock or negedge reset_n) begin
@@ -476,7 +505,7 @@ module l1i (
             snoop_hold_data <= 32'd0;
             snoop_hold_way <= 1'b0;
             snoop_hold_poison <= 1'b0;
-            snoop_acknowledged <= 1'b0;
+            snoop_hold_invalidate <= 1'b0;
             snoop_line_valid <= 1'b0;
             snoop_line <= 18'd0;
             snoop_line_hit <= 1'b0;
@@ -484,11 +513,11 @@ module l1i (
         end else begin
             case (snoop_state)
                 SNOOP_IDLE: begin
-                    snoop_hold_address <= snoop_address;
-                    snoop_hold_data <= snoop_data;
+                    snoop_hold_address <= source_address;
+                    snoop_hold_data <= source_data;
                     snoop_hold_way <= snoop_line_way;
-                    snoop_hold_poison <= snoop_poison;
-                    snoop_acknowledged <= 1'b0;
+                    snoop_hold_poison <= source_poison;
+                    snoop_hold_invalidate <= ~source_poison;
                     if (snoop_tag_read) begin
                         snoop_state <= SNOOP_WAIT;
                     end else if (snoop_quick_hit) begin
@@ -497,14 +526,14 @@ module l1i (
                 end
                 SNOOP_WAIT: begin
                     snoop_state <= SNOOP_COMPARE;
-                    snoop_acknowledged <= ~snoop_hold_poison;
                 end
                 SNOOP_COMPARE: begin
                     snoop_hold_way <= snoop_hit_way;
+                    snoop_hold_invalidate <= ~snoop_fill_hit & ~snoop_hold_poison;
                     snoop_state <= snoop_hit ? SNOOP_WRITE : SNOOP_IDLE;
                 end
                 default: begin
-                    if (~fill_word) begin
+                    if (~fill_word | snoop_hold_invalidate) begin
                         snoop_state <= SNOOP_IDLE;
                     end
                 end
@@ -516,7 +545,38 @@ module l1i (
                 snoop_line <= snoop_hold_address[21:4];
                 snoop_line_hit <= snoop_hit0 | snoop_hit1;
                 snoop_line_way <= snoop_hit1;
+            end else if (snoop_invalidating) begin
+                snoop_line_hit <= 1'b0;
             end
+        end
+    end
+
+    // snoop queue
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            queue_valid <= 2'b00;
+            queue_address0 <= 20'd0;
+            queue_address1 <= 20'd0;
+            queue_data0 <= 32'd0;
+            queue_data1 <= 32'd0;
+        end else begin
+            if (queue_pop) begin
+                queue_address0 <= queue_address1;
+                queue_data0 <= queue_data1;
+            end
+            if (queue_push & (queue_pop ? ~queue_valid[1] : ~queue_valid[0])) begin
+                queue_address0 <= snoop_address;
+                queue_data0 <= snoop_data;
+            end
+            if (queue_push & ~(queue_pop ? ~queue_valid[1] : ~queue_valid[0])) begin
+                queue_address1 <= snoop_address;
+                queue_data1 <= snoop_data;
+            end
+            case ({queue_push, queue_pop})
+                2'b10: queue_valid <= {queue_valid[0], 1'b1};
+                2'b01: queue_valid <= {1'b0, queue_valid[1]};
+                default: queue_valid <= queue_valid;
+            endcase
         end
     end
 
@@ -566,21 +626,25 @@ module l1i (
     always @(*) begin
         if (sweep_busy) begin
             tag_write_mask = {64{1'b1}};
+        end else if (snoop_invalidate_write) begin
+            tag_write_mask = {{32{snoop_hold_way}}, {32{~snoop_hold_way}}};
         end else if (state == STATE_INVALIDATE) begin
             tag_write_mask = {{32{retry_error_ways[1]}}, {32{retry_error_ways[0]}}};
         end else begin
             tag_write_mask = {{32{fill_way}}, {32{~fill_way}}};
         end
     end
-    wire [63:0] tag_write_data = (state == STATE_TAG & ~sweep_busy) ? {18'd0, new_entry, 18'd0, new_entry} : 64'd0;
+    wire [63:0] tag_write_data = (state == STATE_TAG & ~sweep_busy & ~snoop_invalidate_write) ? {18'd0, new_entry, 18'd0, new_entry} : 64'd0;
     reg [5:0] tag_row;
     always @(*) begin
         if (sweep_busy) begin
             tag_row = sweep_row;
         end else if (tag_write) begin
             tag_row = retry_address[9:4];
+        end else if (snoop_invalidate_write) begin
+            tag_row = snoop_hold_address[9:4];
         end else if (snoop_tag_read) begin
-            tag_row = snoop_address[9:4];
+            tag_row = source_address[9:4];
         end else begin
             tag_row = fetch_address[9:4];
         end
@@ -626,8 +690,8 @@ module l1i (
 
     sram_64x64 u_tag (
         .clock(clock),
-        .enable(tag_write | snoop_tag_read | (fetch_issue & needs_tag)),
-        .write(tag_write),
+        .enable(tag_write | snoop_invalidate_write | snoop_tag_read | (fetch_issue & needs_tag)),
+        .write(tag_write | snoop_invalidate_write),
         .address(tag_row),
         .write_data(tag_write_data),
         .write_mask(tag_write_mask),

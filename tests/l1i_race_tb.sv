@@ -202,7 +202,7 @@ module l1i_race_tb;
                 tries = tries + 1;
                 if (!h && !f) begin
                     @(negedge clock);
-                    while (!(dut.state == 0 && !fetch_retry && dut.snoop_state == 0)) @(negedge clock);
+                    while (!(dut.state == 0 && !fetch_retry && dut.snoop_state == 0 && !dut.queue_valid[0])) @(negedge clock);
                 end
             end
             hit = h;
@@ -213,7 +213,7 @@ module l1i_race_tb;
 
     task automatic wait_plan;
         begin
-            while (plan_count != 0 || snoop_valid || dut.state != 0 || dut.snoop_state != 0 || fetch_retry) @(negedge clock);
+            while (plan_count != 0 || snoop_valid || dut.state != 0 || dut.snoop_state != 0 || dut.queue_valid[0] || fetch_retry) @(negedge clock);
         end
     endtask
 
@@ -241,13 +241,14 @@ module l1i_race_tb;
         end
     endtask
 
-    task automatic expect_cached_word(input [8*48-1:0] label, input [19:0] address);
+    // a store to an installed line clears its valid bit, so the word comes from a refill
+    task automatic expect_refilled_word(input [8*48-1:0] label, input [19:0] address);
         integer refills_seen;
         begin
             refills_seen = refills;
             expect_word(label, address, 0);
-            if (refills != refills_seen) begin
-                $display("  FAIL  %0s: 0x%05x needed a refill, the store did not update the cached copy", label, address);
+            if (refills == refills_seen) begin
+                $display("  FAIL  %0s: 0x%05x needed no refill, the store left the cached line valid", label, address);
                 failures = failures + 1;
             end
         end
@@ -298,7 +299,7 @@ module l1i_race_tb;
             repeat (delay) @(posedge clock);
             fetch_once(address, h, f, d);
             if (h && d == data && !f) $display("  ok    %0s: 0x%05x gives 0x%08x, fetch %0d cycles after the handshake", label, address, d, delay);
-            else if (!h && !f) expect_cached_word(label, address);
+            else if (!h && !f) expect_refilled_word(label, address);
             else begin
                 $display("  FAIL  %0s: 0x%05x gives 0x%08x (hit %0d fault %0d), fetch %0d cycles after the handshake, stored 0x%08x",
                          label, address, d, h, f, delay, data);
@@ -437,8 +438,8 @@ module l1i_race_tb;
             $display("  stores started %0d cycles after acceptance", cycle);
             fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
             wait_plan;
-            expect_cached_word("fill way, other row, stored", word_of(12'h004, OTHER_ROW, 1));
-            expect_cached_word("other way, refill row, stored", word_of(12'h002, ROW, 1));
+            expect_refilled_word("fill way, other row, stored", word_of(12'h004, OTHER_ROW, 1));
+            expect_refilled_word("other way, refill row, stored", word_of(12'h002, ROW, 1));
             for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
         end
 
@@ -490,7 +491,7 @@ module l1i_race_tb;
         expect_word("new line", word_of(12'h003, ROW, 0), 0);
         @(negedge clock);
         do_snoop(word_of(12'h003, ROW, 1), 32'h600D_1701, 0);
-        expect_cached_word("new line, stored after the refill", word_of(12'h003, ROW, 1));
+        expect_refilled_word("new line, stored after the refill", word_of(12'h003, ROW, 1));
 
         // stores to cached lines through the tag read, each followed at once by a tagged fetch of the word
         $display("fetch_after_store");
