@@ -50,14 +50,33 @@ module l1i_race_tb;
     reg [31:0] memory [0:1048575];
     reg memory_poisoned [0:1048575];
     reg bad_line [0:262143];
-    integer i;
-    initial begin
-        for (i = 0; i < 1048576; i = i + 1) begin
-            memory[i] = 32'h1000_0000 ^ i;
-            memory_poisoned[i] = 0;
+
+    // A restart puts back only the words changed since the last one, all of them at first,
+    // because clearing the whole image took most of the bench's run time.
+    integer changed_low = 0;
+    integer changed_high = 1048575;
+
+    task automatic note_change(input integer low, input integer high);
+        begin
+            if (low < changed_low) changed_low = low;
+            if (high > changed_high) changed_high = high;
         end
-        for (i = 0; i < 262144; i = i + 1) bad_line[i] = 0;
-    end
+    endtask
+
+    task automatic store_word(input [19:0] address, input [31:0] data, input poison);
+        begin
+            memory[address] = data;
+            memory_poisoned[address] = poison;
+            note_change(address, address);
+        end
+    endtask
+
+    task automatic mark_bad_line(input [17:0] line);
+        begin
+            bad_line[line] = 1;
+            note_change({line, 2'b00}, {line, 2'b11});
+        end
+    endtask
 
     function [19:0] word_of(input [11:0] tag, input [5:0] row, input [1:0] word);
         word_of = {tag, row, word};
@@ -96,8 +115,7 @@ module l1i_race_tb;
                 @(negedge clock);
                 #4;
             end
-            memory[address] = data;
-            memory_poisoned[address] = poison;
+            store_word(address, data, poison);
             handshake_state = dut.state;
             @(posedge clock);
             #1 snoop_valid = 0;
@@ -255,13 +273,16 @@ module l1i_race_tb;
     endtask
 
     task automatic restart;
+        integer address;
         begin
             reset_n = 0;
-            for (i = 0; i < 1048576; i = i + 1) begin
-                memory[i] = 32'h1000_0000 ^ i;
-                memory_poisoned[i] = 0;
+            for (address = changed_low; address <= changed_high; address = address + 1) begin
+                memory[address] = 32'h1000_0000 ^ address;
+                memory_poisoned[address] = 0;
+                bad_line[address / 4] = 0;
             end
-            for (i = 0; i < 262144; i = i + 1) bad_line[i] = 0;
+            changed_low = 1048576;
+            changed_high = -1;
             repeat (3) @(negedge clock);
             reset_n = 1;
             @(negedge clock);
@@ -293,7 +314,7 @@ module l1i_race_tb;
                 @(negedge clock);
                 #4;
             end
-            memory[address] = data;
+            store_word(address, data, 0);
             @(posedge clock);
             #1 snoop_valid = 0;
             repeat (delay) @(posedge clock);
@@ -322,7 +343,7 @@ module l1i_race_tb;
         // word's fault is never taken, as for a fetch on a wrong path, so its entry stays valid.
         $display("e11_buffer");
         restart;
-        bad_line[{12'h003, ROW}] = 1;
+        mark_bad_line({12'h003, ROW});
         fetch_once(word_of(12'h003, ROW, 0), h, f, d);
         while (dut.state == 0) @(negedge clock);
         while (dut.state != 0) @(negedge clock);
@@ -346,7 +367,7 @@ module l1i_race_tb;
         $display("e11_own_word");
         for (cycle = 0; cycle <= FILL_DELAY + 9; cycle = cycle + 1) begin
             restart;
-            bad_line[{12'h003, ROW}] = 1;
+            mark_bad_line({12'h003, ROW});
             expect_word("first failed fill", word_of(12'h003, ROW, 0), 1);
             plan_count = 1;
             plan_cycle = cycle;
@@ -364,7 +385,7 @@ module l1i_race_tb;
         // two snoops back to back across STATE_TAG
         $display("back_to_back");
         restart;
-        bad_line[{12'h003, ROW}] = 1;
+        mark_bad_line({12'h003, ROW});
         expect_word("first failed fill", word_of(12'h003, ROW, 0), 1);
         plan_count = 2;
         plan_cycle = LAST_WORD;
