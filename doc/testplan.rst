@@ -236,7 +236,7 @@ Runs and tests
 L1I races
 ---------
 
-``make l1i-race`` runs ``tests/l1i_race_tb.sv``, a bench of ``l1i`` alone, on the RTL, and ``make l1i-race-case`` runs it on release 1.1's ``l1i`` (``tests/cases/l1i_release_1_1.patch``), where it must report failures (11). A refill source of fixed latency answers each request with the four words in consecutive cycles, as ``S_FORWARD`` sends them, and a store is placed at each cycle of the refill. A fetch that misses is repeated until it hits or faults, as the core does after a retry. Its runs, each of which must end with the fetched words equal to memory or with the expected fault:
+``make l1i-race`` runs ``tests/l1i_race_tb.sv``, a bench of ``l1i`` alone, on the RTL, and ``make l1i-race-case`` runs it on release 1.1's ``l1i`` (``tests/cases/l1i_release_1_1.patch``), where it must report failures (11). A refill source of fixed latency answers each request with the four words in consecutive cycles, as ``S_FORWARD`` sends them, and a store is placed at each cycle of the refill. A fetch that misses, or that hits a word with a parity error, is repeated until it hits cleanly or faults, as the core does after a retry. A word that memory holds clean must come with no L1I parity error (``event_l1i_parity``). Its runs, each of which must end with the fetched words equal to memory or with the expected fault:
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +260,8 @@ L1I races
      - The refill row's tag written into both ways, as only a double upset could leave it, and a store to that tag during the refill. The new line must stay intact.
    * - victim_in_request
      - A plain and a poisoned store to the victim while the request waits in ``STATE_REQUEST``. The poisoned word must fault when the victim is refetched.
+   * - poisoned_victim
+     - Poisoned stores to the victim and then to the other way of the refill's row, started at each of 13 cycles of the refill, with the victim in way 0, in way 1, and in way 1 with its tag also in way 0. Every word of the new line must read as memory holds it, and both stored words must fault when fetched. Only the copied tag gives a poisoned hit two ways to choose from.
    * - refilled_line
      - A store to the line just refilled, after the refill. It must update the cached copy.
    * - fetch_after_store

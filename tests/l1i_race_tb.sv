@@ -86,6 +86,8 @@ module l1i_race_tb;
     integer e11_windows = 0;
     integer e12_windows = 0;
     integer refills = 0;
+    integer parity_errors = 0;
+    always @(negedge clock) if (event_l1i_parity) parity_errors = parity_errors + 1;
     always @(posedge clock) begin
         if (dut.state == 3'd4 && dut.fill_error_seen && dut.snoop_state == 2'd3) e11_windows = e11_windows + 1;
         if (dut.snoop_state == 2'd2 && dut.refill_active && dut.snoop_hold_address[9:4] == dut.retry_address[9:4]
@@ -218,6 +220,11 @@ module l1i_race_tb;
             while (!h && !f && tries < 6) begin
                 fetch_once(address, h, f, d);
                 tries = tries + 1;
+                // a hit with a parity error is retried a cycle later, and the core fetches again
+                if (h) begin
+                    @(posedge clock);
+                    #1 h = !fetch_retry;
+                end
                 if (!h && !f) begin
                     @(negedge clock);
                     while (!(dut.state == 0 && !fetch_retry && dut.snoop_state == 0 && !dut.queue_valid[0])) @(negedge clock);
@@ -240,7 +247,9 @@ module l1i_race_tb;
         reg h, f;
         reg [31:0] d;
         integer tries;
+        integer errors_before;
         begin
+            errors_before = parity_errors;
             fetch_word(address, h, f, d, tries);
             if (expect_fault) begin
                 if (f) $display("  ok    %0s: 0x%05x faults", label, address);
@@ -249,10 +258,11 @@ module l1i_race_tb;
                     failures = failures + 1;
                 end
             end else begin
-                if (h && d == memory[address] && !memory_poisoned[address])
+                if (h && d == memory[address] && !memory_poisoned[address] && parity_errors == errors_before)
                     $display("  ok    %0s: 0x%05x gives 0x%08x after %0d fetches", label, address, d, tries);
                 else begin
-                    $display("  FAIL  %0s: 0x%05x gives 0x%08x (hit %0d fault %0d), memory holds 0x%08x", label, address, d, h, f, memory[address]);
+                    $display("  FAIL  %0s: 0x%05x gives 0x%08x (hit %0d fault %0d, %0d L1I parity errors), memory holds 0x%08x",
+                             label, address, d, h, f, parity_errors - errors_before, memory[address]);
                     failures = failures + 1;
                 end
             end
@@ -334,6 +344,9 @@ module l1i_race_tb;
     reg h, f;
     reg [31:0] d;
     integer tries;
+    integer variant;
+    reg [11:0] victim_tag;
+    reg [11:0] other_tag;
     localparam [5:0] ROW = 6'h05;
     localparam LAST_WORD = FILL_DELAY + 2;
     localparam [5:0] OTHER_ROW = 6'h06;
@@ -502,6 +515,41 @@ module l1i_race_tb;
             for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
             expect_word("victim refetched", word_of(12'h001, ROW, 2), cycle);
             expect_word("other way", word_of(12'h002, ROW, 0), 0);
+        end
+
+        // Poisoned stores to the victim and then to the other way, started at each cycle of the
+        // refill, with the victim in way 0, in way 1, and in way 1 with its tag also in way 0.
+        // Only the copied tag gives a poisoned hit two ways to choose from.
+        $display("poisoned_victim");
+        for (variant = 0; variant < 3; variant = variant + 1) begin
+            for (cycle = 0; cycle <= FILL_DELAY + 6; cycle = cycle + 1) begin
+                restart;
+                expect_word("way 0 installed", word_of(12'h001, ROW, 0), 0);
+                expect_word("way 1 installed", word_of(12'h002, ROW, 0), 0);
+                if (variant > 0) expect_word("toggle the replacement way", word_of(12'h004, OTHER_ROW, 0), 0);
+                if (variant == 2) poke_tag(0, ROW, 12'h002, 1);
+                victim_tag = variant > 0 ? 12'h002 : 12'h001;
+                other_tag = variant == 1 ? 12'h001 : 12'h002;
+                plan_poison = 1;
+                plan_count = 2;
+                plan_cycle = cycle;
+                plan_address[0] = word_of(victim_tag, ROW, 2);
+                plan_data[0] = 32'hBAD0_1900 + cycle;
+                plan_address[1] = word_of(other_tag, ROW, 1);
+                plan_data[1] = 32'hBAD0_1980 + cycle;
+                $display("  victim in way %0d%0s, stores started %0d cycles after acceptance",
+                         variant > 0, variant == 2 ? " and its tag in way 0" : "", cycle);
+                fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+                wait_plan;
+                plan_poison = 0;
+                if (dut.fill_way != (variant > 0)) begin
+                    $display("  FAIL  fill way %0d, not the victim's", dut.fill_way);
+                    failures = failures + 1;
+                end
+                for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
+                expect_word("victim, stored poisoned", word_of(victim_tag, ROW, 2), 1);
+                expect_word("other way, stored poisoned", word_of(other_tag, ROW, 1), 1);
+            end
         end
 
         // a store to the line just refilled, once the refill is over
