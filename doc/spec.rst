@@ -183,12 +183,12 @@ A load issued at X returns its data at the end of M2, three cycles later, which 
 
 An access in M1 or M2 to the word of an older store in M2 or W takes that store's bytes in the align step. An access whose macro read meets a store's macro write stalls for one cycle. After any L1D refill or invalidation, every younger access in M1 or M2 repeats its tag and data reads, so that no access acts on a tag result from before the change.
 
-The L1I remembers the way of the four most recently hit lines. A fetch from one of them, or from the line of a tagged fetch still in F3, reads only that way's data macro and skips the tag macro, so a loop that runs from the cache reads the tags only when it enters a new line (33 tag reads for 3,065 fetches in a loop test). The whole list is cleared by any tag write, fill word, snoop write and BIST, and by every valid-bit sweep, so no entry can outlive a change of its line.
+The L1I remembers the way of the four most recently hit lines. A fetch from one of them, or from the line of a tagged fetch still in F3, reads only that way's data macro and skips the tag macro, so a loop that runs from the cache reads the tags only when it enters a new line (33 tag reads for 3,065 fetches in a loop test). The whole list is cleared by any tag write, fill word, snoop write and BIST, and by every valid-bit sweep, so no entry can outlive a change of its line. A fetch miss asks the ordering unit for a refill, and the request is dropped if the pipeline is flushed before the unit takes it, so that a fetch on a wrong path past a taken branch does not hold the correct path behind a read queued after the stores in the buffer.
 
 Memory system
 -------------
 
-A store in W updates the L1D copy (when it hits) and is then passed to ``order_unit``, which updates the L1I and L2 copies and takes a store buffer entry. The store is accepted only when the L2 copy is updated, the entry is taken and the L1I has taken the snoop. The L1I finishes the snoop within two cycles of acceptance and issues no fetch before it has done so. A snoop of a poisoned write finishes before acceptance. A store that carries a whole word (a word store, or a sub-word store merged with a parity-checked L1D hit) goes straight to the buffer. A sub-word store that misses the L1D takes its other bytes from the L2, or, when no cache holds the line, from a single-word read of memory followed by the merged write (a read-modify-write, about eight bus cycles on an otherwise empty queue).
+A store in W updates the L1D copy (when it hits) and is then passed to ``order_unit``, which updates the L2 copy, snoops the L1I and takes a store buffer entry. The store is accepted only when the L2 copy is updated, the entry is taken and the L1I has taken the snoop. Every unpoisoned snoop enters a queue of two entries in the L1I, which takes a snoop unless both are in use. A snoop that hits an installed L1I line clears the line's valid bit, and a snoop of the line being refilled writes its word into the fill. A fetch of a line with a snoop queued or under way waits until the snoop is done. A snoop of a poisoned write is never queued. It waits for the queue to drain, writes the word with inverted parity when it hits, and is accepted in the cycle after it finishes. A store that carries a whole word (a word store, or a sub-word store merged with a parity-checked L1D hit) goes straight to the buffer. A sub-word store that misses the L1D takes its other bytes from the L2, or, when no cache holds the line, from a single-word read of memory followed by the merged write (a read-modify-write, about eight bus cycles on an otherwise empty queue).
 
 The store buffer is also the request queue to the bus. Each entry holds either a write (word address, data, byte mask, poison flag) or a read request (an L2 line fill or a single word). Because reads and writes share the queue, a read leaves it only after every older store. An entry is freed only when its write cycle has completed on the pins, or, for a read, when its last word has been pushed into the return FIFO.
 
@@ -201,7 +201,7 @@ Ordering rules
 
 ``order_unit`` keeps these rules:
 
-1. A store updates the L1D, L1I and L2 copies and enters the store buffer in program order. The L1D and L2 copies are updated before the store is accepted, so a later refill from the L2 sees it, and the L1I copy is updated before any later fetch issues.
+1. A store updates the L1D and L2 copies, invalidates or updates the L1I copy and enters the store buffer in program order. The L1D and L2 copies are updated before the store is accepted, so a later refill from the L2 sees it, and no fetch of the store's line that starts after acceptance issues before the L1I copy is invalidated or updated.
 2. A bus read (an L2 fill, or the read of a read-modify-write) is queued behind every older store and is issued only after they have been written.
 3. A fill in flight, to an L1 from the L2 or to the L2 from memory, merges every younger store to its line, so that the line installed equals memory after those stores.
 4. The L2 never replaces a line while an L1 refill reads it, and serializes operations on one set.
@@ -577,7 +577,7 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
      - ``+test=rmw`` on release 1.0, which executed the merged word of a poisoned read-modify-write without a fault (run S12); the cases worked in the Design review, section Release 1.1 (E1 to E14), with E7 proved by ``make poison-proof``
    * - 4da5024, merged at release 1.3
      - ``l1i`` counts a snoop's tag hit in the fill way at a running refill's row as a miss, for the hit and the write way alike, and its word buffer takes no snoop update in the cycle that reloads it for a failed word
-     - review findings E11 and E12 (Design review, section Release 1.2), shown by ``+test=rmw`` run l1i_race_victim and by the L1I block bench (``make l1i-race-case``, 11 failures on release 1.1)
+     - review findings E11 and E12 (Design review, section Release 1.2), shown by ``+test=rmw`` run l1i_race_victim and by the L1I block bench (``make l1i-race-case``, 35 failures on release 1.1)
    * - 1606359
      - ``l1d`` drives its store port from head registers of its own, loaded with the entry that heads the queue in the next cycle, with the ordering unit's pop as the last mux, proved equal at every port by ``make l1d-equiv``
      - the setup report after global route of run D0, -0.180 ns from ``u_core.u_l1d.queue_head`` to ``u_core.u_order.inval_line[19]``, where the head select fanned out through four buffers to about 60 mux selects ahead of the ordering unit (18 of the 20 worst core paths started there); -0.413 ns to ``u_core.u_l2.b_data[38]`` in run S14
@@ -608,6 +608,9 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - fb0d7d7
      - ``order_unit`` gives its states grouped codes, so that the hold, commit and queue decodes of the store path are compares of three or four top bits, and accepts a store on ``snoop_accept`` from ``l1i``, which does not wait for the store's commit decode (``make order-equiv``)
      - the sign-off setup report of run S19, -0.678 ns from ``u_core.u_order.state[1]`` through the commit decode and the L1I snoop handshake to ``u_core.snoop_address[2]``, a head register of the L1D store port
+   * - 4c2f0f5
+     - ``l1i`` compares the word buffer's address with the snoop's and with the held snoop address in parallel, and the quick-miss decision selects the result, proved equivalent by ``make equiv``
+     - the ECO round's input in the first build of fb0d7d7 (run S20), -0.421 ns from the L1D store port's head register ``u_core.store_full`` through the store commit and the quick-miss select of the compared address to ``u_core.u_l1i.buffer_data[4]``; sign-off of S20 missed by 0.008 ns on the same path
 
 Releases 1.1 and 1.2 carried the changes of 133583a and 4da5024 as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
 
@@ -638,6 +641,6 @@ An entry is freed only after its write cycle has completed on the pins, so each 
 
 To write a store in every bus cycle, the buffer must hold as many stores as the bus can write during one round trip: 106.1 / 20 = 5.3, so at least six entries, since the depth must be even. With four entries a slot can be reused only every 77 to 106 ns, about 1.15 bus cycles per store. The default of eight entries gives 160 ns against the 106 ns round trip, which leaves 54 ns (2.7 bus cycles) for the core's uneven store rate. Depths up to 16 are allowed, and store-burst depth follows the setting.
 
-Gaps in the core's stores drain the buffer, and it refills only because stores are accepted faster than the bus writes them. ``order_unit`` accepts a store at most every two core cycles (17.4 ns), the rate of the L2, and the L1I snoop keeps that pace in a stream of word stores. A store to the 16-byte line of the last snoop is acknowledged in the snoop's first cycle, and a store to another line in its second, after the tag read has started, so the acknowledgement never comes later than the L2 is ready again. The buffer then gains 0.13 entries with each store (1 - 17.4 / 20), and an entry drained in a gap is restored within eight stores. At one store in 20 ns or slower it would never be restored, and every later gap would cost bus cycles at any depth. Stores to lines that the L1I holds take one or two more cycles for the snoop's write and are outside this derivation, because the workload stores only to data.
+Gaps in the core's stores drain the buffer, and it refills only because stores are accepted faster than the bus writes them. ``order_unit`` accepts a store at most every two core cycles (17.4 ns), the rate of the L2. The L1I takes a snoop whenever one of its two queue entries is free, and it frees entries faster than a stream of word stores fills them. A snoop of the 16-byte line of the last snoop ends in the cycle it leaves the queue. The first snoop of another line reads the tags and compares in three cycles, or four when it hits and clears the line, so the four snoops of a line take at most seven cycles against the eight in which the L2 accepts four stores. A store stream through lines that the L1I holds meets each line only once, because the first store clears it. The buffer then gains 0.13 entries with each store (1 - 17.4 / 20), and an entry drained in a gap is restored within eight stores. At one store in 20 ns or slower it would never be restored, and every later gap would cost bus cycles at any depth.
 
 The depth is set to 8. At 6 entries the workload run of the bench measures 1.1328 bus cycles per store, because loads, fetch misses and the uneven store rate eat into the margin that the round trip leaves, while at 8 it measures 1.0078. The design synthesizes to 31,482 logic cells at 8 entries (41,334 with buffers and ties), about 500 cells over the planned 31,000, and 6 entries would save about 250 of them. Both results are recorded in the run records (Store buffer depth).

@@ -245,7 +245,7 @@ L1I races
    * - Run
      - What it does and expects
    * - e11_buffer
-     - A failed refill of one line loads word 0 faulted into the buffer, and the fault is not taken, as for a fetch on a wrong path, so the entry stays valid. A fetch of word 1 starts a second failed refill, and a store to word 0 completes in its ``STATE_TAG`` cycle. The fetch of word 1 must fault. Release 1.1 executes the stored word.
+     - A failed refill of one line loads word 0 faulted into the buffer, and the fault is not taken, as for a fetch on a wrong path, so the entry stays valid. A fetch of word 1 starts a second failed refill, and a store to word 0 is started at each of five cycles around the last fill word. The fetch of word 1 must fault every time, and at least one store must complete in the ``STATE_TAG`` cycle. Release 1.1 executes the stored word.
    * - e11_own_word
      - A store to the failed word itself, started at each of 16 cycles of its refill. The fetch faults in every case. A store after ``STATE_TAG`` meets the buffer after the repeated fetch has taken the fault and cleared the entry, so the next fetch refills the line, which is still uncorrectable. Releases 1.1 and 1.2 returned the stored word from the buffer after ``STATE_TAG``.
    * - back_to_back
@@ -255,7 +255,7 @@ L1I races
    * - victim_twice
      - Two victim stores during the refill and a third after it, which takes the snoop shortcut.
    * - other_rows
-     - Stores to a line of the fill way at another row and to the other way at the refill's row during the refill. Both must update their cached copies with no refill.
+     - Stores to a line of the fill way at another row and to the other way at the refill's row during the refill. Both must clear their cached lines, so that each word is refilled with the stored data.
    * - duplicate_tag
      - The refill row's tag written into both ways, as only a double upset could leave it, and a store to that tag during the refill. The new line must stay intact.
    * - victim_in_request
@@ -263,11 +263,11 @@ L1I races
    * - poisoned_victim
      - Poisoned stores to the victim and then to the other way of the refill's row, started at each of 13 cycles of the refill, with the victim in way 0, in way 1, and in way 1 with its tag also in way 0. Every word of the new line must read as memory holds it, and both stored words must fault when fetched. Only the copied tag gives a poisoned hit two ways to choose from.
    * - refilled_line
-     - A store to the line just refilled, after the refill. It must update the cached copy.
+     - A store to the line just refilled, after the refill. It must clear the cached line, so that the word is refilled.
    * - fetch_after_store
-     - Stores to a word of each way, each through the tag read, with a fetch of the word that needs the tags requested zero to two cycles after the handshake. The fetch must not hit with the old word. A fetch that issues while the snoop still compares reads the old word and hits.
+     - Stores to a word of each way, each through the tag read, with a fetch of the word that needs the tags requested zero to two cycles after the handshake. The fetch must not hit with the old word. A fetch of the line that issues while its snoop is queued or still compares reads the old word and hits.
 
-Eight faults of ``signoff/pyrite.toml`` must make this bench fail: mutants of the lines that release 1.2 changed and of the fetch hold behind an acknowledged snoop.
+Eight faults of ``signoff/pyrite.toml`` must make this bench fail: mutants of the lines that release 1.2 changed and of the fetch hold behind a queued or running snoop of the fetch's line.
 
 Unit equivalence
 ----------------

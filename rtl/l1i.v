@@ -6,6 +6,7 @@ module l1i (
     input [21:2] fetch_address,
     output fetch_ready,
     input fetch_flush,
+    input fetch_settled,
     output fetch_hit,
     output [31:0] fetch_instruction,
     output fetch_fault,
@@ -124,6 +125,9 @@ module l1i (
     reg [21:2] queue_address1;
     reg [31:0] queue_data0;
     reg [31:0] queue_data1;
+    reg queue_poison0;
+    reg poison_taken;
+    reg poison_finished;
 
     wire [63:0] tag_read_data;
     wire [47:0] way0_read_data;
@@ -135,24 +139,18 @@ module l1i (
     wire tag_write = sweep_busy | ((state == STATE_INVALIDATE | state == STATE_TAG) & ~snoop_tag_busy);
     wire refill_active = ~fill_uncached & (state == STATE_REQUEST | state == STATE_FILL | state == STATE_TAG);
 
-    // The sequence takes the oldest queued snoop, or the offered one when none is queued.
-    // Any other offered snoop is queued, so that a store is accepted while the sequence
-    // still compares the one before. A poisoned snoop is never queued: it waits for the
-    // queue to drain and is acknowledged only when done, so that the ordering unit stays
-    // in S_SUB_WRITE until the L1I copy is marked.
+    // Every snoop goes through the queue, so that a store is accepted while the sequence
+    // still compares the one before, and the sequence starts from registers. A poisoned snoop
+    // enters an empty queue and is acknowledged in the cycle after it is done, so that the
+    // ordering unit stays in S_SUB_WRITE until the L1I copy is marked.
     wire queue_full = queue_valid[1];
     wire snoop_free = snoop_state == SNOOP_IDLE & ~bist_enable & ~tag_write_wanted;
-    wire [21:2] source_address = queue_valid[0] ? queue_address0 : snoop_address;
-    wire [31:0] source_data = queue_valid[0] ? queue_data0 : snoop_data;
-    wire source_poison = ~queue_valid[0] & snoop_poison;
-    wire snoop_can_start = snoop_free & (queue_valid[0] | snoop_valid);
-    wire queue_pop = snoop_free & queue_valid[0];
-    wire queue_push = snoop_valid & ~snoop_poison & ~queue_full & ~(snoop_free & ~queue_valid[0]);
+    wire snoop_can_start = snoop_free & queue_valid[0];
+    wire queue_pop = snoop_can_start;
+    wire queue_push = snoop_valid & (snoop_poison ? ~queue_valid[0] & ~poison_taken & ~poison_finished : ~queue_full);
 
     // snoop start, a repeat of the last snooped line skips the tag read
-    wire port_shortcut = snoop_line_valid & snoop_line == snoop_address[21:4] & ~refill_active;
-    wire queue_shortcut = snoop_line_valid & snoop_line == queue_address0[21:4] & ~refill_active;
-    wire snoop_shortcut = queue_valid[0] ? queue_shortcut : port_shortcut;
+    wire snoop_shortcut = snoop_line_valid & snoop_line == queue_address0[21:4] & ~refill_active;
     wire snoop_tag_read = snoop_can_start & ~snoop_shortcut;
     wire snoop_quick_miss = snoop_can_start & snoop_shortcut & ~snoop_line_hit;
     wire snoop_quick_hit = snoop_can_start & snoop_shortcut & snoop_line_hit;
@@ -180,11 +178,10 @@ module l1i (
     wire snoop_invalidate_write = snoop_invalidating & ~sweep_busy;
     wire snoop_done = snoop_quick_miss | (snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing | snoop_invalidating;
 
-    // snoop_accept says that a snoop offered now is taken; for an unpoisoned one it does not
-    // depend on snoop_valid or on the address
-    wire poison_quick_accept = snoop_free & ~queue_valid[0] & port_shortcut & ~snoop_line_hit;
-    wire poison_late = snoop_hold_poison & ((snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing);
-    assign snoop_accept = snoop_poison ? (poison_quick_accept | poison_late) : ~queue_full;
+    // snoop_accept says that a snoop offered now is taken, from a register for either kind
+    wire poison_done = (snoop_quick_miss & queue_poison0)
+        | (snoop_hold_poison & ((snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing));
+    assign snoop_accept = snoop_poison ? poison_finished : ~queue_full;
     assign snoop_ready = snoop_valid & snoop_accept;
 
     // fetches of a line with a snoop queued or under way wait for it
@@ -353,6 +350,8 @@ module l1i (
     wire fill_failed = (fill_error_seen & l1i_fill_index != 2'd0) | l1i_fill_error;
     wire victim_way = ~retry_tag_valid[0] ? 1'b0 : (~retry_tag_valid[1] ? 1'b1 : replace_way);
     wire uncached_switch = state == STATE_FILL & l1i_fill_uncached;
+    wire request_cancel = fetch_flush & ~fetch_retry & ~fill_uncached & fill_written == 4'd0
+        & (snoop_state == SNOOP_IDLE | snoop_state == SNOOP_WAIT);
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state <= STATE_IDLE;
@@ -397,10 +396,15 @@ module l1i (
                     end
                 end
                 STATE_REQUEST: begin
+                    // A flush kills the fetch that missed, so a refill that the ordering unit has
+                    // not taken yet is dropped, unless a snoop has written or may still write
+                    // into the victim's row on the refill's behalf.
                     if (l1i_request_ready) begin
                         state <= STATE_FILL;
                         fill_error_seen <= 1'b0;
                         fill_inject <= ~fill_uncached & (inject_l1i_next | inject_l1i_sticky);
+                    end else if (request_cancel) begin
+                        state <= STATE_IDLE;
                     end
                 end
                 STATE_FILL: begin
@@ -438,21 +442,20 @@ module l1i (
     end
 
     assign fetch_retry_address = retry_address;
-    assign l1i_request_valid = state == STATE_REQUEST;
+    // a refill for a fetch miss waits until the fetch can no longer be turned away by a branch
+    assign l1i_request_valid = state == STATE_REQUEST & (fill_uncached | fetch_settled);
     assign l1i_request_address = retry_address;
     assign l1i_request_uncached = fill_uncached;
     assign l1i_idle = state == STATE_IDLE & ~fetch_retry & snoop_state == SNOOP_IDLE & ~queue_valid[0] & ~sweep_busy;
 
     // single word buffer for uncached reads and uncorrectable fills
     // both compares run ahead of the quick-miss select, which comes late from the store's commit
-    wire port_match = snoop_address == buffer_address;
-    wire queue_match = queue_address0 == buffer_address;
+    wire snoop_quick_match = queue_address0 == buffer_address;
     wire snoop_held_match = snoop_hold_address == buffer_address;
-    wire snoop_quick_match = queue_valid[0] ? queue_match : port_match;
     wire snoop_hold_match_buffer = snoop_quick_miss ? snoop_quick_match : snoop_held_match;
     wire snoop_buffer_match = snoop_done & snoop_hold_match_buffer;
-    wire [31:0] snoop_word = snoop_quick_miss ? source_data : snoop_hold_data;
-    wire snoop_word_poison = snoop_quick_miss ? source_poison : snoop_hold_poison;
+    wire [31:0] snoop_word = snoop_quick_miss ? queue_data0 : snoop_hold_data;
+    wire snoop_word_poison = snoop_quick_miss ? queue_poison0 : snoop_hold_poison;
     wire uncached_active = fill_uncached & (state == STATE_REQUEST | state == STATE_FILL);
     wire buffer_reload = state == STATE_TAG & fill_error_seen & ~snoop_tag_busy;
     // the snoop compared the word being replaced, so it must not overwrite the new one
@@ -513,11 +516,11 @@ module l1i (
         end else begin
             case (snoop_state)
                 SNOOP_IDLE: begin
-                    snoop_hold_address <= source_address;
-                    snoop_hold_data <= source_data;
+                    snoop_hold_address <= queue_address0;
+                    snoop_hold_data <= queue_data0;
                     snoop_hold_way <= snoop_line_way;
-                    snoop_hold_poison <= source_poison;
-                    snoop_hold_invalidate <= ~source_poison;
+                    snoop_hold_poison <= queue_poison0;
+                    snoop_hold_invalidate <= ~queue_poison0;
                     if (snoop_tag_read) begin
                         snoop_state <= SNOOP_WAIT;
                     end else if (snoop_quick_hit) begin
@@ -554,19 +557,30 @@ module l1i (
     // snoop queue
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            poison_taken <= 1'b0;
+            poison_finished <= 1'b0;
             queue_valid <= 2'b00;
+            queue_poison0 <= 1'b0;
             queue_address0 <= 20'd0;
             queue_address1 <= 20'd0;
             queue_data0 <= 32'd0;
             queue_data1 <= 32'd0;
         end else begin
+            poison_finished <= poison_done;
+            if (poison_done) begin
+                poison_taken <= 1'b0;
+            end else if (queue_push & snoop_poison) begin
+                poison_taken <= 1'b1;
+            end
             if (queue_pop) begin
                 queue_address0 <= queue_address1;
                 queue_data0 <= queue_data1;
+                queue_poison0 <= 1'b0;
             end
             if (queue_push & (queue_pop ? ~queue_valid[1] : ~queue_valid[0])) begin
                 queue_address0 <= snoop_address;
                 queue_data0 <= snoop_data;
+                queue_poison0 <= snoop_poison;
             end
             if (queue_push & ~(queue_pop ? ~queue_valid[1] : ~queue_valid[0])) begin
                 queue_address1 <= snoop_address;
@@ -644,7 +658,7 @@ module l1i (
         end else if (snoop_invalidate_write) begin
             tag_row = snoop_hold_address[9:4];
         end else if (snoop_tag_read) begin
-            tag_row = source_address[9:4];
+            tag_row = queue_address0[9:4];
         end else begin
             tag_row = fetch_address[9:4];
         end

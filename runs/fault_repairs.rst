@@ -193,3 +193,62 @@ Hold is met in every mode and corner, worst +0.098 ns (``shift``, fast) and +0.1
 the drivers of 30 SRAM pins and 2 standard-cell drivers, changed 353 cells (109 added, 137
 resized, 56 moved, 51 removed) and reached a legal placement only once every cell was freed
 (within 300 by 150 um); its recheck was then skipped on ``EST-0104``.
+
+Runs S20 to S23
+---------------
+
+S19's setup miss ran through the ordering unit's state decode, the L1I snoop handshake and the
+store acceptance in one cycle. Commit fb0d7d7 gave the ordering unit grouped state codes, so
+that the hold, commit and queue decodes compare three or four top bits (proved equal to
+436bae4's unit by ``make order-equiv``), and took the store's acceptance from ``snoop_accept``,
+which the L1I drives without waiting for the commit decode. The clock tree builds each leaf
+chain for a group of nearby sinks (``clock_leaf_span``, 250 um), and the leaf balance stops at
+the branch balance's ceiling, since S20's first attempt padded 954 leaves with 1,610 cells
+after 45 ``clk_core`` sinks of the L2 came out late behind a tree buffer 956 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - run
+     - commit
+     - what it showed
+     - change that followed
+   * - S20
+     - 45bd151
+     - setup -0.00844 ns at sign-off (one endpoint, ``u_core.snoop_address[4]`` to
+       ``u_core.u_l1i.buffer_data[15]``), -0.421 ns at the ECO round's input; clock pin slew
+       500.3 ps at ``store_mask[3]``; the ECO legalization freed every cell and the recheck
+       stopped on ``EST-0104``; own clock check ``clk_core`` 3.988 ns, 1.081 ns of skew
+     - 4c2f0f5: the L1I compares the word buffer's address with the snoop's and with the held
+       snoop address in parallel, and the quick-miss decision selects the result (``make
+       equiv``, 1,221 cells proven)
+   * - S21
+     - 4c2f0f5
+     - slack passed (57 of 57) and setup -0.578 ns at the ECO round's input; clock pin slew
+       193.57 ps at ``u_core.u_bus.gen_enable[5]`` (5 pins); the run was stopped after the
+       clocks class
+     - 8ec421b: the leaf balance removes the last tree cell of a late leaf only when every sink
+       of the leaf lies within half the leaf span of the driver above; the shortcut had hung
+       ``gen_enable[5]`` 777 um and ``store_mask[3]`` 662 um from their branch buffers
+   * - S22
+     - 8ec421b
+     - slack and clocks passed; three L2 SRAM pins over their slew limit (data 2
+       ``A_BIST_ADDR[5]`` 0.6099 ns, data 0 ``A_BIST_ADDR[8]`` 0.6077 ns, data 2
+       ``A_BIST_ADDR[8]`` 0.6035 ns, limit 0.5952 ns); the recheck stopped on ``EST-0104``
+     - 4ce0d6b: the recheck is a stage of its own (``6_4_recheck``) in a fresh session;
+       f50f761: the pin repair lists every pin over its share on the extracted wires before
+       its first edit, since a net shared by data 0 and data 2 got an estimate after data 0's
+       pin had been buffered
+   * - S23
+     - f50f761
+     - SIGNOFF OPEN, 28 passed, open only on the R11 and top-layer rows: setup +0.090 ns and
+       hold +0.111 ns at sign-off, every SRAM pin and clock pin within its limits, bench 17 of
+       17, ``faults`` 8 of 8; the recheck stage repaired no pin; own clock check failed on
+       ``clk_core`` 3.623 ns and 0.677 ns of skew (``clk_bus`` 3.287 ns, 0.433 ns)
+     - the store rate of the next section, mended in RTL, so S23 is not the release build
+
+S22 was built from a copy of S21's folder through placement (the stamps held those stages),
+and S23 continued S22's checkout and folder from the ECO stage at f50f761. The recheck stage
+was tried first on S22's ECO checkpoint on its own: 3 pins repaired, legal, no router DRC, setup
+met.

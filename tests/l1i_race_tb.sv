@@ -30,7 +30,7 @@ module l1i_race_tb;
     l1i dut (
         .clock(clock), .reset_n(reset_n),
         .fetch_request(fetch_request), .fetch_address(fetch_address), .fetch_ready(fetch_ready),
-        .fetch_flush(fetch_retry), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
+        .fetch_flush(fetch_retry), .fetch_settled(1'b1), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
         .fetch_fault(fetch_fault), .fetch_retry(fetch_retry), .fetch_retry_address(fetch_retry_address),
         .fetch_retry_drop(fetch_retry_drop), .l1i_idle(l1i_idle),
         .l1i_request_valid(l1i_request_valid), .l1i_request_address(l1i_request_address),
@@ -355,26 +355,33 @@ module l1i_race_tb;
         // A snoop of the old buffer word completes in STATE_TAG of a failed refill. The old
         // word's fault is never taken, as for a fetch on a wrong path, so its entry stays valid.
         $display("e11_buffer");
-        restart;
-        mark_bad_line({12'h003, ROW});
-        fetch_once(word_of(12'h003, ROW, 0), h, f, d);
-        while (dut.state == 0) @(negedge clock);
-        while (dut.state != 0) @(negedge clock);
-        if (dut.buffer_valid && dut.buffer_fault && dut.buffer_address == word_of(12'h003, ROW, 0))
-            $display("  ok    first failed fill, buffer loaded with 0x%05x", dut.buffer_address);
-        else begin
-            $display("  FAIL  first failed fill: buffer valid %0d fault %0d address 0x%05x", dut.buffer_valid, dut.buffer_fault, dut.buffer_address);
+        windows_before = e11_windows;
+        for (cycle = LAST_WORD - 2; cycle <= LAST_WORD + 2; cycle = cycle + 1) begin
+            restart;
+            mark_bad_line({12'h003, ROW});
+            fetch_once(word_of(12'h003, ROW, 0), h, f, d);
+            while (dut.state == 0) @(negedge clock);
+            while (dut.state != 0) @(negedge clock);
+            if (dut.buffer_valid && dut.buffer_fault && dut.buffer_address == word_of(12'h003, ROW, 0))
+                $display("  ok    first failed fill, buffer loaded with 0x%05x", dut.buffer_address);
+            else begin
+                $display("  FAIL  first failed fill: buffer valid %0d fault %0d address 0x%05x", dut.buffer_valid, dut.buffer_fault, dut.buffer_address);
+                failures = failures + 1;
+            end
+            plan_count = 1;
+            plan_cycle = cycle;
+            plan_address[0] = word_of(12'h003, ROW, 0);
+            plan_data[0] = 32'hBAD0_0011;
+            fetch_word(word_of(12'h003, ROW, 1), h, f, d, tries);
+            wait_plan;
+            expect_word("failed word after the snoop in STATE_TAG", word_of(12'h003, ROW, 1), 1);
+        end
+        // the store must complete in the reload cycle at least once, or the run shows nothing
+        $display("  e11 windows hit: %0d", e11_windows - windows_before);
+        if (e11_windows == windows_before) begin
+            $display("  FAIL  e11_buffer: no store completed in STATE_TAG");
             failures = failures + 1;
         end
-        plan_count = 1;
-        plan_cycle = LAST_WORD;
-        plan_address[0] = word_of(12'h003, ROW, 0);
-        plan_data[0] = 32'hBAD0_0011;
-        windows_before = e11_windows;
-        fetch_word(word_of(12'h003, ROW, 1), h, f, d, tries);
-        wait_plan;
-        expect_word("failed word after the snoop in STATE_TAG", word_of(12'h003, ROW, 1), 1);
-        $display("  e11 windows hit: %0d", e11_windows - windows_before);
 
         // a store to the failed word itself, landing at each cycle of the refill
         $display("e11_own_word");
