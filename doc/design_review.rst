@@ -292,7 +292,7 @@ Release 1.1 sends ``snoop_poison`` (``commit_rmw & sub_poison``) from ``order_un
 Release 1.2: the L1I word buffer and the refill victim
 -----------------------------------------------------
 
-Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update in the cycle of ``buffer_reload`` (``STATE_TAG`` with ``fill_error_seen`` and no snoop tag read), when the tag branch loads it for the failed word. While a cached refill runs, a snoop's tag hit in the fill way at the refill's row (``snoop_victim_row``) counts as a miss, and the write way takes the same masked hit (``snoop_victim_hit1``). The change was reviewed before its netlist edit was written, by working the cases below through release 1.1's RTL and the change, and by a block bench of ``l1i`` alone (``tests/l1i_race_tb.sv``, ``make l1i-race``). That bench drives the L1I's ports with a refill source of fixed latency that sends the four words in consecutive cycles, as ``S_FORWARD`` does, places each store at every cycle of its window, and models the core as a refetch after each retry. It reports 35 failures on release 1.1 and none on release 1.2 (``make l1i-race-case`` and ``make l1i-race``). X is the word whose fetch starts the failed refill, B an older word in the buffer, V the refill's victim and L the line being filled.
+Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update in the cycle of ``buffer_reload`` (``STATE_TAG`` with ``fill_error_seen`` and no snoop tag read), when the tag branch loads it for the failed word. While a cached refill runs, a snoop's tag hit in the fill way at the refill's row (``snoop_victim_row``) counts as a miss, and the write way takes the same masked hit (``snoop_victim_hit1``). The change was reviewed before its netlist edit was written, by working the cases below through release 1.1's RTL and the change, and by a block bench of ``l1i`` alone (``tests/l1i_race_tb.sv``, ``make l1i-race``). That bench drives the L1I's ports with a refill source of fixed latency that sends the four words in consecutive cycles, as ``S_FORWARD`` does, places each store at every cycle of its window, and models the core as a refetch after each retry. It reports 33 failures on release 1.1 and none on release 1.2 (``make l1i-race-case`` and ``make l1i-race``). X is the word whose fetch starts the failed refill, B an older word in the buffer, V the refill's victim and L the line being filled.
 
 .. list-table::
    :header-rows: 1

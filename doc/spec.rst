@@ -577,7 +577,7 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
      - ``+test=rmw`` on release 1.0, which executed the merged word of a poisoned read-modify-write without a fault (run S12); the cases worked in the Design review, section Release 1.1 (E1 to E14), with E7 proved by ``make poison-proof``
    * - 4da5024, merged at release 1.3
      - ``l1i`` counts a snoop's tag hit in the fill way at a running refill's row as a miss, for the hit and the write way alike, and its word buffer takes no snoop update in the cycle that reloads it for a failed word
-     - review findings E11 and E12 (Design review, section Release 1.2), shown by ``+test=rmw`` run l1i_race_victim and by the L1I block bench (``make l1i-race-case``, 35 failures on release 1.1)
+     - review findings E11 and E12 (Design review, section Release 1.2), shown by ``+test=rmw`` run l1i_race_victim and by the L1I block bench (``make l1i-race-case``, 33 failures on release 1.1)
    * - 1606359
      - ``l1d`` drives its store port from head registers of its own, loaded with the entry that heads the queue in the next cycle, with the ordering unit's pop as the last mux, proved equal at every port by ``make l1d-equiv``
      - the setup report after global route of run D0, -0.180 ns from ``u_core.u_l1d.queue_head`` to ``u_core.u_order.inval_line[19]``, where the head select fanned out through four buffers to about 60 mux selects ahead of the ordering unit (18 of the 20 worst core paths started there); -0.413 ns to ``u_core.u_l2.b_data[38]`` in run S14

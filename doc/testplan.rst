@@ -285,7 +285,7 @@ Two checks hold the L1D and the CPU to their behaviour before their head registe
    * - ``make order-equiv``
      - ``tests/order_codes_equiv.sh``: the same kind of proof for ``order_unit`` against 436bae4's, with the older unit's state constants renumbered to the grouped codes and the new ``snoop_accept`` input tied to ``snoop_ready``, which it equals whenever a snoop is offered. The wires that the two units decode differently (``store_hold``, ``commit``, ``snoop_ok`` and four more) are left unmatched, so every output and register is compared. Every equivalence cell must be proven (739). ``make order-equiv-case`` also takes the unused codes 28 to 31 as hold states (``tests/cases/order_hold_unused_codes.patch``) and must leave cells unproven.
    * - ``make cpu-lockstep``
-     - ``tests/cpu_queue_lockstep_tb.sv``: f5a9424's ``cpu`` and the current one in Verilator, driven by the same random fetch, data and interrupt inputs for 400,000 cycles with 14 resets, every output compared in every cycle. The fetch model gives hits, misses, parity retries with drops and faulted buffer words, and the run fails if issues, full-queue cycles, drops or flushes fall below set counts. ``make cpu-lockstep-case`` (``tests/cases/cpu_head_second.patch``) must fail. It is a simulation with one seed, not a proof, and leaves out ``wfi`` and ``mtvec`` writes.
+     - ``tests/cpu_queue_lockstep_tb.sv``: f5a9424's ``cpu`` and the current one in Verilator, driven by the same random fetch, data and interrupt inputs for 400,000 cycles with 14 resets, every output of the older core compared in every cycle. The current core's ``fetch_settled``, which the older one lacks, is not compared. The fetch model gives hits, misses, parity retries with drops and faulted buffer words, and the run fails if issues, full-queue cycles, drops or flushes fall below set counts. ``make cpu-lockstep-case`` (``tests/cases/cpu_head_second.patch``) must fail. It is a simulation with one seed, not a proof, and leaves out ``wfi`` and ``mtvec`` writes.
 
 Probe build
 -----------

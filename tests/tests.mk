@@ -92,7 +92,7 @@ order-equiv-case:
 	else echo "order-equiv-case: the proof did not run, see $(TESTS_DIR)/order_case/proof/equiv.log"; exit 1; fi
 
 # The CPU in lockstep with the CPU before its instruction queue had head registers, both driven
-# by the same random fetch, data and interrupt inputs, every output compared in every cycle
+# by the same random fetch, data and interrupt inputs, every output of the older core compared in every cycle
 CPU_LOCKSTEP = mkdir -p $(2) && git show f5a9424:rtl/cpu.v | sed -E 's/^(\s*module\s+)cpu\b/\1cpu_base/' > $(2)/cpu_base.v && \
     verilator --binary --timing -j $(THREADS) -Wno-WIDTHEXPAND -Wno-LATCH --top-module cpu_queue_lockstep_tb -Mdir $(2)/obj -o lockstep \
     tests/cpu_queue_lockstep_tb.sv $(2)/cpu_base.v $(1)/cpu.v rtl/cpu_adder.v rtl/cpu_alu.v rtl/cpu_counter.v rtl/cpu_csr.v \
@@ -105,7 +105,7 @@ cpu-lockstep:
 	@grep "^FAIL" $(TESTS_DIR)/cpu_lockstep/lockstep.log || true
 	@grep -q "^RESULT 0 failures" $(TESTS_DIR)/cpu_lockstep/lockstep.log || \
 	    { echo "CHECK FAIL cpu-lockstep: $$(grep '^RESULT' $(TESTS_DIR)/cpu_lockstep/lockstep.log), see $(TESTS_DIR)/cpu_lockstep/lockstep.log"; exit 1; }
-	@echo "CHECK PASS cpu-lockstep: every CPU output equals f5a9424's in every cycle ($$(grep '^issued' $(TESTS_DIR)/cpu_lockstep/lockstep.log))"
+	@echo "CHECK PASS cpu-lockstep: every output that f5a9424's CPU has equals it in every cycle ($$(grep '^issued' $(TESTS_DIR)/cpu_lockstep/lockstep.log))"
 
 # head registers that load the old head entry when decode issues must fail the bench
 cpu-lockstep-case:
