@@ -252,3 +252,64 @@ S22 was built from a copy of S21's folder through placement (the stamps held tho
 and S23 continued S22's checkout and folder from the ECO stage at f50f761. The recheck stage
 was tried first on S22's ECO checkpoint on its own: 3 pins repaired, legal, no router DRC, setup
 met.
+
+Store rate through the L1I snoop
+--------------------------------
+
+The store rate of the mended RTL still missed 1.01 bus cycles per store in two kinds of stream
+(``clk_core`` 8.695 ns, ``clk_bus`` 20 ns). Through lines that the L1I does not hold, with an
+L1D load hit before every fourth store, a store to a new 16-byte line was acknowledged in its
+snoop's second cycle and the next store waited until the snoop was back in ``SNOOP_IDLE``, so
+each new line cost two cycles and four stores took 9 core cycles (78.3 ns against 80 ns of
+bus). Through lines that the L1I holds, every store wrote its word into the L1I in
+``SNOOP_WRITE``, was acknowledged only then, and held every fetch while the snoop compared and
+wrote. The Specification's derivation (Store buffer depth) left both out.
+
+The mend has three parts:
+
+- ``l1i`` takes every snoop into a queue of two entries and accepts a store whenever an entry
+  is free, so ``snoop_accept`` is the queue's full flag. The snoop sequence starts from the
+  queue's head register. A poisoned snoop enters an empty queue and is acknowledged from a
+  register in the cycle after it is done, as the ordering unit's ``S_SUB_WRITE`` requires.
+- A snoop that hits an installed L1I line clears the line's valid bit with one tag write, and
+  the next stores to the line miss through the shortcut. A hit on the line being refilled, and
+  a poisoned hit, still write the word. A fetch waits only for a queued or running snoop of its
+  own line and for the write cycle.
+- With fetches no longer held by every snoop, the workload run read 1.0332: at the end of the
+  first pass a fetch on the wrong path past the closing branch missed on a line beyond the
+  program, and its refill read memory behind the queued stores (460 ns without a store on the
+  bus). The CPU now reports ``fetch_settled`` (an empty instruction queue and no branch or jump
+  in X), the L1I raises a refill request for a fetch miss only then, and it drops a request
+  that the ordering unit has not taken when the pipeline flushes.
+
+The first version started a snoop from the port when the queue was empty, and its build read
+-1.246 ns before the ECO round (-0.162 ns after it) from the L1D store port's head register
+``u_core.snoop_address[16]`` through the port-side shortcut compare and the poisoned
+acknowledge to ``u_core.store_data[31]``. That build was stopped at its GDS, and the queue now
+takes every snoop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - bench run (``+test=isa`` unless named)
+     - f50f761
+     - first queue build
+     - mended RTL
+   * - workload (``+test=workload``)
+     - 1.0078
+     - 1.0332
+     - 1.0039
+   * - ``store_stream``
+     - 1.0011
+     - 1.0000
+     - 1.0000
+
+With invalidation on a hit, three fault patches of the L1I block bench (a victim hit let
+through in way 0 or way 1, and the write way taken from the unmasked hit) no longer changed
+what an unpoisoned store does, and passed it. The block bench gained a run of poisoned stores
+to the victim and to the other way at each of 13 cycles of a refill, with the new line's words
+fetched afterwards and no L1I parity error allowed on a word that memory holds clean, which
+fails all three. The E11 run places its store at five cycles around the last fill word, since
+the queue moved the single placed store out of ``STATE_TAG``, and fails unless one completes
+there. Release 1.1's L1I now fails the block bench with 33 failures.
