@@ -2052,37 +2052,109 @@ package programs;
   localparam bit [31:0] STREAM_TABLE = 32'h0001_0000;
   localparam int STREAM_TURNS = 64;
   localparam int STREAM_TURN_STORES = 32;
+  localparam int STREAM_ARRAY_BYTES = 8192;
 
-  function automatic void build_store_stream(program_builder p);
-    prologue(p);
-    fill_words(p, STREAM_TABLE, 8, 2200);
-    p.li(S0, STREAM_ARRAY);
-    p.li(S1, STREAM_ARRAY + 8192);
+  // store_stream_shifted: the loop of store_stream with its label three nops past the
+  // 16-byte boundary, 12 bytes into a code line instead of at its start. A turn is 43
+  // instructions (172 bytes), so each 16-byte line boundary of the code falls three
+  // instructions earlier within the turn.
+  localparam int STREAM_SHIFT_WORDS = 3;
+
+  // store_stream_fetched and store_stream_fetched_loads store to a 1 KB region whose 64
+  // lines of 16 bytes each hold a ret in their first word, so that calling each line once
+  // leaves every line of the region in the L1I and the L2 before the stores. The program's
+  // own code must fit in 1 KB, one L1I way, so that no fetch after the calls can push a
+  // line of the region out of its two-way set.
+  localparam bit [31:0] STREAM_CODE = 32'h0003_C000;
+  localparam int STREAM_CODE_BYTES = 1024;
+
+  // A loop named name that runs access once every step bytes from base to base + bytes,
+  // with the address in the register pointer and the end in the register limit.
+  function automatic void walk_region(program_builder p, int pointer, int limit, bit [31:0] base, int bytes, int step,
+                                      bit [31:0] access, string name);
+    p.li(pointer, base);
+    p.li(limit, base + bytes);
     p.align(16);
-    p.label("stream_preload");
-    p.emit(lw(T0, S0, 0));
-    p.emit(addi(S0, S0, 32));
-    p.branch(bne(S0, S1, 0), "stream_preload");
+    p.label(name);
+    p.emit(access);
+    p.emit(addi(pointer, pointer, step));
+    p.branch(bne(pointer, limit, 0), name);
+  endfunction
 
-    p.li(S2, STREAM_TABLE);
-    p.emit(lw(T0, S2, 0));
+  function automatic void place_stream_code(program_builder p);
+    for (int line = 0; line < STREAM_CODE_BYTES / 16; line++) begin
+      p.org(STREAM_CODE + 16 * line);
+      p.ret();
+    end
+  endfunction
+
+  // The loop of the stream: STREAM_TURNS turns of STREAM_TURN_STORES word stores from
+  // base, with a load of the table at s2 before every fourth store when table_loads is set.
+  // The loop label lies shift_words words past a 16-byte boundary. When wrap_bytes is not
+  // 0, s0 goes back to base after each wrap_bytes of stores; base must then be aligned to
+  // twice wrap_bytes, a power of two of at most 1 KB.
+  function automatic void stream_loop(program_builder p, bit [31:0] base, bit table_loads, int shift_words, int wrap_bytes);
     for (int r = 0; r < 4; r++) p.li(A0 + r, pattern(2210 + r));
-    p.li(S0, STREAM_ARRAY);
+    p.li(S0, base);
     p.emit(addi(S7, ZERO, STREAM_TURNS));
     p.emit(addi(A5, ZERO, 0));
     p.align(16);
+    for (int i = 0; i < shift_words; i++) p.emit(nop());
     p.label("stream_turn");
     for (int i = 0; i < STREAM_TURN_STORES; i++) begin
-      if (i % 4 == 0) p.emit(lw(T0 + i / 4 % 3, S2, 4 * (i / 4)));
+      if (table_loads && i % 4 == 0) p.emit(lw(T0 + i / 4 % 3, S2, 4 * (i / 4)));
       p.emit(sw(A0 + i % 4, S0, 4 * i));
     end
     p.emit(addi(S0, S0, 4 * STREAM_TURN_STORES));
+    if (wrap_bytes != 0) p.emit(andi(S0, S0, ~wrap_bytes));
     p.emit(addi(S7, S7, -1));
     p.branch(bne(S7, ZERO, 0), "stream_turn");
+  endfunction
+
+  // the table in the L1D, with its first word loaded into t0
+  function automatic void stream_table(program_builder p);
+    p.li(S2, STREAM_TABLE);
+    p.emit(lw(T0, S2, 0));
+  endfunction
+
+  // the sum of the last loads into t0 to t2, recorded
+  function automatic void record_stream_loads(program_builder p);
     p.emit(add(A5, T0, T1));
     p.emit(add(A5, A5, T2));
     record(p, A5);
+  endfunction
+
+  function automatic void build_store_stream(program_builder p, int shift_words);
+    prologue(p);
+    fill_words(p, STREAM_TABLE, 8, 2200);
+    walk_region(p, S0, S1, STREAM_ARRAY, STREAM_ARRAY_BYTES, 32, lw(T0, S0, 0), "stream_preload");
+    stream_table(p);
+    stream_loop(p, STREAM_ARRAY, 1, shift_words, 0);
+    record_stream_loads(p);
     epilogue(p);
+  endfunction
+
+  // The stream of store_stream over the region of one-instruction code lines, which it
+  // writes over eight times. With table_loads, a load of the L1D-resident table comes
+  // before every fourth store, and the sum of the last table loads is recorded after the
+  // stream. Then three stored words are loaded back through the L2 and their sum recorded.
+  function automatic void build_store_stream_fetched(program_builder p, bit table_loads);
+    prologue(p);
+    if (table_loads) begin
+      fill_words(p, STREAM_TABLE, 8, 2200);
+      stream_table(p);
+    end
+    walk_region(p, S3, S4, STREAM_CODE, STREAM_CODE_BYTES, 16, jalr(RA, S3, 0), "stream_call");
+    stream_loop(p, STREAM_CODE, table_loads, 0, STREAM_CODE_BYTES);
+    if (table_loads) record_stream_loads(p);
+    p.li(S3, STREAM_CODE);
+    p.emit(lw(T0, S3, 0));
+    p.emit(lw(T1, S3, STREAM_CODE_BYTES / 2 + 4));
+    p.emit(lw(T2, S3, STREAM_CODE_BYTES - 8));
+    record_stream_loads(p);
+    epilogue(p);
+    if (p.location > STREAM_CODE_BYTES) $fatal(1, "store stream code ends at 0x%08x, past one L1I way", p.location);
+    place_stream_code(p);
   endfunction
 
   function automatic void build(string name, program_builder p);
@@ -2110,7 +2182,10 @@ package programs;
       "fetch_retry": build_fetch_retry(p);
       "l2_sticky_refill": build_l2_sticky_refill(p);
       "inject_kept": build_inject_kept(p);
-      "store_stream": build_store_stream(p);
+      "store_stream": build_store_stream(p, 0);
+      "store_stream_shifted": build_store_stream(p, STREAM_SHIFT_WORDS);
+      "store_stream_fetched": build_store_stream_fetched(p, 0);
+      "store_stream_fetched_loads": build_store_stream_fetched(p, 1);
       default: $fatal(1, "unknown test %s", name);
     endcase
     p.finish();

@@ -1289,8 +1289,9 @@ task automatic test_inject_kept();
   finish_test(low, high);
 endtask
 
-// store_stream: bus cycles per store from the 200th to the 1,948th write of the loop
-task automatic test_store_stream();
+// store_stream and its variants: after the common end-of-program checks, bus cycles per
+// store from the 200th to the 1,948th write to the stored array, limit 1.01
+task automatic test_store_rate(string name, bit [31:0] array, int bytes, string stream);
   int base;
   int first;
   int start_index;
@@ -1300,17 +1301,17 @@ task automatic test_store_stream();
   finish_test(model_counts(), model_counts());
   // the bus keeps the writes of the earlier programs of the run, and the model only this one's
   base = memory.write_edges.size() - model.writes.size();
-  first = first_write_to(STREAM_ARRAY, STREAM_ARRAY + 8192);
+  first = first_write_to(array, array + bytes);
   start_index = base + first + 200;
   end_index = base + first + 1948;
   if (first < 0 || end_index >= memory.write_edges.size()) begin
-    fail("store_stream: stream too short to measure");
+    fail($sformatf("%s: stream too short to measure", name));
     return;
   end
   cycles_per_store = real'(memory.write_edges[end_index] - memory.write_edges[start_index]) / real'(end_index - start_index);
-  $display("store_stream: %0.4f bus cycles per store with an L1D load hit before every fourth store", cycles_per_store);
+  $display("%s: %0.4f bus cycles per store %s", name, cycles_per_store, stream);
   if (cycles_per_store > 1.01)
-    fail($sformatf("store_stream: %0.4f bus cycles per store with L1D load hits among the stores, limit 1.01", cycles_per_store));
+    fail($sformatf("%s: %0.4f bus cycles per store %s, limit 1.01", name, cycles_per_store, stream));
 endtask
 
 task automatic run_test(string name);
@@ -1342,7 +1343,12 @@ task automatic run_test(string name);
     "fetch_retry": test_fetch_retry();
     "l2_sticky_refill": test_l2_sticky_refill();
     "inject_kept": test_inject_kept();
-    "store_stream": test_store_stream();
+    "store_stream": test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "with an L1D load hit before every fourth store");
+    "store_stream_shifted":
+      test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "with an L1D load hit before every fourth store, loop shifted in its lines");
+    "store_stream_fetched": test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds");
+    "store_stream_fetched_loads":
+      test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds with an L1D load hit before every fourth store");
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
