@@ -611,6 +611,9 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - 4c2f0f5
      - ``l1i`` compares the word buffer's address with the snoop's and with the held snoop address in parallel, and the quick-miss decision selects the result, proved equivalent by ``make equiv``
      - the ECO round's input in the first build of fb0d7d7 (run S20), -0.421 ns from the L1D store port's head register ``u_core.store_full`` through the store commit and the quick-miss select of the compared address to ``u_core.u_l1i.buffer_data[4]``; sign-off of S20 missed by 0.008 ns on the same path
+   * - f3abd5c, 63922d5
+     - ``l1i`` takes every snoop into a queue of two entries and accepts a store while an entry is free, clears the valid bit of an installed line that a snoop hits instead of writing the word, holds only fetches of a line with a snoop queued or under way, and acknowledges a poisoned snoop from a register in the cycle after it is done. ``cpu`` reports ``fetch_settled``, and ``l1i`` raises a refill request for a fetch miss only then and drops one that the ordering unit has not taken when the pipeline flushes
+     - ``store_stream_fetched`` and ``store_stream_fetched_loads`` (``+test=isa``): 1.4388 bus cycles per store on f50f761, 1.0000 after; the workload run read 1.0332 with the queue alone, because a refill for a fetch on the wrong path held the core
 
 Releases 1.1 and 1.2 carried the changes of 133583a and 4da5024 as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
 

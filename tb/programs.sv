@@ -2055,10 +2055,11 @@ package programs;
   localparam int STREAM_ARRAY_BYTES = 8192;
 
   // store_stream_shifted: the loop of store_stream with its label three nops past the
-  // 16-byte boundary, 12 bytes into a code line instead of at its start. A turn is 43
-  // instructions (172 bytes), so each 16-byte line boundary of the code falls three
-  // instructions earlier within the turn.
+  // 16-byte boundary, 12 bytes into a code line instead of at its start, so that each
+  // 16-byte line boundary of the code falls three instructions earlier within the turn, and
+  // its table at 0x30000, in the L1D and L2 sets of the array's first line
   localparam int STREAM_SHIFT_WORDS = 3;
+  localparam bit [31:0] STREAM_NEAR_TABLE = 32'h0003_0000;
 
   // store_stream_fetched and store_stream_fetched_loads store to a 1 KB region whose 64
   // lines of 16 bytes each hold a ret in their first word, so that calling each line once
@@ -2112,8 +2113,8 @@ package programs;
   endfunction
 
   // the table in the L1D, with its first word loaded into t0
-  function automatic void stream_table(program_builder p);
-    p.li(S2, STREAM_TABLE);
+  function automatic void stream_table(program_builder p, bit [31:0] table_base);
+    p.li(S2, table_base);
     p.emit(lw(T0, S2, 0));
   endfunction
 
@@ -2124,11 +2125,11 @@ package programs;
     record(p, A5);
   endfunction
 
-  function automatic void build_store_stream(program_builder p, int shift_words);
+  function automatic void build_store_stream(program_builder p, bit [31:0] table_base, int shift_words);
     prologue(p);
-    fill_words(p, STREAM_TABLE, 8, 2200);
+    fill_words(p, table_base, 8, 2200);
     walk_region(p, S0, S1, STREAM_ARRAY, STREAM_ARRAY_BYTES, 32, lw(T0, S0, 0), "stream_preload");
-    stream_table(p);
+    stream_table(p, table_base);
     stream_loop(p, STREAM_ARRAY, 1, shift_words, 0);
     record_stream_loads(p);
     epilogue(p);
@@ -2142,7 +2143,7 @@ package programs;
     prologue(p);
     if (table_loads) begin
       fill_words(p, STREAM_TABLE, 8, 2200);
-      stream_table(p);
+      stream_table(p, STREAM_TABLE);
     end
     walk_region(p, S3, S4, STREAM_CODE, STREAM_CODE_BYTES, 16, jalr(RA, S3, 0), "stream_call");
     stream_loop(p, STREAM_CODE, table_loads, 0, STREAM_CODE_BYTES);
@@ -2182,8 +2183,8 @@ package programs;
       "fetch_retry": build_fetch_retry(p);
       "l2_sticky_refill": build_l2_sticky_refill(p);
       "inject_kept": build_inject_kept(p);
-      "store_stream": build_store_stream(p, 0);
-      "store_stream_shifted": build_store_stream(p, STREAM_SHIFT_WORDS);
+      "store_stream": build_store_stream(p, STREAM_TABLE, 0);
+      "store_stream_shifted": build_store_stream(p, STREAM_NEAR_TABLE, STREAM_SHIFT_WORDS);
       "store_stream_fetched": build_store_stream_fetched(p, 0);
       "store_stream_fetched_loads": build_store_stream_fetched(p, 1);
       default: $fatal(1, "unknown test %s", name);
