@@ -532,6 +532,56 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router)
      -
      -
+   * - S20
+     - 45bd151
+     - the build of fb0d7d7's RTL with leaf chains per group of nearby sinks (``make signoff`` in a clean checkout with an empty build folder); SIGNOFF FAIL on setup by 0.008 ns (one endpoint) and clock pin slew 500.3 ps; ECO legalization freed every cell, recheck stopped on ``EST-0104``
+     - -0.00844 (sign-off, slow corner); -0.194 after global route, -0.421 before the ECO round
+     - -0.00844 (sign-off)
+     - met
+     - 0
+     - 0 (router)
+     -
+     - 59%
+   * - S21
+     - 4c2f0f5
+     - the same flow on the parallel word buffer compares; slack passed, clock pin slew 193.57 ps at ``u_core.u_bus.gen_enable[5]``; sign-off stopped after the clocks class
+     - met (sign-off); -0.578 before the ECO round
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     -
+     -
+   * - S22
+     - 8ec421b
+     - S21's folder through placement, then the leaf balance shortcut rule; slack and clocks passed, three L2 SRAM pins over their slew limit (up to 0.6099 ns against 0.5952 ns); sign-off stopped after the electrical class
+     - met (sign-off); -0.519 after global route, -0.201 before the ECO round
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     -
+     -
+   * - S23
+     - f50f761
+     - S22's checkout and folder from the ECO stage, with the recheck as its own stage; SIGNOFF OPEN, 28 passed, open only on the R11 and top-layer rows; own clock check failed (``clk_core`` 3.623 ns, 0.677 ns of skew)
+     - +0.090 (sign-off, slow corner)
+     - 0
+     - +0.111
+     - 0
+     - 0 (router); 0 (DRC)
+     -
+     - 59%
+   * - S24
+     - f3abd5c
+     - the first build of the L1I snoop queue, stopped at its GDS when the queue's port-side start was replaced; ECO round left -0.162 ns (2 endpoints), recheck repaired no pin
+     - -0.162 after the ECO round (flow extraction); -0.953 after global route, -1.246 before the ECO round
+     - -0.166
+     - met
+     - 0
+     - 0 (router)
+     -
+     - 58%
 
 The records below cover the runs that decided something.
 
