@@ -582,6 +582,16 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router)
      -
      - 58%
+   * - S25
+     - 63922d5
+     - the build of the L1I snoop queue with every snoop queued and ``fetch_settled`` (``make gds views`` in a clean checkout with an empty build folder, then ``make signoff SIGNOFF_ARGS=--record`` at 7c7946f, same RTL and flow); SIGNOFF FAIL on two clock pins' slew and the shift-mode port skew, and on coverage, mutants and gate-level runs, which the failing isa run stopped; ECO legalization freed every cell; recheck repaired 2 SRAM pins; DRC, LVS, antennas, every SRAM pin, power and IR pass
+     - +0.316 (sign-off, slow corner); -0.160 after global route, -0.415 before the ECO round
+     - 0
+     - +0.114
+     - 0
+     - 0 (router); 0 (DRC)
+     -
+     - 58%
 
 The records below cover the runs that decided something.
 
