@@ -65,8 +65,11 @@ Runs and tests
      - ``+test=isa``, run store_stream
      - One load a line brings an 8 KB array into the L2, and a load brings the first line of a 32-byte table into the L1D. Then 64 turns of 32 consecutive word stores (128 bytes a turn) run from a loop that starts at a 16-byte boundary, with a load of the table before every fourth store. Bus cycles per store from the 200th to the 1,948th write to the array must be at most 1.01 (Specification, section Names). The sum of the last three table loads is recorded, and the writes and memory image are checked against the reference.
    * - store_stream_shifted
-     - ``+test=store_stream_shifted``, alone and outside the runs that ``design.json`` lists, because it misses its limit (1.0160 on the RTL of 63922d5) and the sign-off's coverage and mutant checks need every listed run to pass
-     - As store_stream with the loop label three nops past a 16-byte boundary, 12 bytes into a code line, so that each line boundary of the code falls three instructions earlier in the turn of 43 instructions, and the table at 0x30000, in the L1D and L2 sets of the array's first line. Same window and limit.
+     - ``+test=isa``, run store_stream_shifted
+     - As store_stream with the loop label three nops past a 16-byte boundary, 12 bytes into a code line, so that each line boundary of the code falls three instructions earlier in the turn of 43 instructions, and the table at 0x30000, in the L1D and L2 sets of the array's first line. Same window and limit. At the end of a turn the fetch past the loop branch misses in the line after the loop, and the branch redirects in the cycle that the miss's retry is raised. A refill request for that wrong-path line must not go out, or the fetch of the loop start waits behind the buffered stores (1.0160 on the RTL of 9e85a89).
+   * - store_stream_shifted_11
+     - ``+test=isa``, run store_stream_shifted_11
+     - As store_stream_shifted with the loop label 11 nops past the boundary, the other placement of the 16 that meets the same cycle (1.0160 on the RTL of 9e85a89). Same window and limit.
    * - store_stream_fetched
      - ``+test=isa``, run store_stream_fetched
      - A 1 KB region at 0x3C000 holds a ``ret`` in the first word of each of its 64 lines, and each line is called once, so that the L1I and the L2 hold them all. The program's code fits in 1 KB, one L1I way, so no later fetch pushes a line of the region out. The loop of store_stream without loads then stores to the region and goes back to its start after each 1 KB, so it writes the region eight times over. Bus cycles per store from the 200th to the 1,948th write to the region must be at most 1.01, since the limit covers any stream of word stores. Three stored words are then loaded back through the L2 and their sum recorded.

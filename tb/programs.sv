@@ -2057,8 +2057,11 @@ package programs;
   // store_stream_shifted: the loop of store_stream with its label three nops past the
   // 16-byte boundary, 12 bytes into a code line instead of at its start, so that each
   // 16-byte line boundary of the code falls three instructions earlier within the turn, and
-  // its table at 0x30000, in the L1D and L2 sets of the array's first line
+  // its table at 0x30000, in the L1D and L2 sets of the array's first line.
+  // store_stream_shifted_11 puts the label 11 nops past the boundary, the other placement
+  // where the line after the loop misses as its last branch redirects.
   localparam int STREAM_SHIFT_WORDS = 3;
+  localparam int STREAM_FAR_SHIFT_WORDS = 11;
   localparam bit [31:0] STREAM_NEAR_TABLE = 32'h0003_0000;
 
   // store_stream_fetched and store_stream_fetched_loads store to a 1 KB region whose 64
@@ -2185,6 +2188,7 @@ package programs;
       "inject_kept": build_inject_kept(p);
       "store_stream": build_store_stream(p, STREAM_TABLE, 0);
       "store_stream_shifted": build_store_stream(p, STREAM_NEAR_TABLE, STREAM_SHIFT_WORDS);
+      "store_stream_shifted_11": build_store_stream(p, STREAM_NEAR_TABLE, STREAM_FAR_SHIFT_WORDS);
       "store_stream_fetched": build_store_stream_fetched(p, 0);
       "store_stream_fetched_loads": build_store_stream_fetched(p, 1);
       default: $fatal(1, "unknown test %s", name);

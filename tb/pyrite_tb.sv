@@ -395,9 +395,8 @@ module pyrite_tb;
                        "l1i_race_victim", "l1i_race_buffer", "fetch_retry"};
       "store_merge": names = '{"store_merge", "held_access"};
       "parity": names = '{"parity", "l2_sticky_refill", "inject_kept"};
-      // store_stream_shifted misses its limit and runs alone (+test=store_stream_shifted), outside
-      // the listed runs, since coverage and mutants need every listed run to pass
-      "isa": names = '{"isa", "store_stream", "store_stream_fetched", "store_stream_fetched_loads"};
+      "isa": names = '{"isa", "store_stream", "store_stream_shifted", "store_stream_shifted_11", "store_stream_fetched",
+                       "store_stream_fetched_loads"};
       default: names = '{run};
     endcase
   endfunction

@@ -1346,6 +1346,8 @@ task automatic run_test(string name);
     "store_stream": test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "with an L1D load hit before every fourth store");
     "store_stream_shifted":
       test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "with an L1D load hit before every fourth store, loop shifted in its lines");
+    "store_stream_shifted_11":
+      test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "with an L1D load hit before every fourth store, loop 11 words past a line start");
     "store_stream_fetched": test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds");
     "store_stream_fetched_loads":
       test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds with an L1D load hit before every fourth store");
