@@ -241,6 +241,9 @@ Runs and tests
    * - l1i_rmw_refill_first
      - ``+test=rmw``, run rmw_refill_first (release 1.2)
      - The byte store of l1i_rmw_poison sits among dependent loads and CSR reads that fall through into the poisoned word, which begins its L1I line, so the refill from memory is accepted before the store reaches the ordering unit, in four variants. The bench reports the order from the bus, and all four put the refill first. The fall-through and a jump to the word ten instructions later must both end in an instruction access fault, memory must hold the merged word poisoned after one single-word read, and ``COUNT_ECC_UNCORRECTABLE`` must be two for the read-modify-write and one for each fill of the line after the checkpoint. Releases 1.0 and 1.1 pass it too (run S14, ``runs/eco2_release.rst``), so it does not tell them apart: a refill after the checkpoint reads the uncorrectable word, so the L1I holds no valid copy of the line for release 1.0's poisoned snoop to write with good parity.
+   * - l1i_store_update
+     - ``+test=rmw``, run l1i_store_update
+     - A function of one instruction (``addi a0, a0, 1`` and ``ret``) at 0x203C0 and a ``ret`` in the next code line are called, so that the L1I and the L2 hold both lines. Loads of the twelve lines 0x213C0 to 0x2C3C0 of its L2 set push the line out of the L2, and a call then runs the function from the L1I. A word store writes ``addi a0, a0, 2`` over it, and a call after a delay loop of 100 turns must run the stored instruction. ``a0`` is recorded after each call and must read 1, 2 and 4. Each of the twelve lines must be filled once, the first call must read the function's line, and from then on no read of 0x203C0 to 0x203DF may appear on the bus, neither for the call before the store nor for the one after it, because the store must update the L1I copy. The RTL of 9e85a89 clears the line and fills it again from memory for the last call.
    * - l1i_race_victim
      - ``+test=rmw``, run l1i_race_victim (release 1.2)
      - Lines of one L1I set are fetched in turn, so that the refill of line N, which the L2 holds, replaces line V. The code then falls through into N with a word store to V, at the offset of N's third word, among the instructions fetched ahead of the miss. Twelve variants of the instructions ahead of the store move its snoop from seven cycles before N's first fill word to that word. N's word must run as N's own instruction, and memory must hold the stored word. Release 1.1 runs the stored word wherever the snoop starts three cycles or less before the first fill word (seven of the twelve variants). Release 1.0 runs it in eight (run S14).

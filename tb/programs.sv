@@ -2161,6 +2161,57 @@ package programs;
     place_stream_code(p);
   endfunction
 
+  // A word store over a function that the L1I holds and no other cache does. The store
+  // must update the L1I copy, so the call after it runs the stored instruction from the L1I
+  // with no read of the function's L2 line. The line after the function is called as well,
+  // so that a fetch past the return finds it in the L1I and reads nothing either. The
+  // program's own code must stay below 0x3C0, clear of the L1I rows of both lines.
+  localparam bit [31:0] UPDATE_CODE = 32'h0002_03C0;
+  localparam int UPDATE_EVICT_LINES = 12;
+  localparam int UPDATE_DELAY_TURNS = 100;
+
+  function automatic void build_l1i_store_update(program_builder p);
+    for (int k = 1; k <= UPDATE_EVICT_LINES; k++) fill_words(p, UPDATE_CODE + 4096 * k, 8, 2300 + 8 * k);
+    prologue(p);
+    p.emit(addi(A0, ZERO, 0));
+    p.li(S3, UPDATE_CODE);
+    p.emit(jalr(RA, S3, 0));
+    p.emit(jalr(RA, S3, 16));
+    record(p, A0);
+
+    // push the line out of its L2 set, then run the function from the L1I
+    p.li(S6, UPDATE_CODE + 4096);
+    p.li(S4, 4096);
+    p.emit(addi(S7, ZERO, UPDATE_EVICT_LINES));
+    p.align(16);
+    p.label("update_evict");
+    p.emit(lw(T2, S6, 0));
+    p.emit(add(S6, S6, S4));
+    p.emit(addi(S7, S7, -1));
+    p.branch(bne(S7, ZERO, 0), "update_evict");
+    p.emit(jalr(RA, S3, 0));
+    record(p, A0);
+
+    // new instruction over the cached one
+    p.li(T1, addi(A0, A0, 2));
+    p.emit(sw(T1, S3, 0));
+    p.emit(addi(S7, ZERO, UPDATE_DELAY_TURNS));
+    p.align(16);
+    p.label("update_delay");
+    p.emit(addi(S7, S7, -1));
+    p.branch(bne(S7, ZERO, 0), "update_delay");
+    p.emit(jalr(RA, S3, 0));
+    record(p, A0);
+    epilogue(p);
+    if (p.location > 32'h3C0) $fatal(1, "l1i_store_update code ends at 0x%08x, in the L1I rows of its function", p.location);
+
+    p.org(UPDATE_CODE);
+    p.emit(addi(A0, A0, 1));
+    p.ret();
+    p.org(UPDATE_CODE + 16);
+    p.ret();
+  endfunction
+
   function automatic void build(string name, program_builder p);
     case (name)
       "workload": build_workload(p);
@@ -2186,6 +2237,7 @@ package programs;
       "fetch_retry": build_fetch_retry(p);
       "l2_sticky_refill": build_l2_sticky_refill(p);
       "inject_kept": build_inject_kept(p);
+      "l1i_store_update": build_l1i_store_update(p);
       "store_stream": build_store_stream(p, STREAM_TABLE, 0);
       "store_stream_shifted": build_store_stream(p, STREAM_NEAR_TABLE, STREAM_SHIFT_WORDS);
       "store_stream_shifted_11": build_store_stream(p, STREAM_NEAR_TABLE, STREAM_FAR_SHIFT_WORDS);

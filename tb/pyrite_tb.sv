@@ -392,7 +392,7 @@ module pyrite_tb;
   function automatic void programs_of(string run, ref string names[$]);
     case (run)
       "rmw": names = '{"rmw_poison", "rmw_corrected", "rmw_buffer", "rmw_refill", "rmw_refill_first", "rmw_bus_reset", "rmw_core_reset",
-                       "l1i_race_victim", "l1i_race_buffer", "fetch_retry"};
+                       "l1i_race_victim", "l1i_race_buffer", "fetch_retry", "l1i_store_update"};
       "store_merge": names = '{"store_merge", "held_access"};
       "parity": names = '{"parity", "l2_sticky_refill", "inject_kept"};
       "isa": names = '{"isa", "store_stream", "store_stream_shifted", "store_stream_shifted_11", "store_stream_fetched",

@@ -1289,6 +1289,63 @@ task automatic test_inject_kept();
   finish_test(low, high);
 endtask
 
+// reads of the words from byte address low to high, at edges after first_edge and up to last_edge
+function automatic int reads_between(bit [31:0] low, bit [31:0] high, longint first_edge, longint last_edge);
+  int count;
+  count = 0;
+  foreach (burst_address[i])
+    for (int k = 0; k < burst_length[i]; k++)
+      if (burst_address[i] + 20'(k) >= low[21:2] && burst_address[i] + 20'(k) <= high[21:2] &&
+          burst_edge[i] + k > first_edge && burst_edge[i] + k <= last_edge)
+        count++;
+  return count;
+endfunction
+
+// l1i_store_update: a0 after each call, and no read of the function's L2 line once the
+// line has left the L2, neither for the call before the store nor for the one after it
+task automatic test_l1i_store_update();
+  longint first_record;
+  longint second_record;
+  longint stored;
+  int setup_reads;
+  int before_store;
+  int after_store;
+  int expected[3] = '{1, 2, 4};
+  bit [31:0] line_end;
+
+  finish_test(model_counts(), model_counts());
+  for (int i = 0; i < 3; i++)
+    if (result_word(i) != expected[i])
+      fail($sformatf("l1i_store_update: a0 = %0d after call %0d, expected %0d", result_word(i), i + 1, expected[i]));
+
+  line_end = UPDATE_CODE + 31;
+  first_record = last_write_edge(RESULT_ADDRESS);
+  second_record = last_write_edge(RESULT_ADDRESS + 4);
+  stored = last_write_edge(UPDATE_CODE);
+  if (first_record < 0 || second_record < 0 || stored < 0) begin
+    fail("l1i_store_update: a recorded word or the stored instruction is missing from the bus");
+    return;
+  end
+
+  // setup: the first call fills the line from memory, and each load of its set fills once
+  setup_reads = reads_between(UPDATE_CODE, line_end, -1, first_record);
+  if (setup_reads == 0) fail($sformatf("l1i_store_update: the first call read nothing of 0x%06x, so the L2 already held the line", UPDATE_CODE));
+  for (int k = 1; k <= UPDATE_EVICT_LINES; k++)
+    if (whole_fills(UPDATE_CODE + 4096 * k) != 1)
+      fail($sformatf("l1i_store_update: %0d fills of 0x%06x, expected 1", whole_fills(UPDATE_CODE + 4096 * k), UPDATE_CODE + 4096 * k));
+
+  before_store = reads_between(UPDATE_CODE, line_end, first_record, stored);
+  after_store = reads_between(UPDATE_CODE, line_end, stored, memory.edge_count);
+  $display("l1i_store_update: %0d reads of 0x%06x to 0x%06x for the first call, %0d once its L2 set was loaded, %0d after the store",
+           setup_reads, UPDATE_CODE, line_end, before_store, after_store);
+  if (before_store != 0)
+    fail($sformatf("l1i_store_update: %0d reads of 0x%06x to 0x%06x by the call after the loads of its L2 set, expected none from the L1I copy",
+                   before_store, UPDATE_CODE, line_end));
+  if (after_store != 0)
+    fail($sformatf("l1i_store_update: %0d reads of 0x%06x to 0x%06x after the word store to 0x%06x, which must update the L1I copy, not invalidate it",
+                   after_store, UPDATE_CODE, line_end, UPDATE_CODE));
+endtask
+
 // store_stream and its variants: after the common end-of-program checks, bus cycles per
 // store from the 200th to the 1,948th write to the stored array, limit 1.01
 task automatic test_store_rate(string name, bit [31:0] array, int bytes, string stream);
@@ -1343,6 +1400,7 @@ task automatic run_test(string name);
     "fetch_retry": test_fetch_retry();
     "l2_sticky_refill": test_l2_sticky_refill();
     "inject_kept": test_inject_kept();
+    "l1i_store_update": test_l1i_store_update();
     "store_stream": test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "with an L1D load hit before every fourth store");
     "store_stream_shifted":
       test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "with an L1D load hit before every fourth store, loop shifted in its lines");
