@@ -254,7 +254,7 @@ Runs and tests
 L1I races
 ---------
 
-``make l1i-race`` runs ``tests/l1i_race_tb.sv``, a bench of ``l1i`` alone, on the RTL, and ``make l1i-race-case`` runs it on release 1.1's ``l1i`` (``tests/cases/l1i_release_1_1.patch``), where it must report failures (11). A refill source of fixed latency answers each request with the four words in consecutive cycles, as ``S_FORWARD`` sends them, and a store is placed at each cycle of the refill. A fetch that misses, or that hits a word with a parity error, is repeated until it hits cleanly or faults, as the core does after a retry. A word that memory holds clean must come with no L1I parity error (``event_l1i_parity``). Its runs, each of which must end with the fetched words equal to memory or with the expected fault:
+``make l1i-race`` runs ``tests/l1i_race_tb.sv``, a bench of ``l1i`` alone, on the RTL, and ``make l1i-race-case`` runs it on release 1.1's ``l1i`` (``tests/cases/l1i_release_1_1.patch``), where it must report failures. A refill source of fixed latency answers each request with the four words in consecutive cycles, as ``S_FORWARD`` sends them, and a store is placed at each cycle of the refill. A fetch that misses, or that hits a word with a parity error, is repeated until it hits cleanly or faults, as the core does after a retry. A word that memory holds clean must come with no L1I parity error (``event_l1i_parity``). Its runs, each of which must end with the fetched words equal to memory or with the expected fault:
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ L1I races
    * - victim_twice
      - Two victim stores during the refill and a third after it, which takes the snoop shortcut.
    * - other_rows
-     - Stores to a line of the fill way at another row and to the other way at the refill's row during the refill. Both must clear their cached lines, so that each word is refilled with the stored data.
+     - Stores to a line of the fill way at another row and to the other way at the refill's row during the refill. Both must update their cached lines, so that each word hits with the stored data and needs no refill.
    * - duplicate_tag
      - The refill row's tag written into both ways, as only a double upset could leave it, and a store to that tag during the refill. The new line must stay intact.
    * - victim_in_request
@@ -281,9 +281,11 @@ L1I races
    * - poisoned_victim
      - Poisoned stores to the victim and then to the other way of the refill's row, started at each of 13 cycles of the refill, with the victim in way 0, in way 1, and in way 1 with its tag also in way 0. Every word of the new line must read as memory holds it, and both stored words must fault when fetched. Only the copied tag gives a poisoned hit two ways to choose from.
    * - refilled_line
-     - A store to the line just refilled, after the refill. It must clear the cached line, so that the word is refilled.
+     - A store to the line just refilled, after the refill. It must update the cached line, so that the word hits with the stored data and needs no refill.
    * - fetch_after_store
-     - Stores to a word of each way, each through the tag read, with a fetch of the word that needs the tags requested zero to two cycles after the handshake. The fetch must not hit with the old word. A fetch of the line that issues while its snoop is queued or still compares reads the old word and hits.
+     - Stores to a word of each way, each through the tag read, with a fetch of the word that needs the tags requested zero to two cycles after the handshake. The fetch must hit with the stored word. A fetch of the line that issues while its snoop is queued or still compares reads the old word and hits.
+   * - other_way_burst
+     - Sixteen word stores back to back over four lines held in way 0, once line after line and once row after row, while the line held in way 1 at the first of those rows is fetched word after word in the same cycles. Every fetch that hits must give the word that memory holds, with at least one hit during the burst and no refill or parity error. Every stored word and every word of the way 1 line must then hit as memory holds it, with no refill.
 
 Eight faults of ``signoff/pyrite.toml`` must make this bench fail: mutants of the lines that release 1.2 changed and of the fetch hold behind a queued or running snoop of the fetch's line.
 

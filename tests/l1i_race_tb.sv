@@ -269,14 +269,14 @@ module l1i_race_tb;
         end
     endtask
 
-    // a store to an installed line clears its valid bit, so the word comes from a refill
-    task automatic expect_refilled_word(input [8*48-1:0] label, input [19:0] address);
+    // a store to an installed line updates its word, so the fetch hits with no refill
+    task automatic expect_stored_word(input [8*48-1:0] label, input [19:0] address);
         integer refills_seen;
         begin
             refills_seen = refills;
             expect_word(label, address, 0);
-            if (refills == refills_seen) begin
-                $display("  FAIL  %0s: 0x%05x needed no refill, the store left the cached line valid", label, address);
+            if (refills != refills_seen) begin
+                $display("  FAIL  %0s: 0x%05x needed %0d refills, the store did not update the cached line", label, address, refills - refills_seen);
                 failures = failures + 1;
             end
         end
@@ -330,17 +330,86 @@ module l1i_race_tb;
             repeat (delay) @(posedge clock);
             fetch_once(address, h, f, d);
             if (h && d == data && !f) $display("  ok    %0s: 0x%05x gives 0x%08x, fetch %0d cycles after the handshake", label, address, d, delay);
-            else if (!h && !f) expect_refilled_word(label, address);
             else begin
                 $display("  FAIL  %0s: 0x%05x gives 0x%08x (hit %0d fault %0d), fetch %0d cycles after the handshake, stored 0x%08x",
                          label, address, d, h, f, delay, data);
                 failures = failures + 1;
+                wait_plan;
             end
         end
     endtask
 
+    // Fetches of one line, word after word, until the burst is over. A fetch that does not
+    // hit is repeated, as the core does after a retry. Every hit must give the word that
+    // memory holds, since no store touches the line.
+    reg burst_running = 0;
+    integer burst_fetches = 0;
+    integer burst_hits = 0;
+    integer burst_overlaps = 0;
+    always @(posedge clock) if (burst_running && dut.fetch_issue && dut.snoop_state != 0) burst_overlaps = burst_overlaps + 1;
+
+    task automatic fetch_during_burst(input [19:0] line);
+        reg h, f;
+        reg [31:0] d;
+        reg [19:0] address;
+        integer index;
+        begin
+            index = 0;
+            while (burst_running) begin
+                address = {line[19:2], index[1:0]};
+                fetch_once(address, h, f, d);
+                burst_fetches = burst_fetches + 1;
+                if (h) begin
+                    @(posedge clock);
+                    #1 if (fetch_retry) h = 0;
+                end
+                if (h && !f) begin
+                    burst_hits = burst_hits + 1;
+                    index = index + 1;
+                    if (d != memory[address]) begin
+                        $display("  FAIL  fetch during the burst: 0x%05x gives 0x%08x, memory holds 0x%08x", address, d, memory[address]);
+                        failures = failures + 1;
+                    end
+                end else if (f) begin
+                    $display("  FAIL  fetch during the burst: 0x%05x faults", address);
+                    failures = failures + 1;
+                    index = index + 1;
+                end else begin
+                    @(negedge clock);
+                    while (fetch_retry || dut.state != 0) @(negedge clock);
+                end
+            end
+        end
+    endtask
+
+    // word stores back to back, in the given order of lines
+    task automatic store_burst(input [11:0] tag, input [5:0] first_row, input interleaved, input [31:0] seed);
+        integer step;
+        reg [5:0] row;
+        reg [1:0] word;
+        begin
+            for (step = 0; step < 16; step = step + 1) begin
+                row = interleaved ? first_row + step % 4 : first_row + step / 4;
+                word = interleaved ? step / 4 : step % 4;
+                do_snoop(word_of(tag, row, word), seed + step, 0);
+            end
+            while (snoop_valid || dut.snoop_state != 0 || dut.queue_valid[0]) @(negedge clock);
+            burst_running = 0;
+        end
+    endtask
+
+    function automatic [11:0] way_tag(input way, input [5:0] row);
+        reg [47:0] entry;
+        begin
+            entry = dut.u_tag.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+            way_tag = way ? entry[45:34] : entry[13:2];
+        end
+    endfunction
+
     integer cycle;
     integer windows_before;
+    integer refills_before;
+    integer errors_before;
     reg h, f;
     reg [31:0] d;
     integer tries;
@@ -479,8 +548,8 @@ module l1i_race_tb;
             $display("  stores started %0d cycles after acceptance", cycle);
             fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
             wait_plan;
-            expect_refilled_word("fill way, other row, stored", word_of(12'h004, OTHER_ROW, 1));
-            expect_refilled_word("other way, refill row, stored", word_of(12'h002, ROW, 1));
+            expect_stored_word("fill way, other row, stored", word_of(12'h004, OTHER_ROW, 1));
+            expect_stored_word("other way, refill row, stored", word_of(12'h002, ROW, 1));
             for (k = 0; k < 4; k = k + 1) expect_word("new line", word_of(12'h003, ROW, k), 0);
         end
 
@@ -567,7 +636,7 @@ module l1i_race_tb;
         expect_word("new line", word_of(12'h003, ROW, 0), 0);
         @(negedge clock);
         do_snoop(word_of(12'h003, ROW, 1), 32'h600D_1701, 0);
-        expect_refilled_word("new line, stored after the refill", word_of(12'h003, ROW, 1));
+        expect_stored_word("new line, stored after the refill", word_of(12'h003, ROW, 1));
 
         // stores to cached lines through the tag read, each followed at once by a tagged fetch of the word
         $display("fetch_after_store");
@@ -577,6 +646,38 @@ module l1i_race_tb;
         for (cycle = 0; cycle < 3; cycle = cycle + 1) begin
             store_then_fetch("way 0 word", word_of(12'h001, ROW, 1), 32'h600D_1800 + cycle, cycle);
             store_then_fetch("way 1 word", word_of(12'h002, ROW, 2), 32'h600D_1810 + cycle, cycle);
+        end
+
+        // Bursts of stores to four lines held in way 0, line after line and row after row,
+        // while the line held in way 1 at the first of those rows is fetched in the same cycles.
+        $display("other_way_burst");
+        for (variant = 0; variant < 2; variant = variant + 1) begin
+            restart;
+            for (k = 0; k < 4; k = k + 1) expect_word("way 0 line", word_of(12'h001, ROW + k, 0), 0);
+            expect_word("way 1 line", word_of(12'h002, ROW, 0), 0);
+            for (k = 0; k < 4; k = k + 1)
+                if (way_tag(0, ROW + k) != 12'h001 || (k == 0 && way_tag(1, ROW) != 12'h002)) begin
+                    $display("  FAIL  row 0x%02x holds tags 0x%03x and 0x%03x, not the lines laid out for the burst", ROW + k, way_tag(0, ROW + k), way_tag(1, ROW + k));
+                    failures = failures + 1;
+                end
+            refills_before = refills;
+            errors_before = parity_errors;
+            burst_fetches = 0;
+            burst_hits = 0;
+            burst_overlaps = 0;
+            burst_running = 1;
+            fork
+                store_burst(12'h001, ROW, variant, 32'h600D_2000 + 32'h100 * variant);
+                fetch_during_burst(word_of(12'h002, ROW, 0));
+            join
+            $display("  %0s: %0d fetches of the way 1 line during the burst, %0d issued while a snoop was under way, %0d hits, %0d refills, %0d L1I parity errors",
+                     variant ? "row after row" : "line after line", burst_fetches, burst_overlaps, burst_hits, refills - refills_before, parity_errors - errors_before);
+            if (burst_hits == 0 || refills != refills_before || parity_errors != errors_before) begin
+                $display("  FAIL  the burst needs at least one hit of the way 1 line, with no refill and no parity error");
+                failures = failures + 1;
+            end
+            for (k = 0; k < 16; k = k + 1) expect_stored_word("stored word", word_of(12'h001, ROW + k / 4, k % 4));
+            for (k = 0; k < 4; k = k + 1) expect_stored_word("way 1 line", word_of(12'h002, ROW, k));
         end
 
         $display("RESULT %0d failures", failures);
