@@ -6,6 +6,7 @@ module cpu (
     output [21:2] fetch_address,
     input fetch_ready,
     output fetch_flush,
+    output fetch_flush_front,
     output fetch_settled,
     input fetch_hit,
     input [31:0] fetch_instruction,
@@ -409,6 +410,7 @@ module cpu (
     assign fetch_request = f1_go & ~f1_out_of_range;
     assign fetch_address = f1_pc[21:2];
     assign fetch_flush = redirect;
+    assign fetch_flush_front = flush_front;
     // no older instruction is left that a branch or jump could turn away from the fetch
     assign fetch_settled = queue_count == 3'd0 & ~(x_valid & x_control);
 

@@ -6,6 +6,7 @@ module l1i (
     input [21:2] fetch_address,
     output fetch_ready,
     input fetch_flush,
+    input fetch_flush_front,
     input fetch_settled,
     output fetch_hit,
     output [31:0] fetch_instruction,
@@ -113,7 +114,7 @@ module l1i (
     reg [31:0] snoop_hold_data;
     reg snoop_hold_way;
     reg snoop_hold_poison;
-    reg snoop_hold_invalidate;
+    reg snoop_hold_fill;
     reg snoop_line_valid;
     reg [21:4] snoop_line;
     reg snoop_line_hit;
@@ -134,7 +135,7 @@ module l1i (
     wire [47:0] way1_read_data;
 
     // tag port arbitration
-    wire snoop_tag_busy = snoop_state == SNOOP_WAIT | snoop_state == SNOOP_COMPARE | (snoop_state == SNOOP_WRITE & snoop_hold_invalidate);
+    wire snoop_tag_busy = snoop_state == SNOOP_WAIT | snoop_state == SNOOP_COMPARE;
     wire tag_write_wanted = sweep_busy | state == STATE_INVALIDATE | state == STATE_TAG;
     wire tag_write = sweep_busy | ((state == STATE_INVALIDATE | state == STATE_TAG) & ~snoop_tag_busy);
     wire refill_active = ~fill_uncached & (state == STATE_REQUEST | state == STATE_FILL | state == STATE_TAG);
@@ -144,13 +145,18 @@ module l1i (
     // enters an empty queue and is acknowledged in the cycle after it is done, so that the
     // ordering unit stays in S_SUB_WRITE until the L1I copy is marked.
     wire queue_full = queue_valid[1];
-    wire snoop_free = snoop_state == SNOOP_IDLE & ~bist_enable & ~tag_write_wanted;
-    wire snoop_can_start = snoop_free & queue_valid[0];
-    wire queue_pop = snoop_can_start;
     wire queue_push = snoop_valid & (snoop_poison ? ~queue_valid[0] & ~poison_taken & ~poison_finished : ~queue_full);
 
     // snoop start, a repeat of the last snooped line skips the tag read
+    // The cycle of a word write may start the next snoop unless that one is a quick miss,
+    // because a quick miss ends in its first cycle and only one snoop can end in a cycle.
+    wire fill_word = state == STATE_FILL & l1i_fill_valid;
+    wire snoop_writing = snoop_state == SNOOP_WRITE & ~fill_word;
+    wire snoop_open = snoop_state == SNOOP_IDLE | snoop_writing;
     wire snoop_shortcut = snoop_line_valid & snoop_line == queue_address0[21:4] & ~refill_active;
+    wire snoop_free = snoop_open & ~bist_enable & ~tag_write_wanted;
+    wire snoop_can_start = snoop_free & queue_valid[0] & (snoop_state == SNOOP_IDLE | ~snoop_shortcut | snoop_line_hit);
+    wire queue_pop = snoop_can_start;
     wire snoop_tag_read = snoop_can_start & ~snoop_shortcut;
     wire snoop_quick_miss = snoop_can_start & snoop_shortcut & ~snoop_line_hit;
     wire snoop_quick_hit = snoop_can_start & snoop_shortcut & snoop_line_hit;
@@ -168,15 +174,8 @@ module l1i (
     wire snoop_victim_hit1 = snoop_hit1 & ~(snoop_victim_row & fill_way);
     wire snoop_hit = (snoop_hit0 & ~(snoop_victim_row & ~fill_way)) | snoop_victim_hit1 | snoop_fill_hit;
     wire snoop_hit_way = snoop_fill_hit ? fill_way : snoop_victim_hit1;
-    wire fill_word = state == STATE_FILL & l1i_fill_valid;
 
-    // A hit on an installed line clears its valid bit, one tag write for the whole line, and
-    // later stores to the line miss through the shortcut. A hit on the line being filled, or a
-    // poisoned hit, writes the word instead.
-    wire snoop_writing = snoop_state == SNOOP_WRITE & ~snoop_hold_invalidate & ~fill_word;
-    wire snoop_invalidating = snoop_state == SNOOP_WRITE & snoop_hold_invalidate;
-    wire snoop_invalidate_write = snoop_invalidating & ~sweep_busy;
-    wire snoop_done = snoop_quick_miss | (snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing | snoop_invalidating;
+    wire snoop_done = snoop_quick_miss | (snoop_state == SNOOP_COMPARE & ~snoop_hit) | snoop_writing;
 
     // snoop_accept says that a snoop offered now is taken, from a register for either kind
     wire poison_done = (snoop_quick_miss & queue_poison0)
@@ -221,7 +220,9 @@ module l1i (
     wire way_selected = f3_gives_way ? hit1 : known_way_f1;
     wire read_way0 = ~buffer_match & (~way_known | ~way_selected);
     wire read_way1 = ~buffer_match & (~way_known | way_selected);
-    assign fetch_ready = state == STATE_IDLE & ~fetch_retry & ~sweep_busy & ~bist_enable & snoop_state != SNOOP_WRITE & ~(snoop_tag_read & needs_tag) & ~snoop_pending_line;
+    // a snoop word write takes its way's data port, so only a fetch that reads the other way goes ahead
+    wire write_conflict = snoop_state == SNOOP_WRITE & (snoop_hold_way ? read_way1 : read_way0);
+    assign fetch_ready = state == STATE_IDLE & ~fetch_retry & ~sweep_busy & ~bist_enable & ~write_conflict & ~(snoop_tag_read & needs_tag) & ~snoop_pending_line;
     wire fetch_issue = fetch_request & fetch_ready;
 
     always @(posedge clock or negedge reset_n) begin
@@ -326,14 +327,15 @@ module l1i (
     // the slot is written on every tagged fetch, which keeps the late hit result off the 72 line enables, and stays valid only when the fetch was clean
     wire known_insert = f3_clean & ~known_f3;
 
-    // known lines, all forgotten on any tag or data change so none can go stale
+    // Known lines are all forgotten on any tag change and on any word written into a refill's
+    // row, so none can go stale. A store to an installed line changes a word but not its way.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             known_valid <= {KNOWN_ENTRIES{1'b0}};
             known_line <= {18*KNOWN_ENTRIES{1'b0}};
             known_way <= {KNOWN_ENTRIES{1'b0}};
             known_next <= 2'd0;
-        end else if (tag_write | fill_word | snoop_writing | snoop_invalidating | bist_enable) begin
+        end else if (tag_write | fill_word | (snoop_writing & snoop_hold_fill) | bist_enable) begin
             known_valid <= {KNOWN_ENTRIES{1'b0}};
         end else if (f3_valid & f3_tagged) begin
             known_valid[known_next] <= known_insert;
@@ -373,12 +375,16 @@ module l1i (
             inject_l1i_taken <= 1'b0;
             case (state)
                 STATE_IDLE: begin
+                    // A branch or trap flush in the retry cycle kills the fetch that missed, so
+                    // its line is not asked for. fetch_flush is high in every retry cycle.
                     if (fetch_retry & retry_kind == RETRY_MISS) begin
-                        state <= STATE_REQUEST;
-                        fill_uncached <= 1'b0;
-                        fill_way <= victim_way;
-                        fill_written <= 4'd0;
-                        replace_way <= ~replace_way;
+                        if (~fetch_flush_front) begin
+                            state <= STATE_REQUEST;
+                            fill_uncached <= 1'b0;
+                            fill_way <= victim_way;
+                            fill_written <= 4'd0;
+                            replace_way <= ~replace_way;
+                        end
                     end else if (fetch_retry & retry_kind == RETRY_PARITY) begin
                         state <= STATE_INVALIDATE;
                         event_l1i_parity <= 1'b1;
@@ -508,39 +514,32 @@ module l1i (
             snoop_hold_data <= 32'd0;
             snoop_hold_way <= 1'b0;
             snoop_hold_poison <= 1'b0;
-            snoop_hold_invalidate <= 1'b0;
+            snoop_hold_fill <= 1'b0;
             snoop_line_valid <= 1'b0;
             snoop_line <= 18'd0;
             snoop_line_hit <= 1'b0;
             snoop_line_way <= 1'b0;
         end else begin
-            case (snoop_state)
-                SNOOP_IDLE: begin
-                    snoop_hold_address <= queue_address0;
-                    snoop_hold_data <= queue_data0;
-                    snoop_hold_way <= snoop_line_way;
-                    snoop_hold_poison <= queue_poison0;
-                    snoop_hold_invalidate <= ~queue_poison0;
-                    if (snoop_tag_read) begin
-                        snoop_state <= SNOOP_WAIT;
-                    end else if (snoop_quick_hit) begin
-                        snoop_state <= SNOOP_WRITE;
-                    end
+            if (snoop_open) begin
+                snoop_hold_address <= queue_address0;
+                snoop_hold_data <= queue_data0;
+                snoop_hold_way <= snoop_line_way;
+                snoop_hold_poison <= queue_poison0;
+                snoop_hold_fill <= 1'b0;
+                if (snoop_tag_read) begin
+                    snoop_state <= SNOOP_WAIT;
+                end else if (snoop_quick_hit) begin
+                    snoop_state <= SNOOP_WRITE;
+                end else begin
+                    snoop_state <= SNOOP_IDLE;
                 end
-                SNOOP_WAIT: begin
-                    snoop_state <= SNOOP_COMPARE;
-                end
-                SNOOP_COMPARE: begin
-                    snoop_hold_way <= snoop_hit_way;
-                    snoop_hold_invalidate <= ~snoop_fill_hit & ~snoop_hold_poison;
-                    snoop_state <= snoop_hit ? SNOOP_WRITE : SNOOP_IDLE;
-                end
-                default: begin
-                    if (~fill_word | snoop_hold_invalidate) begin
-                        snoop_state <= SNOOP_IDLE;
-                    end
-                end
-            endcase
+            end else if (snoop_state == SNOOP_WAIT) begin
+                snoop_state <= SNOOP_COMPARE;
+            end else if (snoop_state == SNOOP_COMPARE) begin
+                snoop_hold_way <= snoop_hit_way;
+                snoop_hold_fill <= snoop_fill_hit;
+                snoop_state <= snoop_hit ? SNOOP_WRITE : SNOOP_IDLE;
+            end
             if (tag_write | bist_enable) begin
                 snoop_line_valid <= 1'b0;
             end else if (snoop_state == SNOOP_COMPARE & ~snoop_fill_hit) begin
@@ -548,8 +547,6 @@ module l1i (
                 snoop_line <= snoop_hold_address[21:4];
                 snoop_line_hit <= snoop_hit0 | snoop_hit1;
                 snoop_line_way <= snoop_hit1;
-            end else if (snoop_invalidating) begin
-                snoop_line_hit <= 1'b0;
             end
         end
     end
@@ -640,23 +637,19 @@ module l1i (
     always @(*) begin
         if (sweep_busy) begin
             tag_write_mask = {64{1'b1}};
-        end else if (snoop_invalidate_write) begin
-            tag_write_mask = {{32{snoop_hold_way}}, {32{~snoop_hold_way}}};
         end else if (state == STATE_INVALIDATE) begin
             tag_write_mask = {{32{retry_error_ways[1]}}, {32{retry_error_ways[0]}}};
         end else begin
             tag_write_mask = {{32{fill_way}}, {32{~fill_way}}};
         end
     end
-    wire [63:0] tag_write_data = (state == STATE_TAG & ~sweep_busy & ~snoop_invalidate_write) ? {18'd0, new_entry, 18'd0, new_entry} : 64'd0;
+    wire [63:0] tag_write_data = (state == STATE_TAG & ~sweep_busy) ? {18'd0, new_entry, 18'd0, new_entry} : 64'd0;
     reg [5:0] tag_row;
     always @(*) begin
         if (sweep_busy) begin
             tag_row = sweep_row;
         end else if (tag_write) begin
             tag_row = retry_address[9:4];
-        end else if (snoop_invalidate_write) begin
-            tag_row = snoop_hold_address[9:4];
         end else if (snoop_tag_read) begin
             tag_row = queue_address0[9:4];
         end else begin
@@ -704,8 +697,8 @@ module l1i (
 
     sram_64x64 u_tag (
         .clock(clock),
-        .enable(tag_write | snoop_invalidate_write | snoop_tag_read | (fetch_issue & needs_tag)),
-        .write(tag_write | snoop_invalidate_write),
+        .enable(tag_write | snoop_tag_read | (fetch_issue & needs_tag)),
+        .write(tag_write),
         .address(tag_row),
         .write_data(tag_write_data),
         .write_mask(tag_write_mask),

@@ -187,6 +187,7 @@ module pyrite_core #(
     wire [21:2] fetch_address;
     wire        fetch_ready;
     wire        fetch_flush;
+    wire        fetch_flush_front;
     wire        fetch_settled;
     wire        fetch_hit;
     wire [31:0] fetch_instruction;
@@ -241,6 +242,7 @@ module pyrite_core #(
         .fetch_address     (fetch_address),
         .fetch_ready       (fetch_ready),
         .fetch_flush       (fetch_flush),
+        .fetch_flush_front (fetch_flush_front),
         .fetch_settled     (fetch_settled),
         .fetch_hit         (fetch_hit),
         .fetch_instruction (fetch_instruction),
@@ -346,6 +348,7 @@ module pyrite_core #(
         .fetch_address        (fetch_address),
         .fetch_ready          (fetch_ready),
         .fetch_flush          (fetch_flush),
+        .fetch_flush_front    (fetch_flush_front),
         .fetch_settled        (fetch_settled),
         .fetch_hit            (fetch_hit),
         .fetch_instruction    (fetch_instruction),

@@ -42,8 +42,8 @@ module cpu_queue_lockstep_tb;
 
     // outputs of the core under test
     wire new_fetch_request, new_fetch_flush;
-    // the base core has no fetch_settled, so it is left out of the compare
-    wire new_fetch_settled;
+    // the base core has no fetch_settled or fetch_flush_front, so they are left out of the compare
+    wire new_fetch_settled, new_fetch_flush_front;
     wire [21:2] new_fetch_address;
     wire new_data_request, new_data_error, new_data_store, new_data_unsigned;
     wire [1:0] new_data_size;
@@ -75,7 +75,7 @@ module cpu_queue_lockstep_tb;
     cpu dut (
         .clock(clock), .reset_n(reset_n),
         .fetch_request(new_fetch_request), .fetch_address(new_fetch_address), .fetch_ready(fetch_ready),
-        .fetch_flush(new_fetch_flush), .fetch_settled(new_fetch_settled), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
+        .fetch_flush(new_fetch_flush), .fetch_flush_front(new_fetch_flush_front), .fetch_settled(new_fetch_settled), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
         .fetch_fault(fetch_fault), .fetch_retry(fetch_retry), .fetch_retry_address(fetch_retry_address),
         .fetch_retry_drop(fetch_retry_drop), .l1i_idle(l1i_idle),
         .data_request(new_data_request), .data_error(new_data_error), .data_store(new_data_store),

@@ -30,7 +30,7 @@ module l1i_race_tb;
     l1i dut (
         .clock(clock), .reset_n(reset_n),
         .fetch_request(fetch_request), .fetch_address(fetch_address), .fetch_ready(fetch_ready),
-        .fetch_flush(fetch_retry), .fetch_settled(1'b1), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
+        .fetch_flush(fetch_retry), .fetch_flush_front(1'b0), .fetch_settled(1'b1), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
         .fetch_fault(fetch_fault), .fetch_retry(fetch_retry), .fetch_retry_address(fetch_retry_address),
         .fetch_retry_drop(fetch_retry_drop), .l1i_idle(l1i_idle),
         .l1i_request_valid(l1i_request_valid), .l1i_request_address(l1i_request_address),
