@@ -31,7 +31,7 @@ Names
    * - Testbench runs that give power activity
      - ``+test=workload`` (full load), ``+test=idle``, ``+test=partial``
 
-Performance targets are a load hit within 4 core cycles of issue, and at most 1.01 bus cycles per store in the steady state of any stream of word stores that the core issues faster than one every 2.3 core cycles, with fetches and loads hitting the L1s. The workload run measures both figures.
+Performance targets are a load hit within 4 core cycles of issue, and at most 1.01 bus cycles per store in the steady state of any stream of word stores that the core issues faster than one every 2.3 core cycles and without a pause of more than 54 ns between two stores (at eight store buffer entries, section Store buffer depth), with fetches and loads hitting the L1s. The workload run measures both figures.
 
 Address map
 -----------
@@ -183,12 +183,12 @@ A load issued at X returns its data at the end of M2, three cycles later, which 
 
 An access in M1 or M2 to the word of an older store in M2 or W takes that store's bytes in the align step. An access whose macro read meets a store's macro write stalls for one cycle. After any L1D refill or invalidation, every younger access in M1 or M2 repeats its tag and data reads, so that no access acts on a tag result from before the change.
 
-The L1I remembers the way of the four most recently hit lines. A fetch from one of them, or from the line of a tagged fetch still in F3, reads only that way's data macro and skips the tag macro, so a loop that runs from the cache reads the tags only when it enters a new line (33 tag reads for 3,065 fetches in a loop test). The whole list is cleared by any tag write, fill word, snoop write and BIST, and by every valid-bit sweep, so no entry can outlive a change of its line. A fetch miss asks the ordering unit for a refill, and the request is dropped if the pipeline is flushed before the unit takes it, so that a fetch on a wrong path past a taken branch does not hold the correct path behind a read queued after the stores in the buffer.
+The L1I remembers the way of the four most recently hit lines. A fetch from one of them, or from the line of a tagged fetch still in F3, reads only that way's data macro and skips the tag macro, so a loop that runs from the cache reads the tags only when it enters a new line (33 tag reads for 3,065 fetches in a loop test). The whole list is cleared by any tag write, fill word, snoop write into the line being refilled and BIST, and by every valid-bit sweep, so no entry can outlive a change of its line. A store's word write into an installed line keeps the list, since it changes no way. A fetch miss asks the ordering unit for a refill, and the request is dropped if the pipeline is flushed before the unit takes it, so that a fetch on a wrong path past a taken branch does not hold the correct path behind a read queued after the stores in the buffer. A branch or trap flush in the cycle in which the miss is retried counts as such a flush (``fetch_flush_front``), because the retry flushes the fetch stages in that cycle too.
 
 Memory system
 -------------
 
-A store in W updates the L1D copy (when it hits) and is then passed to ``order_unit``, which updates the L2 copy, snoops the L1I and takes a store buffer entry. The store is accepted only when the L2 copy is updated, the entry is taken and the L1I has taken the snoop. Every unpoisoned snoop enters a queue of two entries in the L1I, which takes a snoop unless both are in use. A snoop that hits an installed L1I line clears the line's valid bit, and a snoop of the line being refilled writes its word into the fill. A fetch of a line with a snoop queued or under way waits until the snoop is done. A snoop of a poisoned write is never queued. It waits for the queue to drain, writes the word with inverted parity when it hits, and is accepted in the cycle after it finishes. A store that carries a whole word (a word store, or a sub-word store merged with a parity-checked L1D hit) goes straight to the buffer. A sub-word store that misses the L1D takes its other bytes from the L2, or, when no cache holds the line, from a single-word read of memory followed by the merged write (a read-modify-write, about eight bus cycles on an otherwise empty queue).
+A store in W updates the L1D copy (when it hits) and is then passed to ``order_unit``, which updates the L2 copy, snoops the L1I and takes a store buffer entry. The store is accepted only when the L2 copy is updated, the entry is taken and the L1I has taken the snoop. Every unpoisoned snoop enters a queue of two entries in the L1I, which takes a snoop unless both are in use. A snoop that hits an installed L1I line writes the stored word into it, and a snoop of the line being refilled writes its word into the fill. A fetch of a line with a snoop queued or under way waits until the snoop is done, and a fetch that reads the way being written waits for that cycle. A snoop of a poisoned write is never queued. It waits for the queue to drain, writes the word with inverted parity when it hits, and is accepted in the cycle after it finishes. A store that carries a whole word (a word store, or a sub-word store merged with a parity-checked L1D hit) goes straight to the buffer. A sub-word store that misses the L1D takes its other bytes from the L2, or, when no cache holds the line, from a single-word read of memory followed by the merged write (a read-modify-write, about eight bus cycles on an otherwise empty queue).
 
 The store buffer is also the request queue to the bus. Each entry holds either a write (word address, data, byte mask, poison flag) or a read request (an L2 line fill or a single word). Because reads and writes share the queue, a read leaves it only after every older store. An entry is freed only when its write cycle has completed on the pins, or, for a read, when its last word has been pushed into the return FIFO.
 
@@ -201,7 +201,7 @@ Ordering rules
 
 ``order_unit`` keeps these rules:
 
-1. A store updates the L1D and L2 copies, invalidates or updates the L1I copy and enters the store buffer in program order. The L1D and L2 copies are updated before the store is accepted, so a later refill from the L2 sees it, and no fetch of the store's line that starts after acceptance issues before the L1I copy is invalidated or updated.
+1. A store updates the L1D, L2 and L1I copies and enters the store buffer in program order. The L1D and L2 copies are updated before the store is accepted, so a later refill from the L2 sees it, and no fetch of the store's line that starts after acceptance issues before the L1I copy is updated.
 2. A bus read (an L2 fill, or the read of a read-modify-write) is queued behind every older store and is issued only after they have been written.
 3. A fill in flight, to an L1 from the L2 or to the L2 from memory, merges every younger store to its line, so that the line installed equals memory after those stores.
 4. The L2 never replaces a line while an L1 refill reads it, and serializes operations on one set.
@@ -612,7 +612,7 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
      - ``l1i`` compares the word buffer's address with the snoop's and with the held snoop address in parallel, and the quick-miss decision selects the result, proved equivalent by ``make equiv``
      - the ECO round's input in the first build of fb0d7d7 (run S20), -0.421 ns from the L1D store port's head register ``u_core.store_full`` through the store commit and the quick-miss select of the compared address to ``u_core.u_l1i.buffer_data[4]``; sign-off of S20 missed by 0.008 ns on the same path
    * - f3abd5c, 63922d5
-     - ``l1i`` takes every snoop into a queue of two entries and accepts a store while an entry is free, clears the valid bit of an installed line that a snoop hits instead of writing the word, holds only fetches of a line with a snoop queued or under way, and acknowledges a poisoned snoop from a register in the cycle after it is done. ``cpu`` reports ``fetch_settled``, and ``l1i`` raises a refill request for a fetch miss only then and drops one that the ordering unit has not taken when the pipeline flushes
+     - ``l1i`` takes every snoop into a queue of two entries and accepts a store while an entry is free, holds only fetches of a line with a snoop queued or under way, and acknowledges a poisoned snoop from a register in the cycle after it is done. ``cpu`` reports ``fetch_settled``, and ``l1i`` raises a refill request for a fetch miss only then and drops one that the ordering unit has not taken when the pipeline flushes
      - ``store_stream_fetched`` and ``store_stream_fetched_loads`` (``+test=isa``): 1.4388 bus cycles per store on f50f761, 1.0000 after; the workload run read 1.0332 with the queue alone, because a refill for a fetch on the wrong path held the core
 
 Releases 1.1 and 1.2 carried the changes of 133583a and 4da5024 as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
@@ -644,6 +644,6 @@ An entry is freed only after its write cycle has completed on the pins, so each 
 
 To write a store in every bus cycle, the buffer must hold as many stores as the bus can write during one round trip: 106.1 / 20 = 5.3, so at least six entries, since the depth must be even. With four entries a slot can be reused only every 77 to 106 ns, about 1.15 bus cycles per store. The default of eight entries gives 160 ns against the 106 ns round trip, which leaves 54 ns (2.7 bus cycles) for the core's uneven store rate. Depths up to 16 are allowed, and store-burst depth follows the setting.
 
-Gaps in the core's stores drain the buffer, and it refills only because stores are accepted faster than the bus writes them. ``order_unit`` accepts a store at most every two core cycles (17.4 ns), the rate of the L2. The L1I takes a snoop whenever one of its two queue entries is free, and it frees entries faster than a stream of word stores fills them. A snoop of the 16-byte line of the last snoop ends in the cycle it leaves the queue. The first snoop of another line reads the tags and compares in three cycles, or four when it hits and clears the line, so the four snoops of a line take at most seven cycles against the eight in which the L2 accepts four stores. A store stream through lines that the L1I holds meets each line only once, because the first store clears it. The buffer then gains 0.13 entries with each store (1 - 17.4 / 20), and an entry drained in a gap is restored within eight stores. At one store in 20 ns or slower it would never be restored, and every later gap would cost bus cycles at any depth.
+Gaps in the core's stores drain the buffer, and it refills only because stores are accepted faster than the bus writes them. ``order_unit`` accepts a store at most every two core cycles (17.4 ns), the rate of the L2. The L1I takes a snoop whenever one of its two queue entries is free, and it frees entries faster than a stream of word stores fills them. A snoop of the 16-byte line of the last snoop ends in the cycle it leaves the queue when it misses, and writes its word in the next cycle when it hits. The first snoop of another line reads the tags and compares in three cycles and writes in a fourth. A word write can start the next snoop in its own cycle, so the four snoops of a line take at most seven cycles against the eight in which the L2 accepts four stores. A word write holds only a fetch that reads the way written. The buffer then gains 0.13 entries with each store (1 - 17.4 / 20), and an entry drained in a gap is restored within eight stores. At one store in 20 ns or slower it would never be restored, and every later gap would cost bus cycles at any depth. A pause between two stores longer than the 54 ns of slack above, while the buffer is full, leaves the bus without writes for the rest of the pause, and those bus cycles are never made up. The 1.01 figure of section Names therefore holds only for streams without such pauses, which at 16 entries may last up to 214 ns.
 
 The depth is set to 8. At 6 entries the workload run of the bench measures 1.1328 bus cycles per store, because loads, fetch misses and the uneven store rate eat into the margin that the round trip leaves, while at 8 it measures 1.0078. The design synthesizes to 31,482 logic cells at 8 entries (41,334 with buffers and ties), about 500 cells over the planned 31,000, and 6 entries would save about 250 of them. Both results are recorded in the run records (Store buffer depth).
