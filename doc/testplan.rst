@@ -285,7 +285,7 @@ L1I races
    * - fetch_after_store
      - Stores to a word of each way, each through the tag read, with a fetch of the word that needs the tags requested zero to two cycles after the handshake. The fetch must hit with the stored word. A fetch of the line that issues while its snoop is queued or still compares reads the old word and hits.
    * - other_way_burst
-     - Sixteen word stores back to back over four lines held in way 0, once line after line and once row after row, while the line held in way 1 at the first of those rows is fetched word after word in the same cycles. Every fetch that hits must give the word that memory holds, with at least one hit during the burst and no refill or parity error. Every stored word and every word of the way 1 line must then hit as memory holds it, with no refill.
+     - Sixteen word stores back to back over four lines held in way 0, once line after line and once row after row, while the line held in way 1 at the first of those rows is fetched word after word in the same cycles. A third burst fetches a way 0 line at a fifth row instead, whose reads share the data port with the writes. Every fetch that hits must give the word that memory holds, with at least one hit during the burst and no refill or parity error. Every stored word and every word of the fetched line must then hit as memory holds it, with no refill.
 
 Eight faults of ``signoff/pyrite.toml`` must make this bench fail: mutants of the lines that release 1.2 changed and of the fetch hold behind a queued or running snoop of the fetch's line.
 

@@ -410,6 +410,7 @@ module l1i_race_tb;
     integer windows_before;
     integer refills_before;
     integer errors_before;
+    reg [19:0] fetched_line;
     reg h, f;
     reg [31:0] d;
     integer tries;
@@ -648,18 +649,20 @@ module l1i_race_tb;
             store_then_fetch("way 1 word", word_of(12'h002, ROW, 2), 32'h600D_1810 + cycle, cycle);
         end
 
-        // Bursts of stores to four lines held in way 0, line after line and row after row,
-        // while the line held in way 1 at the first of those rows is fetched in the same cycles.
+        // Bursts of stores to four lines held in way 0, line after line and row after row, while
+        // the line held in way 1 at the first of those rows is fetched in the same cycles. A
+        // third burst fetches a way 0 line at another row, whose reads must wait for each write.
         $display("other_way_burst");
-        for (variant = 0; variant < 2; variant = variant + 1) begin
+        for (variant = 0; variant < 3; variant = variant + 1) begin
             restart;
-            for (k = 0; k < 4; k = k + 1) expect_word("way 0 line", word_of(12'h001, ROW + k, 0), 0);
+            for (k = 0; k < 5; k = k + 1) expect_word("way 0 line", word_of(12'h001, ROW + k, 0), 0);
             expect_word("way 1 line", word_of(12'h002, ROW, 0), 0);
-            for (k = 0; k < 4; k = k + 1)
+            for (k = 0; k < 5; k = k + 1)
                 if (way_tag(0, ROW + k) != 12'h001 || (k == 0 && way_tag(1, ROW) != 12'h002)) begin
                     $display("  FAIL  row 0x%02x holds tags 0x%03x and 0x%03x, not the lines laid out for the burst", ROW + k, way_tag(0, ROW + k), way_tag(1, ROW + k));
                     failures = failures + 1;
                 end
+            fetched_line = variant == 2 ? word_of(12'h001, ROW + 4, 0) : word_of(12'h002, ROW, 0);
             refills_before = refills;
             errors_before = parity_errors;
             burst_fetches = 0;
@@ -667,17 +670,18 @@ module l1i_race_tb;
             burst_overlaps = 0;
             burst_running = 1;
             fork
-                store_burst(12'h001, ROW, variant, 32'h600D_2000 + 32'h100 * variant);
-                fetch_during_burst(word_of(12'h002, ROW, 0));
+                store_burst(12'h001, ROW, variant == 1, 32'h600D_2000 + 32'h100 * variant);
+                fetch_during_burst(fetched_line);
             join
-            $display("  %0s: %0d fetches of the way 1 line during the burst, %0d issued while a snoop was under way, %0d hits, %0d refills, %0d L1I parity errors",
-                     variant ? "row after row" : "line after line", burst_fetches, burst_overlaps, burst_hits, refills - refills_before, parity_errors - errors_before);
+            $display("  %0s, line 0x%05x fetched: %0d fetches during the burst, %0d issued while a snoop was under way, %0d hits, %0d refills, %0d L1I parity errors",
+                     variant == 1 ? "row after row" : "line after line", fetched_line, burst_fetches, burst_overlaps, burst_hits,
+                     refills - refills_before, parity_errors - errors_before);
             if (burst_hits == 0 || refills != refills_before || parity_errors != errors_before) begin
-                $display("  FAIL  the burst needs at least one hit of the way 1 line, with no refill and no parity error");
+                $display("  FAIL  the burst needs at least one hit of the fetched line, with no refill and no parity error");
                 failures = failures + 1;
             end
             for (k = 0; k < 16; k = k + 1) expect_stored_word("stored word", word_of(12'h001, ROW + k / 4, k % 4));
-            for (k = 0; k < 4; k = k + 1) expect_stored_word("way 1 line", word_of(12'h002, ROW, k));
+            for (k = 0; k < 4; k = k + 1) expect_stored_word("fetched line", {fetched_line[19:2], k[1:0]});
         end
 
         $display("RESULT %0d failures", failures);
