@@ -130,10 +130,10 @@ reason = "Read data are held in clk_core from the acknowledge toggle until the n
 [[timing.macro_pin]]
 name = ["gen_mem_addr[*].u_pad.u_cell/pad", "gen_mem_dq[*].u_pad.u_cell/pad", "u_pad_mem_cs_n.u_cell/pad", "u_pad_mem_we_n.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "Every output pin carries the 10 pF board load, above the max_capacitance that the slow Liberty gives the 16 mA pads (2.10 pF output, 2.19 pF bidirectional), while their delay tables reach 15 and 10 pF. The load is held to the tables, as the Specification derives under Timing budgets."
-# Mutants of the L1I's snoop victim mask, word buffer reload guard and fetch hold behind an
-# acknowledged snoop, since the general draw of the mutants check seldom lands on a handful of
-# lines. The block bench of the L1I places a store at each cycle of a refill and must catch
-# every one.
+# Mutants of the L1I's snoop victim mask, word buffer reload guard, fetch hold behind an
+# acknowledged snoop and fetch hold behind a snoop's word write, since the general draw of the
+# mutants check seldom lands on a handful of lines. The block bench of the L1I places a store
+# at each cycle of a refill and must catch every one.
 
 [[fault]]
 patch = "tests/faults/buffer_reload_ignored.patch"
@@ -172,5 +172,15 @@ says = "CHECK FAIL l1i-race"
 
 [[fault]]
 patch = "tests/faults/snoop_fetch_early.patch"
+command = "make l1i-race"
+says = "CHECK FAIL l1i-race"
+
+[[fault]]
+patch = "tests/faults/snoop_write_fetch_ahead.patch"
+command = "make l1i-race"
+says = "CHECK FAIL l1i-race"
+
+[[fault]]
+patch = "tests/faults/snoop_write_other_way.patch"
 command = "make l1i-race"
 says = "CHECK FAIL l1i-race"
