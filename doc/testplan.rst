@@ -169,6 +169,9 @@ Runs and tests
    * - fetch_after_bist
      - ``+test=bist``
      - The program is a long straight-line loop body, so the release after each BIST resumes fetching in the middle of a line, where a stale known way would return March data.
+   * - bist_cache_empty
+     - ``+test=bist``, run bist_cache_empty
+     - Four lines are loaded, so the L1D and the L2 hold them, and the core sleeps at a checkpoint. The bench puts a single error into one word of each line in memory and starts BIST, which must end with ``BIST_STATUS`` 6 and ``STATUS`` 3. The four words are then loaded again. BIST leaves every cache empty, so each line must be filled from memory a second time and ``COUNT_ECC_CORRECTED`` must end at 4. While the core sleeps, only ``bist_busy`` keeps the gate of the L2 and the ordering unit open, and with the gate closed the March and the sweep pass the L2 by, which then still holds the lines.
    * - reset_core_alone
      - ``+test=core_reset``
      - ``core_rst_n`` falls after 20 writes of a store stream and is held for 4 us, during which an SPI read returns 0 and a write has no effect. The program restarts from address 0, ``SCRATCH`` reads 0, and the bus shows the stream's first writes followed by the restarted program, with no stale or lost write.

@@ -876,6 +876,31 @@ package programs;
     epilogue(p);
   endfunction
 
+  // BIST in a checkpoint's WFI with four lines held in the L1D and L2. The bench puts a single
+  // error into one word of each line at the checkpoint, so each refill from memory counts it.
+  localparam bit [31:0] BIST_CACHED_DATA = 32'h0013_4000;
+  localparam int BIST_CACHED_LINES = 4;
+
+  function automatic bit [31:0] bist_cached_line(int index);
+    return BIST_CACHED_DATA + 32 * index;
+  endfunction
+
+  function automatic void build_bist_cache_empty(program_builder p);
+    prologue(p);
+    for (int k = 0; k < BIST_CACHED_LINES; k++) begin
+      fill_words(p, bist_cached_line(k), 8, 2500 + 8 * k);
+      p.corrupt_at_checkpoint(1, bist_cached_line(k) + 4 * k, single_error(5 + 9 * k));
+      p.evicted_at_checkpoint(1, bist_cached_line(k));
+    end
+    p.li(S2, BIST_CACHED_DATA);
+    for (int k = 0; k < BIST_CACHED_LINES; k++) p.emit(lw(A0 + k, S2, 36 * k));
+    for (int k = 0; k < BIST_CACHED_LINES; k++) record(p, A0 + k);
+    checkpoint(p, 1);
+    for (int k = 0; k < BIST_CACHED_LINES; k++) p.emit(lw(A0 + k, S2, 36 * k));
+    for (int k = 0; k < BIST_CACHED_LINES; k++) record(p, A0 + k);
+    epilogue(p);
+  endfunction
+
   // Core reset: a restartable program. The trap line holds stores that no run expects, and
   // each of its words has a single error, so stale words of an interrupted fill would count.
   function automatic void build_core_reset(program_builder p);
@@ -2168,6 +2193,7 @@ package programs;
       "ecc": build_ecc(p);
       "store_merge": build_store_merge(p);
       "bist", "bist_fault": build_bist(p);
+      "bist_cache_empty": build_bist_cache_empty(p);
       "core_reset": build_core_reset(p);
       "bus_reset": build_bus_reset(p);
       "isa": build_isa(p);

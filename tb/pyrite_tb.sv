@@ -394,6 +394,7 @@ module pyrite_tb;
       "rmw": names = '{"rmw_poison", "rmw_corrected", "rmw_buffer", "rmw_refill", "rmw_refill_first", "rmw_bus_reset", "rmw_core_reset",
                        "l1i_race_victim", "l1i_race_buffer", "fetch_retry"};
       "store_merge": names = '{"store_merge", "held_access"};
+      "bist": names = '{"bist", "bist_cache_empty"};
       "parity": names = '{"parity", "l2_sticky_refill", "inject_kept"};
       // store_stream_shifted misses its limit and runs alone (+test=store_stream_shifted), outside
       // the listed runs, since coverage and mutants need every listed run to pass

@@ -720,6 +720,34 @@ task automatic checkpoint_corrupt(int id);
   wake();
 endtask
 
+// bist_cache_empty: BIST in the checkpoint's WFI, after the bench has put a single error into
+// one word of each of four cached lines. BIST leaves every cache empty, so each line must be
+// filled from memory once more and count its error.
+task automatic test_bist_cache_empty();
+  bit [31:0] value;
+  realtime deadline;
+  int fills;
+
+  if (model.ecc_corrected != BIST_CACHED_LINES)
+    fail($sformatf("reference model counts %0d corrected words, the program is laid out for %0d", model.ecc_corrected, BIST_CACHED_LINES));
+  checkpoint_sleep(1);
+  apply_checkpoint_flips(1);
+  spi.write_register(REG_BIST_CONTROL, 1);
+  deadline = $realtime + 200_000;
+  do read_register(REG_BIST_STATUS, value);
+  while (value[0] && $realtime < deadline);
+  if (value !== 32'h0000_0006) fail($sformatf("bist_cache_empty: BIST in WFI ends with BIST_STATUS 0x%08x", value));
+  expect_register(REG_STATUS, 32'h3, "STATUS after BIST in WFI");
+  wake();
+
+  finish_test(model_counts(), model_counts());
+  for (int k = 0; k < BIST_CACHED_LINES; k++) begin
+    fills = whole_fills(bist_cached_line(k));
+    if (fills != 2)
+      fail($sformatf("bist_cache_empty: %0d fills of 0x%06x, expected 2, one before BIST and one after it", fills, bist_cached_line(k)));
+  end
+endtask
+
 function automatic void check_rmw_reads(string where, bit [31:0] word_address, int low, int high);
   int seen;
   seen = single_reads(word_address);
@@ -1324,6 +1352,7 @@ task automatic run_test(string name);
     "ecc": test_ecc();
     "store_merge": test_store_merge();
     "bist": test_bist();
+    "bist_cache_empty": test_bist_cache_empty();
 `ifdef BENCH_PROBES
     "bist_fault": test_bist_fault();
 `endif
