@@ -163,6 +163,9 @@ Runs and tests
    * - store_stream_one_set
      - ``+test=store_merge``
      - 32 stores alternating over eight lines of one L2 set, four of them held by the L2, then 16 stores to one line, then loads of every line.
+   * - l2_replacement
+     - ``+test=ecc``, run l2_replacement
+     - Eight lines of one L2 set are loaded in four passes of four, all from one routine that the first pass brings into the L1I: lines 0 to 3 into the empty set, lines 4 to 7, lines 4 to 7 again and lines 0 to 3 again. The Specification gives the L2 four ways and leaves the choice of victim open, and the test takes it to be one of the orders that store_after_replacement allows. With a round-robin pointer, FIFO order or LRU, the four lines filled last into a set are all held when no other line is installed between their fills. Lines 0 to 3 must therefore be filled exactly twice and lines 4 to 7 exactly once, with eight bus reads to each fill and no other read of these lines. A victim that is always the same way leaves lines 4 to 7 one way between them, so the third pass fills them again.
    * - bist_during_traffic
      - ``+test=bist``
      - BIST is started over SPI twice while a program streams stores and loads. ``BIST_STATUS`` shows ``BUSY`` and then 6 (done, pass, no fail bit), ``STATUS.BIST_BUSY`` is set during the run, ``SCRATCH`` is served meanwhile, and a second start while busy is ignored. The program completes with the reference's writes and image, and ``BIST_STATUS`` still reads 6 at the end. A third run in WFI leaves the core asleep.

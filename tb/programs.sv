@@ -901,6 +901,44 @@ package programs;
     epilogue(p);
   endfunction
 
+  // Eight lines of one L2 set, away from the code's sets. Four fill the empty set, four more
+  // replace them, those four are loaded again, and then the first four. The loads run from
+  // one routine, which the first pass brings into the L1I, so no other line is installed in
+  // the L2 between the fills of the second pass.
+  localparam bit [31:0] WAYS_DATA = 32'h0013_07A0;
+  localparam int WAYS_LINES = 8;
+  localparam bit [31:0] WAYS_LOG = RESULT_ADDRESS + 32'h0000_0400;
+
+  function automatic bit [31:0] ways_line(int index);
+    return WAYS_DATA + 4096 * index;
+  endfunction
+
+  function automatic void build_l2_replacement(program_builder p);
+    int first_lines[4] = '{0, 4, 4, 0};
+    prologue(p);
+    for (int k = 0; k < WAYS_LINES; k++) fill_words(p, ways_line(k), 8, 2600 + 8 * k);
+    p.li(S2, WAYS_LOG);
+    p.li(A1, 4096);
+    foreach (first_lines[i]) begin
+      p.li(A0, ways_line(first_lines[i]));
+      p.call("ways_touch");
+    end
+    epilogue(p);
+
+    // one load from each of four lines, 4 KB apart from a0, each value logged
+    p.align(16);
+    p.label("ways_touch");
+    p.emit(addi(T1, ZERO, 4));
+    p.label("ways_touch_loop");
+    p.emit(lw(T2, A0, 12));
+    p.emit(sw(T2, S2, 0));
+    p.emit(addi(S2, S2, 4));
+    p.emit(add(A0, A0, A1));
+    p.emit(addi(T1, T1, -1));
+    p.branch(bne(T1, ZERO, 0), "ways_touch_loop");
+    p.ret();
+  endfunction
+
   // Core reset: a restartable program. The trap line holds stores that no run expects, and
   // each of its words has a single error, so stale words of an interrupted fill would count.
   function automatic void build_core_reset(program_builder p);
@@ -2194,6 +2232,7 @@ package programs;
       "store_merge": build_store_merge(p);
       "bist", "bist_fault": build_bist(p);
       "bist_cache_empty": build_bist_cache_empty(p);
+      "l2_replacement": build_l2_replacement(p);
       "core_reset": build_core_reset(p);
       "bus_reset": build_bus_reset(p);
       "isa": build_isa(p);

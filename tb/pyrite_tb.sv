@@ -395,6 +395,7 @@ module pyrite_tb;
                        "l1i_race_victim", "l1i_race_buffer", "fetch_retry"};
       "store_merge": names = '{"store_merge", "held_access"};
       "bist": names = '{"bist", "bist_cache_empty"};
+      "ecc": names = '{"ecc", "l2_replacement"};
       "parity": names = '{"parity", "l2_sticky_refill", "inject_kept"};
       // store_stream_shifted misses its limit and runs alone (+test=store_stream_shifted), outside
       // the listed runs, since coverage and mutants need every listed run to pass

@@ -748,6 +748,34 @@ task automatic test_bist_cache_empty();
   end
 endtask
 
+// bus words read from one line, in fills and single-word reads alike
+function automatic int line_reads(bit [31:0] byte_address);
+  int count;
+  count = 0;
+  foreach (burst_address[i])
+    if (burst_address[i][19:3] == byte_address[21:5]) count += burst_length[i];
+  return count;
+endfunction
+
+// l2_replacement: the first four lines are filled twice and the second four once. A replacement
+// that gave the second four fewer than four ways reads them again in the third pass.
+task automatic test_l2_replacement();
+  int fills;
+  int reads;
+  int expected;
+
+  finish_test(model_counts(), model_counts());
+  for (int k = 0; k < WAYS_LINES; k++) begin
+    expected = k < 4 ? 2 : 1;
+    fills = whole_fills(ways_line(k));
+    reads = line_reads(ways_line(k));
+    $display("l2_replacement: line 0x%06x, %0d fills, %0d bus reads", ways_line(k), fills, reads);
+    if (fills != expected || reads != 8 * expected)
+      fail($sformatf("l2_replacement: %0d fills and %0d bus reads of line 0x%06x, expected %0d and %0d",
+                     fills, reads, ways_line(k), expected, 8 * expected));
+  end
+endtask
+
 function automatic void check_rmw_reads(string where, bit [31:0] word_address, int low, int high);
   int seen;
   seen = single_reads(word_address);
@@ -1353,6 +1381,7 @@ task automatic run_test(string name);
     "store_merge": test_store_merge();
     "bist": test_bist();
     "bist_cache_empty": test_bist_cache_empty();
+    "l2_replacement": test_l2_replacement();
 `ifdef BENCH_PROBES
     "bist_fault": test_bist_fault();
 `endif
