@@ -331,4 +331,6 @@ Not covered
 
 A store that saves an L2 way, followed by an L2 parity error that moves its line to another way before the next store, cannot be made from the pins: injection marks a line as it is filled, and the L1 refill that asked for the fill reads it at once, so the line is invalidated before any store can hit it. The saved way is exercised by replacement (store_after_replacement) and by BIST (fetch_after_bist for the L1I known way) instead. Counter saturation at 0xFFFF, scan shift and the ``shift`` and ``bist`` modes are outside this bench. A frame that finds the previous register request unacknowledged cannot occur with the bench's 2-cycle gap.
 
+The read register of the L1D tag wrapper is loaded in the cycle after each read of the macro. Loading it in every cycle instead would change nothing at the pins. The macro's model changes ``A_DOUT`` only at an edge where it reads, and the wrapper's read term (``enable`` without ``write``, or the BIST read while ``bist_enable`` is high) is exactly the read enable that the macro sees. Whenever no read is pending and the hold is off, the register therefore already equals ``A_DOUT``, and a hold stops both forms alike. The two differ only before the first read after power-up, and the L1D uses the register only for an access in M2, whose tags were read in X. Mutant 94 of sign-off's draw (``sram_64x64``, ``macro_read`` of ``u_l1d.u_tag`` with its read term stuck at 1) is equivalent in behaviour and has no test.
+
 The CSR write port takes its address only from instructions whose CSR is implemented, so a write decode of ``mtval`` that ignored address bit 8 would behave exactly as the real one. unimplemented_csr checks the trap for CSR 0x243 instead.
