@@ -166,12 +166,18 @@ Runs and tests
    * - store_stream_one_set
      - ``+test=store_merge``
      - 32 stores alternating over eight lines of one L2 set, four of them held by the L2, then 16 stores to one line, then loads of every line.
+   * - l2_replacement
+     - ``+test=ecc``, run l2_replacement
+     - Eight lines of one L2 set are loaded in four passes of four, all from one routine that the first pass brings into the L1I: lines 0 to 3 into the empty set, lines 4 to 7, lines 4 to 7 again and lines 0 to 3 again. The Specification gives the L2 four ways and leaves the choice of victim open, and the test takes it to be one of the orders that store_after_replacement allows. With a round-robin pointer, FIFO order or LRU, the four lines filled last into a set are all held when no other line is installed between their fills. Lines 0 to 3 must therefore be filled exactly twice and lines 4 to 7 exactly once, with eight bus reads to each fill and no other read of these lines. A victim that is always the same way leaves lines 4 to 7 one way between them, so the third pass fills them again.
    * - bist_during_traffic
      - ``+test=bist``
      - BIST is started over SPI twice while a program streams stores and loads. ``BIST_STATUS`` shows ``BUSY`` and then 6 (done, pass, no fail bit), ``STATUS.BIST_BUSY`` is set during the run, ``SCRATCH`` is served meanwhile, and a second start while busy is ignored. The program completes with the reference's writes and image, and ``BIST_STATUS`` still reads 6 at the end. A third run in WFI leaves the core asleep.
    * - fetch_after_bist
      - ``+test=bist``
      - The program is a long straight-line loop body, so the release after each BIST resumes fetching in the middle of a line, where a stale known way would return March data.
+   * - bist_cache_empty
+     - ``+test=bist``, run bist_cache_empty
+     - Four lines are loaded, so the L1D and the L2 hold them, and the core sleeps at a checkpoint. The bench puts a single error into one word of each line in memory and starts BIST, which must end with ``BIST_STATUS`` 6 and ``STATUS`` 3. The four words are then loaded again. BIST leaves every cache empty, so each line must be filled from memory a second time and ``COUNT_ECC_CORRECTED`` must end at 4. While the core sleeps, only ``bist_busy`` keeps the gate of the L2 and the ordering unit open, and with the gate closed the March and the sweep pass the L2 by, which then still holds the lines.
    * - reset_core_alone
      - ``+test=core_reset``
      - ``core_rst_n`` falls after 20 writes of a store stream and is held for 4 us, during which an SPI read returns 0 and a write has no effect. The program restarts from address 0, ``SCRATCH`` reads 0, and the bus shows the stream's first writes followed by the restarted program, with no stale or lost write.
@@ -332,5 +338,7 @@ Not covered
 -----------
 
 A store that saves an L2 way, followed by an L2 parity error that moves its line to another way before the next store, cannot be made from the pins: injection marks a line as it is filled, and the L1 refill that asked for the fill reads it at once, so the line is invalidated before any store can hit it. The saved way is exercised by replacement (store_after_replacement) and by BIST (fetch_after_bist for the L1I known way) instead. Counter saturation at 0xFFFF, scan shift and the ``shift`` and ``bist`` modes are outside this bench. A frame that finds the previous register request unacknowledged cannot occur with the bench's 2-cycle gap.
+
+The read register of the L1D tag wrapper is loaded in the cycle after each read of the macro. Loading it in every cycle instead would change nothing at the pins. The macro's model changes ``A_DOUT`` only at an edge where it reads, and the wrapper's read term (``enable`` without ``write``, or the BIST read while ``bist_enable`` is high) is exactly the read enable that the macro sees. Whenever no read is pending and the hold is off, the register therefore already equals ``A_DOUT``, and a hold stops both forms alike. The two differ only before the first read after power-up, and the L1D uses the register only for an access in M2, whose tags were read in X. Mutant 94 of sign-off's draw (``sram_64x64``, ``macro_read`` of ``u_l1d.u_tag`` with its read term stuck at 1) is equivalent in behaviour and has no test.
 
 The CSR write port takes its address only from instructions whose CSR is implemented, so a write decode of ``mtval`` that ignored address bit 8 would behave exactly as the real one. unimplemented_csr checks the trap for CSR 0x243 instead.
