@@ -355,3 +355,61 @@ pipeline flush during a refill request, so that the request is dropped once the 
 allows, left the figure at 1.0160, so the refill is not a wrong-path one held by
 ``fetch_settled``. Its cause is not found, and the program runs alone
 (``+test=store_stream_shifted``) as a listed miss.
+
+Wrong-path refill in the retry cycle, and the L1I copy
+------------------------------------------------------
+
+store_stream_shifted's read of its loop's code line was a wrong-path refill after all, made one
+cycle earlier than the latch of S25's record looked. At the end of a turn the fetch past the
+loop branch missed in F3. In the next cycle ``fetch_retry`` rose and the loop branch left X and
+redirected to the loop start. ``fetch_flush`` is high in every retry cycle, because the retry
+flushes the fetch stages itself, so ``request_cancel`` excluded that cycle and the miss entered
+``STATE_REQUEST`` for the line after the loop. A cycle later the instruction queue was empty
+and no branch was in X, so ``fetch_settled`` let the request out, and the fetch of the loop
+start waited behind the buffered stores for a line that the program had not reached. The bus
+carried no store for 28 bus cycles. With the loop 0 to 15 words past a 16-byte boundary, 3 and
+11 words read 1.0160, 7 and 15 words 1.0051 to 1.0057, and the others 1.0000.
+
+``cpu`` now gives ``l1i`` its branch and trap flush alone (``fetch_flush_front``), and a miss
+whose retry cycle has one stays in ``STATE_IDLE`` (465bd26).
+
+The snoop queue of f3abd5c also changed what a store does to the L1I: a hit on an installed line
+cleared its valid bit, so the next fetch of the line refilled it from the L2 or from memory,
+where the requirements ask that every store update any cached copy. A function pushed out of
+the L2 and then rewritten by a store read its line from memory when called. The snoop writes
+the word again. Its rate holds because the cycle of a word write may start the next snoop with
+a tag read or a quick hit, so the four snoops of a line take at most seven cycles, and a fetch
+waits for a word write only when it reads the way written. Known lines are kept across a word
+write into an installed line, since it changes no way.
+
+Fast bench builds of both RTLs with the bench of c27064d, bus cycles per store:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - program
+     - 9e85a89
+     - 465bd26
+   * - workload (``+test=workload``)
+     - 1.0039
+     - 1.0049
+   * - ``store_stream``
+     - 1.0000
+     - 1.0000
+   * - ``store_stream_shifted``
+     - 1.0160
+     - 1.0000
+   * - ``store_stream_shifted_11``
+     - 1.0160
+     - 1.0000
+   * - ``store_stream_fetched``, ``store_stream_fetched_loads``
+     - 1.0000
+     - 1.0000
+
+l1i_store_update (``+test=rmw``) reads the rewritten function's line 8 times from memory on
+9e85a89 and never on 465bd26. The L1I block bench expects a stored word in an installed line to
+hit without a refill, and its run other_way_burst stores 16 words to lines of one way while a
+line of the other way, or a line of the same way, is fetched in the same cycles. Two fault
+patches on the fetch's hold behind a word write fail it with 4 failures each, and release 1.1's
+L1I with 43. The workload figure of 9e85a89 is S25's sign-off bench.
