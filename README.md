@@ -3,7 +3,7 @@
 Pyrite-MCU is a radiation-tolerant RV32I controller chip in IHP SG13G2 at 115 MHz. An in-order
 eight-stage core fetches and loads through 2 KB two-way L1 caches backed by a 16 KB four-way L2,
 all with byte parity. A parity error invalidates the line, refetches it and replays the access.
-Every store updates the L1D and L2 copies, invalidates an L1I copy, and goes through an eight-entry store buffer to an external
+Every store updates any cached copy and goes through an eight-entry store buffer to an external
 memory with SEC-DED check bits on a 50 MHz bus. An SPI target holds configuration, error counters,
 error injection and the memory BIST start. The chip is implemented flat, pad ring included, with
 13 SRAM macros and 91 pads.
@@ -156,7 +156,7 @@ stage's inputs hold the scripts that it runs and sources (each with its bad case
 | `make ir-map` | a static drop map of VDD and of VSS at 1.25 times full-load power, fed at the supply pads |
 | `make bist-netlist` | the bench's BIST run and a faulted BIST run on the final netlist (zero-delay) |
 | `make poison-proof`, `poison-proof-case` | the induction proof over `order_unit` that no L1I fill word goes out with a poisoned snoop, and the same proof on a unit that must fail it |
-| `make l1i-race`, `l1i-race-case` | the block bench of `l1i` against refill races, on the RTL and on release 1.1's `l1i`, which must fail it (33 failures) |
+| `make l1i-race`, `l1i-race-case` | the block bench of `l1i` against refill races, on the RTL and on release 1.1's `l1i`, which must fail it (43 failures) |
 | `make l1d-equiv`, `l1d-equiv-case`, `cpu-lockstep`, `cpu-lockstep-case` | the L1D proved equal at its ports to the L1D before its head registers, the CPU in lockstep with the CPU before its head registers, and a bad case of each |
 | `make order-equiv`, `order-equiv-case` | the ordering unit proved equal at its outputs and registers to 436bae4's, whose state codes it regroups, and a unit that must fail the proof |
 | `make own-checks-cases` | each own check against its bad case |
