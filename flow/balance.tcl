@@ -51,6 +51,16 @@ proc sinks_within {net upper reach} {
     return 1
 }
 
+# the net that a cell of the clock tree drives, or ""
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
 proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -264,7 +274,19 @@ proc balance_clock_tree {window quantile prefix update} {
                 # The chain goes among the net's loads, where the extracted wire of the net ends
                 # and its own new net is short. Beside the driver, the new net's estimate
                 # counted the wire a second time.
-                set pins [lmap iterm [net_loads $node] {sta_pin $iterm}]
+                # It takes only the loads that lead to this clock's sinks. In run S25 the chain
+                # ahead of the memory BIST gate also took the clk_core input of the bus clock
+                # mux, which delayed the whole bus tree by 1.1 ns in shift, and the dq_in
+                # registers reached 4.889 ns against a mean of 3.324 ns.
+                set branches [expr {[dict exists $children $node] ? [dict get $children $node] : {}}]
+                set pins {}
+                foreach iterm [net_loads $node] {
+                    set output [expr {[dict exists $arrival $iterm] ? "" : [driven_net [$iterm getInst]]}]
+                    if {[dict exists $arrival $iterm] || ($output ne "" && [lsearch -exact $branches $output] >= 0)} {
+                        lappend pins [sta_pin $iterm]
+                    }
+                }
+                if {![llength $pins]} continue
                 set added [insert_chain $chain $pins $prefix $added]
                 incr inserted [llength $chain]
                 dict set delayed $node [expr {$shift + [chain_delay $chain]}]
