@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/balance.tcl
 
 # both corners, slow for setup and either for hold
 read_db $results/4_place.odb
@@ -54,6 +55,53 @@ split_clock_fanout clkfan
 # The typical corner read up to 299 ps edges at clock pins of leaves that spread far from
 # their driver in run S2, against 150 ps.
 split_spread_leaves $clock_leaf_span clkspread
+
+# far registers on branch nets
+# The builder can hang a lone register on a branch buffer. In run S25 u_core.u_bus.dq_in[5]
+# hung 1,027 um from a buffer of the fourth level of the bus tree, with a 162.61 ps edge at the
+# typical corner. Registers farther than a leaf's span from the driver of a net that also
+# drives tree cells are grouped, and each group gets a buffer in its middle.
+set far_groups 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    set branch 0
+    foreach iterm [net_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} {
+            set branch 1
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > [dbu $clock_leaf_span]} {
+            lappend far [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {!$branch || ![llength $far]} continue
+    set groups {}
+    foreach load [lsort -integer -index 0 $far] {
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index 0] x y
+            if {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y) <= [dbu [expr {$clock_leaf_span / 2.0}]]} {
+                lset groups $index end+1 $load
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $load]
+        }
+    }
+    foreach group $groups {
+        drive_load_group $net $group clkfar_$far_groups clkfar_net
+        incr far_groups
+    }
+}
+puts "far registers: $far_groups buffers added"
 
 # root buffers beside their drivers
 # The clock pads, the clock muxes and the root gates (sg13g2_slgcp_1) are weak, and the tree
@@ -195,7 +243,6 @@ estimate_parasitics -placement
 # a chain ahead of its sinks. With chains on the leaves alone, the register file's 350 leaves
 # took a chain each, and its 50 um windows reached 0.99 placed density in run S15. Arrivals are
 # read without derates, as the insertion and skew limits read them.
-source flow/balance.tcl
 unset_timing_derate
 puts "clock balance: [balance_clock_tree $clock_balance_window $clock_balance_quantile clktree {estimate_parasitics -placement}] cells at gated branches"
 estimate_parasitics -placement
