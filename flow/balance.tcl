@@ -211,6 +211,7 @@ proc balance_clock_tree {window quantile prefix update} {
                 lappend leaves [list $node $x $y]
             }
             set shortcut [dict create]
+            set climb [dict create]
             set unplaced 0
             dict for {iterm value} $arrival {
                 if {$value <= $target + $::clock_balance_late} continue
@@ -237,10 +238,17 @@ proc balance_clock_tree {window quantile prefix update} {
                     # fb0d7d7 the global route's balance cut one out, and the L1D head register
                     # store_mask[3] then hung 662 um from a branch buffer, with a 500 ps edge at
                     # the typical corner.
+                    set upper [expr {$above eq "" ? "" : [net_driver [$above getNet]]}]
+                    set higher [expr {$upper eq "" ? "" : [clock_input [$upper getInst]]}]
                     if {[regexp {^(clkpad|clktree)_} [$driver getName]] && $above ne ""
                         && [llength [net_loads [$above getNet]]] + [llength [net_loads $node]] <= 9
                         && [sinks_within $node [$above getNet] [dbu [expr {$::clock_leaf_span / 2.0}]]]} {
                         dict set shortcut [$driver getName] 1
+                    } elseif {$::clock_rehang_reach > 0.0 && $higher ne "" && [$higher getNet] ne "NULL"
+                        && [[[$upper getInst] getMaster] getName] ne "sg13g2_slgcp_1"
+                        && [llength [net_loads [$higher getNet]]] < 8
+                        && [dict get $low $node] - ([get_property [sta_pin $upper] arrival_max_rise] - [get_property [sta_pin $higher] arrival_max_rise]) >= $target - $window} {
+                        dict set climb [$driver getName] [list $above [$higher getNet]]
                     } else {
                         incr unplaced
                     }
@@ -252,6 +260,17 @@ proc balance_clock_tree {window quantile prefix update} {
                 incr moved
             }
             # A late leaf that no other leaf can take loses the last balancing cell ahead of it.
+            # Without one, its driver takes the clock from the net above the buffer that drives
+            # it. In run S25 the leaf of u_core.l1d_fill_valid hung 422 um below a branch buffer
+            # of the order gate's tree and arrived 0.29 ns after every other sink of clk_core.
+            dict for {name move} $climb {
+                lassign $move input net
+                set below [$input getNet]
+                $input disconnect
+                $input connect $net
+                remove_unloaded $below
+                incr moved
+            }
             if {[dict size $shortcut]} {
                 remove_buffers {*}[dict keys $shortcut]
                 incr moved [dict size $shortcut]
