@@ -316,3 +316,66 @@ proc balance_clock_tree {window quantile prefix update} {
     }
     return $added
 }
+
+# Delay cells given back. The tree stage pads each gated branch on placement estimates, which
+# miss the detours of clock wires round the macro rows. In run S25 the order gate's branch
+# carried 0.78 ns of the tree stage's cells, and once routed all its 818 registers arrived after
+# the target, up to 3.886 ns (u_core.l1d_fill_valid). A delay cell above sinks whose median
+# arrives after the target goes, one cell of each chain in a pass, as long as its earliest sink
+# stays within the window below the target. Returns the cells removed.
+proc give_back_delay {window quantile update} {
+    set removed 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set chosen {}
+        dict for {clock pairs} [leaf_groups] {
+            set values {}
+            set paths [dict create]
+            set below [dict create]
+            foreach {net pin} $pairs {
+                set value [get_property $pin arrival_max_rise]
+                lappend values $value
+                set cells {}
+                set node [[sta::sta_to_db_pin $pin] getNet]
+                for {set depth 0} {$depth < 100} {incr depth} {
+                    set driver [net_driver $node]
+                    if {$driver eq ""} break
+                    set inst [$driver getInst]
+                    if {[dict exists $::clock_balance_cells [[$inst getMaster] getName]]} {
+                        lappend cells $inst
+                        dict lappend below $inst $value
+                    }
+                    set input [clock_input $inst]
+                    if {$input eq "" || [$input getNet] eq "NULL"} break
+                    set node [$input getNet]
+                }
+                dict set paths $pin $cells
+            }
+            set values [lsort -real $values]
+            set target [lindex $values [expr {int([llength $values] * $quantile)}]]
+            set target [expr {min($target, $::clock_balance_ceiling)}]
+            # the cells below or above a chosen one stay this pass
+            set blocked [dict create]
+            dict for {pin cells} $paths {
+                if {[lsearch -exact [lmap inst $cells {dict exists $blocked $inst}] 1] >= 0} continue
+                foreach inst [lreverse $cells] {
+                    set step [dict get $::clock_balance_cells [[$inst getMaster] getName]]
+                    set arrivals [lsort -real [dict get $below $inst]]
+                    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+                    if {$median <= $target || [lindex $arrivals 0] - $step < $target - $window} continue
+                    lappend chosen [$inst getName]
+                    foreach cell $cells {
+                        dict set blocked $cell 1
+                    }
+                    break
+                }
+            }
+        }
+        set chosen [lsort -unique $chosen]
+        puts "clock give-back pass $pass: [llength $chosen] delay cells removed [lsort $chosen]"
+        if {![llength $chosen]} break
+        remove_buffers {*}$chosen
+        incr removed [llength $chosen]
+        eval $update
+    }
+    return $removed
+}

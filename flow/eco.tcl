@@ -30,11 +30,14 @@ set pins_before [net_state]
 edits_unrouted
 
 # clock balance on extracted wires
-# Only branches and leaves outside the window get a chain, so a tree that the global route's
-# balance left within it gains nothing here. Arrivals are read without derates, as the
-# insertion and skew limits read them.
+# A branch that is late once routed first gives back delay cells of the earlier balances. The
+# global route's estimates cannot judge that: in run S25 they put the latest L1I register
+# 0.34 ns later than the extraction did. Only branches and leaves outside the window then get a
+# chain, so a tree that the global route's balance left within it gains nothing here. Arrivals
+# are read without derates, as the insertion and skew limits read them.
 source flow/balance.tcl
 unset_timing_derate
+puts "$stage: [give_back_delay $eco_balance_window $clock_balance_quantile {}] delay cells given back"
 puts "$stage: [balance_clock_tree $eco_balance_window $clock_balance_quantile eco_clktree {}] clock balancing cells"
 read_mode func
 
