@@ -355,3 +355,108 @@ pipeline flush during a refill request, so that the request is dropped once the 
 allows, left the figure at 1.0160, so the refill is not a wrong-path one held by
 ``fetch_settled``. Its cause is not found, and the program runs alone
 (``+test=store_stream_shifted``) as a listed miss.
+
+S25's clock tree and run D17
+----------------------------
+
+S25's own clock check reads ``clk_core`` at 3.909 ns with 0.857 ns of skew, and sign-off's
+clocks class failed on two clock pins and on the port register skew in ``shift``. The ECO
+round's legalization, which freed every cell, is not the cause. The own check on the flow's
+extraction of each of S25's checkpoints gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - S25 checkpoint
+     - ``clk_core`` insertion, skew (ns)
+     - ``clk_bus`` insertion, skew (ns)
+   * - ``6_2_droute``
+     - 3.924, 0.870
+     - 3.833, 0.928
+   * - ``6_3_eco``
+     - 3.909, 0.857
+     - 3.434, 0.531
+
+S23's detailed route read 3.639 and 0.691 ns in the same way. The latest sinks are already
+late on the global route's estimates (``u_core.l1d_fill_valid`` 3.827 ns), while the tree
+stage's placement estimates put them at 3.359 ns. Three causes were found, all in the clock
+tree.
+
+The latest ``clk_core`` sinks hang on the order gate's tree, whose 818 registers all arrive
+after the 3.3 ns target once routed (median 3.507 ns at S25's detailed route). The tree stage
+put 0.78 ns of balancing cells behind that gate on placement estimates, and two wires of the
+branch detour round the macro rows: the net from ``clktree_1936253`` to the four root gates
+(0.512 pF extracted) and the leaf net of ``clkbuf_leaf_106_u_core.clock_order``, 422 um from its
+driver (0.428 pF, 0.521 ns edge at the leaf's input), which adds 0.29 ns over every other sink.
+No later balance could take delay out, since each of them only adds cells or moves sinks to
+earlier leaves, and no earlier leaf of that branch lies within 200 um.
+
+The port skew in ``shift`` comes from a balancing chain of the tree stage. The chain that
+delays the memory BIST gate (``clktree_2736261``, ``clktree_2836262``, ``clktree_2936263``)
+was inserted on a net that also feeds the ``clk_core`` input of the bus clock mux, so the whole
+bus tree took its 1.1 ns in ``shift``. The bus tree's root read 2.591 ns there against 0.977 ns
+in ``func``, and the ``dq_in`` registers up to 4.959 ns on the flow's extraction.
+
+The clock pin slew comes from the tree builder, which hung lone registers on branch buffers:
+``u_core.u_bus.dq_in[5]`` 1,027 um from ``clkbuf_4_4_0_u_core.u_bus.gated_clock`` (162.6 ps at
+the typical corner) and ``u_core.u_order.request_address[2]`` on the same branch net as
+``clkbuf_leaf_106`` (153.7 ps).
+
+The flow changes accordingly. A balancing chain takes only the loads that lead to its own
+clock's sinks (f9325c8). Registers farther than the leaf span from the driver of a branch net
+get a buffer of their own in the tree stage (c36fa14). A late leaf that no nearby leaf can take
+and that has no balancing cell ahead of it climbs one level of its branch, where sinks may move
+(7268a61). The ECO round first gives back delay cells above sinks whose median arrives after
+the target, down to its window, on its extracted wires (4cde846). The global route's estimates
+were not used for that: in S25 they put the latest L1I register 0.34 ns later than the
+extraction did.
+
+Run D17 is ``make final THREADS=4`` at 4cde846 on a copy of S25's build folder, so it repeats
+S25 from the tree stage on. The tree stage added 9 buffers for far registers, and the bus
+clock mux now hangs directly on ``clkbuf_leaf_6_clk_core_core``. Global route read -0.730 ns
+after repair and the ECO round's input -0.759 ns (47 endpoints), both worse than S25. The round
+gave back 5 delay cells (two of them behind the order gate), moved 282 sinks, legalized within
+40 by 20 um once the neighbours within 40 um were freed, and ended met on the flow's extraction.
+Its summary::
+
+   6_3_eco: 5 delay cells given back
+   6_3_eco: 40 SRAM pins buffered or their drivers sized up
+   6_3_eco: legalization within 40 20 um: legal
+   6_3_eco round: cells added 96, resized 89, moved 62, removed 88
+   6_3_eco round: wires of 476 nets released
+   6_3_eco_after slow setup wns 0.000 tns 0.000
+   6_3_eco_after fast hold wns 0.000 tns 0.000
+
+The figures below are read on the ECO checkpoint of each run with the flow's extraction. The
+clock check is ``scripts/check_clocks.py``, which gives S25's sign-off figures exactly on this
+extraction. The pin slew is the worst register clock pin at the typical corner, and the
+``shift`` figures are the latest ``dq_in`` register and the bus tree's root, both on the slow
+Liberty without derates (not sign-off's port skew, whose register set was not rebuilt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S25
+     - D17
+   * - ``clk_core`` insertion, skew (ns)
+     - 3.909, 0.857
+     - 3.637, 0.713
+   * - ``clk_bus`` insertion, skew (ns)
+     - 3.434, 0.531
+     - 3.427, 0.514
+   * - worst clock pin slew, typical (ps)
+     - 162.6 (``dq_in[5]``)
+     - 83.7
+   * - latest ``dq_in`` in ``shift`` (ns)
+     - 4.959
+     - 3.845
+   * - bus tree root in ``shift`` (ns)
+     - 2.591
+     - 1.467
+
+D17 misses the bound of the next build by 0.002 ns of ``clk_core`` insertion
+(``u_core.u_l1i.queue_data0[0]``) and 0.032 ns of skew, whose earliest sink is now the L1I
+tag macro's ``A_CLK`` at 2.924 ns. The recheck stage, the final checkpoint, ``make
+check-clocks`` on it and sign-off were not run on D17 within this work, so sign-off's clocks
+class and its ``shift`` port skew are unconfirmed.
