@@ -455,8 +455,11 @@ Liberty without derates (not sign-off's port skew, whose register set was not re
      - 2.591
      - 1.467
 
-D17 misses the bound of the next build by 0.002 ns of ``clk_core`` insertion
-(``u_core.u_l1i.queue_data0[0]``) and 0.032 ns of skew, whose earliest sink is now the L1I
-tag macro's ``A_CLK`` at 2.924 ns. The recheck stage, the final checkpoint, ``make
-check-clocks`` on it and sign-off were not run on D17 within this work, so sign-off's clocks
-class and its ``shift`` port skew are unconfirmed.
+The recheck stage buffered two SRAM pins and ended met, and on its checkpoint (equal to
+``6_final``, which added no fill) ``make check-clocks`` with the recheck's extraction reads
+``clk_core`` 3.628 ns with 0.705 ns of skew (latest ``u_core.u_l1i.queue_data0[0]``, earliest
+the L1I tag macro's ``A_CLK`` at 2.924 ns) and ``clk_bus`` 3.427 ns with 0.514 ns. That meets the
+next build's insertion bound of 3.635 ns and misses its skew bound of 0.681 ns by 0.024 ns, and
+both stay over the limits of 3.5 and 0.6 ns. Sign-off was not run on D17, so its clocks class and
+its ``shift`` port skew are unconfirmed, and the views, GDS and the other own checks were not
+rebuilt.
