@@ -51,6 +51,16 @@ proc sinks_within {net upper reach} {
     return 1
 }
 
+# the net that a cell of the clock tree drives, or ""
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
 proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -201,6 +211,7 @@ proc balance_clock_tree {window quantile prefix update} {
                 lappend leaves [list $node $x $y]
             }
             set shortcut [dict create]
+            set climb [dict create]
             set unplaced 0
             dict for {iterm value} $arrival {
                 if {$value <= $target + $::clock_balance_late} continue
@@ -227,10 +238,17 @@ proc balance_clock_tree {window quantile prefix update} {
                     # fb0d7d7 the global route's balance cut one out, and the L1D head register
                     # store_mask[3] then hung 662 um from a branch buffer, with a 500 ps edge at
                     # the typical corner.
+                    set upper [expr {$above eq "" ? "" : [net_driver [$above getNet]]}]
+                    set higher [expr {$upper eq "" ? "" : [clock_input [$upper getInst]]}]
                     if {[regexp {^(clkpad|clktree)_} [$driver getName]] && $above ne ""
                         && [llength [net_loads [$above getNet]]] + [llength [net_loads $node]] <= 9
                         && [sinks_within $node [$above getNet] [dbu [expr {$::clock_leaf_span / 2.0}]]]} {
                         dict set shortcut [$driver getName] 1
+                    } elseif {$::clock_rehang_reach > 0.0 && $higher ne "" && [$higher getNet] ne "NULL"
+                        && [[[$upper getInst] getMaster] getName] ne "sg13g2_slgcp_1"
+                        && [llength [net_loads [$higher getNet]]] < 8
+                        && [dict get $low $node] - ([get_property [sta_pin $upper] arrival_max_rise] - [get_property [sta_pin $higher] arrival_max_rise]) >= $target - $window} {
+                        dict set climb [$driver getName] [list $above [$higher getNet]]
                     } else {
                         incr unplaced
                     }
@@ -242,6 +260,17 @@ proc balance_clock_tree {window quantile prefix update} {
                 incr moved
             }
             # A late leaf that no other leaf can take loses the last balancing cell ahead of it.
+            # Without one, its driver takes the clock from the net above the buffer that drives
+            # it. In run S25 the leaf of u_core.l1d_fill_valid hung 422 um below a branch buffer
+            # of the order gate's tree and arrived 0.29 ns after every other sink of clk_core.
+            dict for {name move} $climb {
+                lassign $move input net
+                set below [$input getNet]
+                $input disconnect
+                $input connect $net
+                remove_unloaded $below
+                incr moved
+            }
             if {[dict size $shortcut]} {
                 remove_buffers {*}[dict keys $shortcut]
                 incr moved [dict size $shortcut]
@@ -264,7 +293,19 @@ proc balance_clock_tree {window quantile prefix update} {
                 # The chain goes among the net's loads, where the extracted wire of the net ends
                 # and its own new net is short. Beside the driver, the new net's estimate
                 # counted the wire a second time.
-                set pins [lmap iterm [net_loads $node] {sta_pin $iterm}]
+                # It takes only the loads that lead to this clock's sinks. In run S25 the chain
+                # ahead of the memory BIST gate also took the clk_core input of the bus clock
+                # mux, which delayed the whole bus tree by 1.1 ns in shift, and the dq_in
+                # registers reached 4.889 ns against a mean of 3.324 ns.
+                set branches [expr {[dict exists $children $node] ? [dict get $children $node] : {}}]
+                set pins {}
+                foreach iterm [net_loads $node] {
+                    set output [expr {[dict exists $arrival $iterm] ? "" : [driven_net [$iterm getInst]]}]
+                    if {[dict exists $arrival $iterm] || ($output ne "" && [lsearch -exact $branches $output] >= 0)} {
+                        lappend pins [sta_pin $iterm]
+                    }
+                }
+                if {![llength $pins]} continue
                 set added [insert_chain $chain $pins $prefix $added]
                 incr inserted [llength $chain]
                 dict set delayed $node [expr {$shift + [chain_delay $chain]}]
@@ -274,4 +315,67 @@ proc balance_clock_tree {window quantile prefix update} {
         if {$inserted == 0 && $moved == 0} break
     }
     return $added
+}
+
+# Delay cells given back. The tree stage pads each gated branch on placement estimates, which
+# miss the detours of clock wires round the macro rows. In run S25 the order gate's branch
+# carried 0.78 ns of the tree stage's cells, and once routed all its 818 registers arrived after
+# the target, up to 3.886 ns (u_core.l1d_fill_valid). A delay cell above sinks whose median
+# arrives after the target goes, one cell of each chain in a pass, as long as its earliest sink
+# stays within the window below the target. Returns the cells removed.
+proc give_back_delay {window quantile update} {
+    set removed 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set chosen {}
+        dict for {clock pairs} [leaf_groups] {
+            set values {}
+            set paths [dict create]
+            set below [dict create]
+            foreach {net pin} $pairs {
+                set value [get_property $pin arrival_max_rise]
+                lappend values $value
+                set cells {}
+                set node [[sta::sta_to_db_pin $pin] getNet]
+                for {set depth 0} {$depth < 100} {incr depth} {
+                    set driver [net_driver $node]
+                    if {$driver eq ""} break
+                    set inst [$driver getInst]
+                    if {[dict exists $::clock_balance_cells [[$inst getMaster] getName]]} {
+                        lappend cells $inst
+                        dict lappend below $inst $value
+                    }
+                    set input [clock_input $inst]
+                    if {$input eq "" || [$input getNet] eq "NULL"} break
+                    set node [$input getNet]
+                }
+                dict set paths $pin $cells
+            }
+            set values [lsort -real $values]
+            set target [lindex $values [expr {int([llength $values] * $quantile)}]]
+            set target [expr {min($target, $::clock_balance_ceiling)}]
+            # the cells below or above a chosen one stay this pass
+            set blocked [dict create]
+            dict for {pin cells} $paths {
+                if {[lsearch -exact [lmap inst $cells {dict exists $blocked $inst}] 1] >= 0} continue
+                foreach inst [lreverse $cells] {
+                    set step [dict get $::clock_balance_cells [[$inst getMaster] getName]]
+                    set arrivals [lsort -real [dict get $below $inst]]
+                    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+                    if {$median <= $target || [lindex $arrivals 0] - $step < $target - $window} continue
+                    lappend chosen [$inst getName]
+                    foreach cell $cells {
+                        dict set blocked $cell 1
+                    }
+                    break
+                }
+            }
+        }
+        set chosen [lsort -unique $chosen]
+        puts "clock give-back pass $pass: [llength $chosen] delay cells removed [lsort $chosen]"
+        if {![llength $chosen]} break
+        remove_buffers {*}$chosen
+        incr removed [llength $chosen]
+        eval $update
+    }
+    return $removed
 }
