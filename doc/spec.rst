@@ -614,6 +614,9 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - f3abd5c, 63922d5
      - ``l1i`` takes every snoop into a queue of two entries and accepts a store while an entry is free, holds only fetches of a line with a snoop queued or under way, and acknowledges a poisoned snoop from a register in the cycle after it is done. ``cpu`` reports ``fetch_settled``, and ``l1i`` raises a refill request for a fetch miss only then and drops one that the ordering unit has not taken when the pipeline flushes
      - ``store_stream_fetched`` and ``store_stream_fetched_loads`` (``+test=isa``): 1.4388 bus cycles per store on f50f761, 1.0000 after; the workload run read 1.0332 with the queue alone, because a refill for a fetch on the wrong path held the core
+   * - 465bd26
+     - ``l1i`` writes a snoop's word into an installed line again, starts the next snoop in the cycle of a word write, and holds only a fetch that reads the way written. ``cpu`` drives ``fetch_flush_front``, and a fetch miss whose retry cycle has a branch or trap flush asks for no refill
+     - ``l1i_store_update`` (``+test=rmw``): a rewritten function's line was read from memory 8 times on 9e85a89; ``store_stream_shifted`` and ``store_stream_shifted_11`` (``+test=isa``): 1.0160 bus cycles per store on 9e85a89, 1.0000 after
 
 Releases 1.1 and 1.2 carried the changes of 133583a and 4da5024 as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
 

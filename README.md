@@ -178,20 +178,20 @@ In short:
   against 150 ps at the typical corner) and the `shift` port register skew of `clk_core`
   (1.5652 ns against 1.2 ns, `u_core.u_bus.dq_in[1]` at 4.889 ns). Its ECO round needed the
   legalization fallback that frees every cell. The cause at those registers was not analysed.
-- store_stream_shifted (the stream of store_stream with its table at 0x30000 and its loop three
-  words into a code line) reads 1.0160 bus cycles per store on S25's RTL, against 1.01, because
-  one refill of the loop's code line from memory in its window leaves the bus idle for 420 ns.
-  Its cause is not found. It runs alone (`+test=store_stream_shifted`) outside the runs that
-  `design.json` lists, since sign-off's coverage and mutant checks need every listed run to
-  pass, and on S25's full sign-off, where it was listed, it failed bench, gatesim, coverage and
-  mutants.
 - Release 1.3's own targets beyond sign-off: setup before the ECO round -0.415 ns in S25 (S19
   -1.082 ns) against at least 0; the ECO round changed 257 cells in S25 against about 100; final setup
   +0.30 ns (S25 +0.316 ns); the clock insertion limit (the L1D and L2 trees cross macro rows and detour round
   them once routed, `runs/release_1_3.rst`); hold +0.10 ns (S25 +0.114 ns).
-- The surviving control mutants at S25's RTL are 94, 97 and 107 (the L1D tag wrapper's read
-  enable, the L2 replacement counter and the memory activity gate's BIST term). They have no
-  better test yet.
+- The one surviving control mutant of `signoff run --only lock,design,bench,coverage,mutants,faults`
+  at 132286f is 93, the read enable of the L1D tag wrapper stuck at 1, which is equivalent at the
+  pins. The kit's SRAM model changes `A_DOUT` only at an edge where it reads, so in the real
+  wrapper the read register already equals `A_DOUT` whenever no read is pending and the hold is
+  off, and reloading it in every cycle changes nothing. The two differ only before the first
+  tag read after power-up, and the L1D uses the register only for an access in M2, whose tags
+  were read in X. Every listed run passes with the mutant applied by hand (zero and random
+  start values). The L2 replacement counter and the memory activity gate's BIST term, which
+  survived at S25's RTL, are caught by l2_replacement (`+test=ecc`) and bist_cache_empty
+  (`+test=bist`). Control mutants caught: 19 of 20 (95%); all mutants: 26 of 30 (86.7%).
 - The spare cells are 2.4% of the cells, not about 1%, because the groups' contents and the
   150 um reach set the count (82 groups of 12).
 - S16 and S17, two builds of one commit at 8 threads, differ at the placed database in one
