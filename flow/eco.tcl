@@ -39,6 +39,28 @@ source flow/balance.tcl
 unset_timing_derate
 puts "$stage: [give_back_delay $eco_balance_window $clock_balance_quantile {}] delay cells given back"
 puts "$stage: [balance_clock_tree $eco_balance_window $clock_balance_quantile eco_clktree {}] clock balancing cells"
+
+# clock nets over the fanout limit
+# Late leaves of one pass can climb onto the same branch net, which the balance counts leaf by
+# leaf. In run S26 three nets ended with 9, 12 and 13 loads against the limit of 8. The loads
+# farthest from the driver beyond seven go to a buffer of their own in their middle.
+set fanout_splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    set loads [net_loads $net]
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend far [list $x $y [$iterm getInst] [[$iterm getMTerm] getName] [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set far [lrange [lsort -integer -decreasing -index 4 $far] 0 end-7]
+    drive_load_group $net $far eco_clkfan_$fanout_splits eco_clkfan_net_$fanout_splits
+    incr fanout_splits
+}
+puts "$stage: $fanout_splits clock nets split for fanout"
 read_mode func
 
 # edges and loads on the extracted wires, before any other edit gives a net an estimate

@@ -29,9 +29,18 @@ set cells_before [cell_state]
 set pins_before [net_state]
 edits_unrouted
 set rechecked [expr {[repair_macro_pins $macro_pin_recheck_share $macro_pin_buffer macro_pin_recheck] + [repair_cell_slews $macro_pin_recheck_share $cell_max_transition]}]
-edits_done
 puts "$stage: $rechecked pins repaired"
-if {$rechecked > 0} {
+
+# hold in shift on the round's own wires
+# The round checks func alone once it has routed. In run S26 its legalization freed every cell,
+# and sign-off read -0.064 ns of shift hold at the fast corner on a scan link between two bus
+# return slots.
+read_mode shift
+report_corners ${stage}_shift
+repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
+read_mode func
+edits_done
+if {[cell_state] ne $cells_before} {
     reroute_changes recheck $cells_before $pins_before
 } else {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -44,5 +53,8 @@ extract ${stage}_after
 report_corners ${stage}_after
 puts "setup violating endpoints [sta::endpoint_violation_count max]"
 puts "hold violating endpoints [sta::endpoint_violation_count min]"
+read_mode shift
+report_corners ${stage}_after_shift
+read_mode func
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
