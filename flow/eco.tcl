@@ -43,21 +43,43 @@ puts "$stage: [balance_clock_tree $eco_balance_window $clock_balance_quantile ec
 # clock nets over the fanout limit
 # Late leaves of one pass can climb onto the same branch net, which the balance counts leaf by
 # leaf. In run S26 three nets ended with 9, 12 and 13 loads against the limit of 8. The loads
-# farthest from the driver beyond seven go to a buffer of their own in their middle.
+# farthest from the driver beyond seven go to a copy of the driver beside it, fed from the
+# driver's own input, so that they keep their level of the tree. A buffer below the net served
+# in run S27 but made those loads 0.12 ns later. Where the net above has no room, or the driver
+# is a clock gate, they go to a buffer in their middle.
 set fanout_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [net_driver $net]
     set loads [net_loads $net]
     if {$driver eq "" || [llength $loads] <= 8} continue
-    lassign [[$driver getInst] getLocation] dx dy
+    set inst [$driver getInst]
+    lassign [$inst getLocation] dx dy
     set far {}
     foreach iterm $loads {
         lassign [[$iterm getInst] getLocation] x y
-        lappend far [list $x $y [$iterm getInst] [[$iterm getMTerm] getName] [expr {abs($x - $dx) + abs($y - $dy)}]]
+        lappend far [list $x $y [$iterm getInst] [[$iterm getMTerm] getName] [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
     }
     set far [lrange [lsort -integer -decreasing -index 4 $far] 0 end-7]
-    drive_load_group $net $far eco_clkfan_$fanout_splits eco_clkfan_net_$fanout_splits
+    set input [clock_input $inst]
+    if {$input ne "" && [$input getNet] ne "NULL" && [llength [net_loads [$input getNet]]] < 8
+        && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        set copy [odb::dbInst_create $block [$inst getMaster] eco_clkfan_$fanout_splits]
+        $copy setLocation $dx $dy
+        $copy setOrient [$inst getOrient]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        set branch [odb::dbNet_create $block eco_clkfan_net_$fanout_splits]
+        $branch setSigType CLOCK
+        [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+        foreach load $far {
+            set iterm [lindex $load 5]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    } else {
+        drive_load_group $net $far eco_clkfan_$fanout_splits eco_clkfan_net_$fanout_splits
+    }
     incr fanout_splits
 }
 puts "$stage: $fanout_splits clock nets split for fanout"
