@@ -31,10 +31,12 @@ edits_unrouted
 set rechecked [expr {[repair_macro_pins $macro_pin_recheck_share $macro_pin_buffer macro_pin_recheck] + [repair_cell_slews $macro_pin_recheck_share $cell_max_transition]}]
 puts "$stage: $rechecked pins repaired"
 
-# hold in shift on the round's own wires
-# The round checks func alone once it has routed. In run S26 its legalization freed every cell,
-# and sign-off read -0.064 ns of shift hold at the fast corner on a scan link between two bus
-# return slots.
+# hold on the round's own wires
+# The round repairs hold before it legalizes and routes, and checks func alone after that. In
+# run S26 its legalization freed every cell, and sign-off read -0.064 ns of shift hold at the
+# fast corner on a scan link between two bus return slots. In run S28 one mem_dq capture
+# register missed func hold by 0.001 ns at the slow corner after the round.
+repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 read_mode shift
 report_corners ${stage}_shift
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
