@@ -521,3 +521,68 @@ next build's insertion bound of 3.635 ns and misses its skew bound of 0.681 ns b
 both stay over the limits of 3.5 and 0.6 ns. Sign-off was not run on D17, so its clocks class and
 its ``shift`` port skew are unconfirmed, and the views, GDS and the other own checks were not
 rebuilt.
+
+Runs S26 to S29
+---------------
+
+The repaired L1I (465bd26) was first built with S25's flow as D18 (``make gds views
+THREADS=8`` from an empty folder). Global route read -0.157 ns after repair, and its own clock
+check on the recheck's extraction read ``clk_core`` 3.900 ns with 1.011 ns of skew, so the new
+RTL alone does not move the clock tree. S26 is a copy of D18's folder with the flow of
+b7c6abc, which holds D17's changes to the tree, so it was built again from the tree stage on.
+Global route read -0.167 ns and the ECO round's input -0.286 ns (34 endpoints). Sign-off at
+b5b64f8 (same RTL and flow)::
+
+   FAIL  electrical   10 of 28 items passed
+           fail fanout/func/slow_1p08V_125C: 3 pins over; worst groute_clktree_1536725/X 13 (at most 8), clkbuf_2_1_0_u_core.clock_l1i_regs/X 12 (at most 8)
+   FAIL  slack        56 of 57 items passed
+           fail hold/shift/fast_1p32V_m40C: -0.064225 ns (at least 0), u_core.u_bus.gen_return[0].slot[0]$_DFFE_PN0P_/Q to u_core.u_bus.gen_return[5].slot[7]$_DFFE_PN0P_/SCD; 3 of 13623 endpoints miss
+   PASS  clocks       21 of 21 items passed
+
+The verdict was ``SIGNOFF FAIL pyrite (not signed off): 27 passed; failed: slack, electrical;
+open: routing``, with setup +0.310 ns, and DRC, LVS, bench (17 of 17), gatesim (24 of 24),
+coverage, mutants, faults (10 of 10), power and IR passing. The own clock check read
+``clk_core`` 3.511 ns with 0.527 ns of skew and ``clk_bus`` 3.500 ns with 0.618 ns, within the
+bound of 3.635, 3.738 and 0.681 ns.
+
+The three clock nets over the fanout limit were made by the ECO round's balance, where late
+leaves of one pass climbed onto the same branch nets: none of the tree stage's, global route's
+or detailed route's databases has a clock net over 8 loads, and S26's ECO database has three
+(9, 12 and 13). The shift hold miss came after the round's legalization freed every cell, and
+the round checks func alone after routing. S27 (5a87f8e, from the ECO stage on a copy of S26's
+folder, stopped at its GDS) put the extra loads under a buffer of their own and let the recheck
+repair shift hold. Its fanout was clean, but the moved loads arrived 0.12 ns later and
+``clk_bus`` read 3.619 ns with 0.733 ns of skew. S28 (46eb2d5, again from the ECO stage) gives
+them a copy of the net's driver, fed from the driver's input, and read ``clk_core`` 3.349 ns
+with 0.466 ns of skew and ``clk_bus`` 3.391 ns with 0.509 ns, with no clock net over 8 loads.
+Its round again needed the all-cell legalization, and it ended with
+``u_core.u_bus.dq_in[24]`` 0.001 ns short of func hold at the slow corner, which the recheck
+did not repair. S29 (2bd2712) repeats S28 from the recheck, which now repairs func hold too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``clk_core`` insertion, skew (ns)
+     - ``clk_bus`` insertion, skew (ns)
+     - clock nets over 8 loads
+   * - D18
+     - 3.900, 1.011
+     -
+     -
+   * - S26
+     - 3.511, 0.527
+     - 3.500, 0.618
+     - 3
+   * - S27
+     - 3.633, 0.648
+     - 3.619, 0.733
+     - 0
+   * - S28
+     - 3.349, 0.466
+     - 3.391, 0.509
+     - 0
+
+The figures of D18, S27 and S28 are the own clock check on the recheck's extraction
+(``make check-clocks`` with ``DATABASE`` and ``SPEF`` set to the recheck's), and S26's on
+sign-off's.

@@ -592,6 +592,26 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router); 0 (DRC)
      -
      - 58%
+   * - D17
+     - 63922d5
+     - ``make final THREADS=4`` at 4cde846 on a copy of S25's folder, so S25 again from the tree stage with far registers buffered, balancing chains kept off other clocks' branches, late leaves climbing a level and the ECO round giving back delay cells; legal within 40 by 20 um; own clock check on the recheck's extraction ``clk_core`` 3.628 ns with 0.705 ns of skew
+     - met after the round (flow extraction); -0.730 after global route, -0.759 before the round (47 endpoints)
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     -
+     - 58%
+   * - D18
+     - 465bd26
+     - the repaired L1I with S25's flow (``make gds views THREADS=8`` from an empty folder, not signed off); ECO legalization freed every cell; own clock check on the recheck's extraction ``clk_core`` 3.900 ns with 1.011 ns of skew
+     - met after the round (flow extraction); -0.157 after global route
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     -
+     - 58%
 
 The records below cover the runs that decided something.
 
