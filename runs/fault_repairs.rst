@@ -586,3 +586,21 @@ did not repair. S29 (2bd2712) repeats S28 from the recheck, which now repairs fu
 The figures of D18, S27 and S28 are the own clock check on the recheck's extraction
 (``make check-clocks`` with ``DATABASE`` and ``SPEF`` set to the recheck's), and S26's on
 sign-off's.
+
+S29's recheck added 14 hold buffers and ended met in func and shift on the flow's extraction,
+with no clock net over 8 loads. Sign-off at 973dd8a::
+
+   PASS  slack        57 of 57 items passed      (setup +0.283 ns, hold +0.124 ns)
+   PASS  clocks       21 of 21 items passed
+   OPEN  electrical   19 of 28 items passed      (the 39 mem_dq pad pins of review finding R11)
+   OPEN  routing      5 of 6 items passed        (top_layer, the bond pads on TopMetal2)
+   PASS  drc          3 of 3 items passed
+
+The verdict is ``SIGNOFF OPEN pyrite (not signed off): 28 passed; open: routing, electrical``,
+open only on the two rows of ``signoff/pending``. LVS, antennas, every SRAM pin, ``equiv``,
+``rtl``, bench (17 of 17, 1.0049 bus cycles per store in the workload run), gatesim (24 of 24),
+coverage, mutants (26 of 30, 19 of 20 in control), ``faults`` (10 of 10), power and IR pass.
+The own scan, reset and clock checks pass, the last with ``clk_core`` 3.349 ns and 0.466 ns of
+skew and ``clk_bus`` 3.391 ns and 0.509 ns on sign-off's extraction. The own power,
+capacitance, layer and floorplan checks of that ``make signoff`` had not ended when this record
+was written, and ``make power-reports``, ``ir-map`` and ``bist-netlist`` were not run on S29.

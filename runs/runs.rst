@@ -612,6 +612,46 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router)
      -
      - 58%
+   * - S26
+     - 465bd26
+     - a copy of D18's folder at b7c6abc, built again from the tree stage; SIGNOFF FAIL at b5b64f8 on three clock nets over the fanout limit and on shift hold (-0.064 ns, fast); own clock check ``clk_core`` 3.511 ns, 0.527 ns of skew
+     - +0.310 (sign-off, slow corner); -0.167 after global route, -0.286 before the ECO round
+     - 0
+     - -0.064 (shift, fast)
+     - 0
+     - 0 (router); 0 (DRC)
+     -
+     - 58%
+   * - S27
+     - 465bd26
+     - S26's folder again from the ECO stage at 5a87f8e, stopped at its GDS: clock nets over 8 loads buffered below, shift hold repaired in the recheck; ``clk_bus`` 3.619 ns with 0.733 ns of skew
+     - met (flow extraction)
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     -
+     - 58%
+   * - S28
+     - 465bd26
+     - S26's folder again from the ECO stage at 46eb2d5, the loads of an overloaded clock net on a copy of its driver; ECO legalization freed every cell; one func hold endpoint 0.001 ns short after the round; own clock check ``clk_core`` 3.349 ns, 0.466 ns of skew
+     - met (flow extraction)
+     - 0
+     - -0.001 (func, slow, flow extraction)
+     - 0
+     - 0 (router)
+     -
+     - 58%
+   * - S29
+     - 465bd26
+     - S28's folder again from the recheck at 2bd2712, which repairs func and shift hold; SIGNOFF OPEN at 973dd8a, 28 passed, open only on the R11 and top-layer rows; own clock check met (``clk_core`` 3.349 ns, 0.466 ns; ``clk_bus`` 3.391 ns, 0.509 ns)
+     - +0.283 (sign-off, slow corner)
+     - 0
+     - +0.124
+     - 0
+     - 0 (router); 0 (DRC)
+     -
+     - 58%
 
 The records below cover the runs that decided something.
 

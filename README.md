@@ -8,33 +8,34 @@ memory with SEC-DED check bits on a 50 MHz bus. An SPI target holds configuratio
 error injection and the memory BIST start. The chip is implemented flat, pad ring included, with
 13 SRAM macros and 91 pads.
 
-![routed layout of run S25, the build of release 1.3 with the fault repairs and the L1I snoop queue](doc/images/layout_S25.png)
+![routed layout of run S29, the build of release 1.3 with the fault repairs and the store-rate mends](doc/images/layout_S29.png)
 
 Release 1.3 is a full build from the RTL, with the changes of releases 1.1 and 1.2 merged into
 the RTL, bench and models, one post-route ECO round in place of six, wire estimates calibrated
-to sign-off's extraction, 984 spare cells and a placed-density limit. It is not released and
-not signed off. Its latest build, run S25, is `make gds views` in a clean checkout of 63922d5
-with an empty build folder and `make signoff SIGNOFF_ARGS=--record` in the same checkout at
-7c7946f (same RTL and flow), of the RTL with five faults mended (`runs/fault_repairs.rst`) and
-the store rate through the L1I snoop mended: snoops queue two deep, a snoop hit invalidates the
-L1I line, and a fetch miss asks for its refill only once no older branch can turn it away. It
-ends in SIGNOFF FAIL (23 passed; failed: coverage, mutants, gatesim, clocks; open: bench,
-routing, electrical). Setup is met by +0.316 ns and hold by +0.114 ns in every mode and
-corner, every SRAM pin and antenna passes, and DRC, LVS, `equiv`, `rtl`, `faults`, IR drop and
-power pass. The clocks class fails on two `dq_in` capture registers beside the data pads: clock
-pin slew 162.61 ps against 150 ps at the typical corner, and in `shift` their `clk_core`
-arrival of up to 4.889 ns gives a port register skew of 1.5652 ns against 1.2 ns. The bench
-failed on one new program, store_stream_shifted (1.0160 bus cycles per store against 1.01),
-which also stopped coverage and mutants and failed the gate-level isa runs. With that program
-out of the listed runs (4d7997a, where it runs alone as a listed miss), sign-off's bench (17 of
-17), gate-level runs (24 of 24), coverage and mutants pass on S25's netlists. The own clock
-check fails: `clk_core` reaches 3.909 ns with 0.857 ns of skew, against 3.5 and 0.6 ns, and
-worse than release 1.3's earlier 3.635 and 0.681 ns.
-The build before, S23 (f50f761, `runs/fault_repairs.rst`), ended in SIGNOFF OPEN on the R11
-and top-layer rows with setup +0.090 ns, before the store rate was mended.
-The previous build S18 (98c5b03, `runs/release_1_3.rst`) met timing and failed on one SRAM pin
-and one antenna. Release 1.2 (S15, `runs/eco2_release.rst`) stays the latest release with a
-complete record; no release is signed off.
+to sign-off's extraction, 984 spare cells and a placed-density limit. It is not released. Its
+latest build, run S29, is of the RTL of 465bd26, which holds five mended faults and the mended
+store rate through the L1I snoop (`runs/fault_repairs.rst`): snoops queue two deep, a snoop hit
+writes the word into the L1I copy, a fetch miss asks for its refill only once no older branch
+can turn it away, and a branch or trap flush in the miss's retry cycle drops it. S29 was built
+along one chain of build folders: D18 ran `make gds views` at 465bd26 from an empty folder,
+S26 rebuilt a copy from the tree stage at b7c6abc, S28 repeated the ECO round at 46eb2d5 and
+S29 the recheck and everything after it at 2bd2712, and `make signoff SIGNOFF_ARGS=--record`
+ran in that checkout at 973dd8a (same RTL and flow). Each stage's stamp holds its inputs'
+checksums, so the folder is the one `make` gives at 2bd2712, with the caveat that placement
+orients one buffer differently between two builds of one commit (S16 and S17).
+It ends in SIGNOFF OPEN (28 passed; open: routing, electrical), open only on the R11 and
+top-layer rows of `signoff/pending`, with DRC, LVS, antennas, every SRAM pin, `equiv`, `rtl`,
+bench (17 of 17), gate-level runs (24 of 24), coverage, mutants, `faults` (10 of 10), power and
+IR passing. Setup is met by +0.283 ns and hold by +0.124 ns in every mode and
+corner. The clocks class passes, and the own clock check reads `clk_core` 3.349 ns with
+0.466 ns of skew and `clk_bus` 3.391 ns with 0.509 ns, under the limits of 3.5 and 0.6 ns,
+where S25 read 3.909 and 0.857 ns.
+The own scan, reset and clock checks pass; the power, capacitance, layer and floorplan checks
+of that run are in `runs/fault_repairs.rst` (Runs S26 to S29).
+The build before, S25 (63922d5), ended in SIGNOFF FAIL on the clocks class and on the bench's
+store_stream_shifted. The previous build S18 (98c5b03, `runs/release_1_3.rst`) met timing and
+failed on one SRAM pin and one antenna. Release 1.2 (S15, `runs/eco2_release.rst`) stays the
+latest release with a complete record; no release is signed off.
 
 ## Releases
 
@@ -92,33 +93,33 @@ extraction. S16 is the build of release 1.3, the whole sign-off run of a clean c
 commit 655c341 with an empty build folder (`runs/release_1_3.rst`); its power, IR map and BIST
 figures come from `make power-reports`, `make ir-map` and `make bist-netlist` on its final
 netlist and layout. S11 is release 1.0's release run (cb2f47b, `runs/release_s11.rst`), and
-S15 release 1.2's (07bc8f9, `runs/eco2_release.rst`). S19 and S25 are builds of the mended RTL, signed off at
-c482128 and 7c7946f (`runs/fault_repairs.rst`).
+S15 release 1.2's (07bc8f9, `runs/eco2_release.rst`). S19, S25 and S29 are builds of the mended RTL, signed off at
+c482128, 7c7946f and 973dd8a (`runs/fault_repairs.rst`).
 
 | target | limit | S16, release 1.3 (655c341) | S11, release 1.0; S15, release 1.2 |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.218 ns; S18 +0.257 ns; S19 missed, -0.678 ns (67 endpoints); S25 +0.316 ns | +0.107 ns; +0.101 ns |
-| hold | met in every mode and corner | missed in shift: -0.130 ns fast, -0.083 ns typical (25 and 8 endpoints); func and bist +0.086 ns fast; S18 met everywhere, worst +0.119 ns (fast); S19 met everywhere, worst +0.098 ns (shift, fast); S25 met everywhere, +0.114 ns | +0.149 ns; +0.116 ns |
-| bus cycles per store (workload) | at most 1.01 | 1.0078; S25 1.0039; store_stream_shifted 1.0160 on S25's RTL (a listed miss) | 1.0078; 1.0078 |
+| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.218 ns; S18 +0.257 ns; S19 missed, -0.678 ns (67 endpoints); S25 +0.316 ns; S29 +0.283 ns | +0.107 ns; +0.101 ns |
+| hold | met in every mode and corner | missed in shift: -0.130 ns fast, -0.083 ns typical (25 and 8 endpoints); func and bist +0.086 ns fast; S18 met everywhere, worst +0.119 ns (fast); S19 met everywhere, worst +0.098 ns (shift, fast); S25 met everywhere, +0.114 ns; S29 met everywhere, +0.124 ns | +0.149 ns; +0.116 ns |
+| bus cycles per store (workload) | at most 1.01 | 1.0078; S25 1.0039; S29 1.0049 | 1.0078; 1.0078 |
 | load hit cycles | at most 4 | 3 | 3; 3 |
-| bench runs on the RTL | all pass | 17 of 17; S19 17 of 17 with the five fault tests; S25 16 of 17 with store_stream_shifted listed, 17 of 17 with it run alone (4d7997a) | 16 of 16; 17 of 17 |
-| bench runs on netlists | all pass | 24 of 24 on the synthesized and final netlists; S25 24 of 24 at 4d7997a | 22 of 22; 24 of 24 |
+| bench runs on the RTL | all pass | 17 of 17; S19 17 of 17 with the five fault tests; S25 16 of 17 with store_stream_shifted listed; S29 17 of 17 | 16 of 16; 17 of 17 |
+| bench runs on netlists | all pass | 24 of 24 on the synthesized and final netlists; S25 24 of 24 at 4d7997a; S29 24 of 24 | 22 of 22; 24 of 24 |
 | BIST on the final netlist | passes, and a faulted run fails | pass from four starts; the faulted run reports bit 16 (zero-delay) | pass from four starts, the faulted run reports bit 16 (zero-delay); the same |
 | coverage | 90% of lines and branches | 97.6% of lines, 97.0% of branches | 97.6%, 96.9%; the same |
-| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%); the same at S19's and S25's RTL (S25 at 4d7997a) | 26 of 30, 17 of 20; the same |
+| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%); the same at S19's and S25's RTL (S25 at 4d7997a); S29 26 of 30 (86.7%), 19 of 20 (95%) | 26 of 30, 17 of 20; the same |
 | core utilization | 53%, square core | 54.7% placed, 61.4% at sign-off, 1,874.88 um side, die 2,700 um | 54% and 60%; 60% |
 | die area | at most 7,290,000 um² | 7,290,000 um² | the same |
 | cells | about 31,000 planned; the limit of 62,000 is a ceiling at twice the plan | 31,885 without buffers and ties at sign-off; 41,768 after synthesis with buffers, 5,662 registers; 984 spare cells | 31,277, 41,008 and 5,570; S15 as S11 plus 17 ECO cells |
-| clock insertion | under 3.5 ns from the pad | missed: clk_core 3.635 ns, clk_bus 3.738 ns (slow); S18 3.604 and 3.712 ns; S19 clk_core 3.778 ns; S25 clk_core 3.909 ns, clk_bus 3.434 ns | clk_core 3.467 ns; 3.469 ns |
-| clock skew | under 0.6 ns | missed: clk_core 0.681 ns (slow); S18 0.591 ns; S19 0.664 ns; S25 0.857 ns | 0.474 ns; 0.472 ns |
+| clock insertion | under 3.5 ns from the pad | missed: clk_core 3.635 ns, clk_bus 3.738 ns (slow); S18 3.604 and 3.712 ns; S19 clk_core 3.778 ns; S25 clk_core 3.909 ns, clk_bus 3.434 ns; S29 met, clk_core 3.349 ns, clk_bus 3.391 ns | clk_core 3.467 ns; 3.469 ns |
+| clock skew | under 0.6 ns | missed: clk_core 0.681 ns (slow); S18 0.591 ns; S19 0.664 ns; S25 0.857 ns; S29 met, clk_core 0.466 ns, clk_bus 0.509 ns | 0.474 ns; 0.472 ns |
 | idle standard-cell power | at most 15% of full load | 3.2% (2.57 of 80.16 mW); S25 3.0% (1.93 of 64.40 mW) | 2.7%; 2.7% |
 | partial-load power, cells and macros | at most 60% of full load | 55.7% (51.81 of 92.94 mW); S25 53.9% | 56.5%; 56.5% |
-| clock pin slew | 150 ps at the typical corner | met; S19 missed on one pin, `u_core.u_bus.dq_in[28]` at 230.53 ps; S25 missed on two, `u_core.u_bus.dq_in[5]` at 162.61 ps | met; met |
-| SRAM input slew | Liberty limits, 0.38 to 1.0 ns | missed on one pin: L2 data 3 `A_BIST_EN` 1.082 ns against 1.0 ns; S18 missed on L2 parity `A_WEN`, 0.6726 ns against 0.5952 ns; S19 and S25 met | met; met |
-| SRAM output load | Liberty limits, 64 fF | missed on two pins: L1D way 1 `A_DOUT[2]` 76.3 fF, L1I way 1 `A_DOUT[22]` 68.2 fF; S18, S19 and S25 met | met; met |
+| clock pin slew | 150 ps at the typical corner | met; S19 missed on one pin, `u_core.u_bus.dq_in[28]` at 230.53 ps; S25 missed on two, `u_core.u_bus.dq_in[5]` at 162.61 ps; S29 met | met; met |
+| SRAM input slew | Liberty limits, 0.38 to 1.0 ns | missed on one pin: L2 data 3 `A_BIST_EN` 1.082 ns against 1.0 ns; S18 missed on L2 parity `A_WEN`, 0.6726 ns against 0.5952 ns; S19, S25 and S29 met | met; met |
+| SRAM output load | Liberty limits, 64 fF | missed on two pins: L1D way 1 `A_DOUT[2]` 76.3 fF, L1I way 1 `A_DOUT[22]` 68.2 fF; S18, S19, S25 and S29 met | met; met |
 | DRC | clean | nothing in any deck | clean; clean |
 | LVS | clean | 27 of 27 | 27 of 27; 27 of 27 |
-| antennas | clean | no violation; S18 one net at 217.51 against 200; S19 and S25 none | clean; clean |
+| antennas | clean | no violation; S18 one net at 217.51 against 200; S19, S25 and S29 none | clean; clean |
 | static IR drop | 1.6% at full load | 0.45% (5.4 mV) at the sign-off workload's 102.3 mW | 0.42%; 0.42% |
 | IR map at 1.25 times full load | 2% | VDD 0.93% (11.1 mV), VSS 0.97% (11.7 mV) | VDD 0.87%, VSS 0.90%; the same |
 
@@ -174,14 +175,16 @@ S1's misses by class, and `runs/estimates_and_eco.rst`, `runs/closure_s2.rst`,
 the closure work since, and `runs/release_1_3.rst` the build of release 1.3.
 In short:
 
-- Release 1.3's build S25 misses the clock pin slew at two `dq_in` capture registers (162.61 ps
-  against 150 ps at the typical corner) and the `shift` port register skew of `clk_core`
-  (1.5652 ns against 1.2 ns, `u_core.u_bus.dq_in[1]` at 4.889 ns). Its ECO round needed the
-  legalization fallback that frees every cell. The cause at those registers was not analysed.
-- Release 1.3's own targets beyond sign-off: setup before the ECO round -0.415 ns in S25 (S19
-  -1.082 ns) against at least 0; the ECO round changed 257 cells in S25 against about 100; final setup
-  +0.30 ns (S25 +0.316 ns); the clock insertion limit (the L1D and L2 trees cross macro rows and detour round
-  them once routed, `runs/release_1_3.rst`); hold +0.10 ns (S25 +0.114 ns).
+- The clock balance lets late leaves of one pass climb onto the same branch net without counting
+  them against its fanout limit of 8 (`flow/balance.tcl`). In S26 that left three clock nets
+  with 9 to 13 loads after the ECO round, and the round now gives the extra loads a copy of the
+  net's driver. The count in the balance itself is not mended, since its tree and global-route
+  stages would then need a new build.
+- The ECO round's legalization needed its fallback that frees every cell in a 300 by 150 um
+  window in S26 and S28, where it should stay within 40 by 20 um.
+- Release 1.3's own targets beyond sign-off: setup before the ECO round -0.286 ns in S26 and
+  S29 (S25 -0.415 ns) against at least 0; the ECO round changed 328 cells in S28 and S29 against
+  about 100; final setup +0.30 ns (S29 +0.283 ns); hold +0.10 ns (S29 +0.124 ns).
 - The one surviving control mutant of `signoff run --only lock,design,bench,coverage,mutants,faults`
   at 132286f is 93, the read enable of the L1D tag wrapper stuck at 1, which is equivalent at the
   pins. The kit's SRAM model changes `A_DOUT` only at an edge where it reads, so in the real
