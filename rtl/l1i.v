@@ -120,13 +120,16 @@ module l1i (
     reg snoop_line_hit;
     reg snoop_line_way;
 
+    reg [1:0] write_wait;
+
     // snoops taken while the sequence is busy, oldest first
-    reg [1:0] queue_valid;
-    reg [21:2] queue_address0;
-    reg [21:2] queue_address1;
-    reg [31:0] queue_data0;
-    reg [31:0] queue_data1;
+    localparam QUEUE_ENTRIES = 4;
+    reg [QUEUE_ENTRIES-1:0] queue_valid;
+    reg [20*QUEUE_ENTRIES-1:0] queue_address;
+    reg [32*QUEUE_ENTRIES-1:0] queue_data;
     reg queue_poison0;
+    wire [21:2] queue_address0 = queue_address[19:0];
+    wire [31:0] queue_data0 = queue_data[31:0];
     reg poison_taken;
     reg poison_finished;
 
@@ -144,20 +147,23 @@ module l1i (
     // still compares the one before, and the sequence starts from registers. A poisoned snoop
     // enters an empty queue and is acknowledged in the cycle after it is done, so that the
     // ordering unit stays in S_SUB_WRITE until the L1I copy is marked.
-    wire queue_full = queue_valid[1];
+    wire queue_full = queue_valid[QUEUE_ENTRIES-1];
     wire queue_push = snoop_valid & (snoop_poison ? ~queue_valid[0] & ~poison_taken & ~poison_finished : ~queue_full);
 
     // snoop start, a repeat of the last snooped line skips the tag read
     // The cycle of a word write may start the next snoop unless that one is a quick miss,
     // because a quick miss ends in its first cycle and only one snoop can end in a cycle.
+    // A tag read starts there only when the write cannot wait for the fetch, so that the
+    // tag port's choice does not hang on the fetch's way.
     wire fill_word = state == STATE_FILL & l1i_fill_valid;
-    wire snoop_writing = snoop_state == SNOOP_WRITE & ~fill_word;
+    wire snoop_writing;
+    wire write_certain;
     wire snoop_open = snoop_state == SNOOP_IDLE | snoop_writing;
     wire snoop_shortcut = snoop_line_valid & snoop_line == queue_address0[21:4] & ~refill_active;
-    wire snoop_free = snoop_open & ~bist_enable & ~tag_write_wanted;
-    wire snoop_can_start = snoop_free & queue_valid[0] & (snoop_state == SNOOP_IDLE | ~snoop_shortcut | snoop_line_hit);
+    wire snoop_ports_free = ~bist_enable & ~tag_write_wanted & queue_valid[0];
+    wire snoop_tag_read = snoop_ports_free & ~snoop_shortcut & (snoop_state == SNOOP_IDLE | write_certain);
+    wire snoop_can_start = snoop_tag_read | (snoop_ports_free & snoop_shortcut & snoop_open & (snoop_state == SNOOP_IDLE | snoop_line_hit));
     wire queue_pop = snoop_can_start;
-    wire snoop_tag_read = snoop_can_start & ~snoop_shortcut;
     wire snoop_quick_miss = snoop_can_start & snoop_shortcut & ~snoop_line_hit;
     wire snoop_quick_hit = snoop_can_start & snoop_shortcut & snoop_line_hit;
 
@@ -185,9 +191,14 @@ module l1i (
 
     // fetches of a line with a snoop queued or under way wait for it
     wire [21:4] fetch_line = fetch_address[21:4];
-    wire snoop_pending_line = (queue_valid[0] & queue_address0[21:4] == fetch_line)
-        | (queue_valid[1] & queue_address1[21:4] == fetch_line)
-        | (snoop_state != SNOOP_IDLE & snoop_hold_address[21:4] == fetch_line);
+    wire [QUEUE_ENTRIES-1:0] queue_line_match;
+    genvar q;
+    generate
+        for (q = 0; q < QUEUE_ENTRIES; q = q + 1) begin : gen_queue_match
+            assign queue_line_match[q] = queue_valid[q] & queue_address[20*q+2 +: 18] == fetch_line;
+        end
+    endgenerate
+    wire snoop_pending_line = |queue_line_match | (snoop_state != SNOOP_IDLE & snoop_hold_address[21:4] == fetch_line);
 
     // f3 tag compare
     wire [11:0] f3_tag = f3_address[21:10];
@@ -220,10 +231,28 @@ module l1i (
     wire way_selected = f3_gives_way ? hit1 : known_way_f1;
     wire read_way0 = ~buffer_match & (~way_known | ~way_selected);
     wire read_way1 = ~buffer_match & (~way_known | way_selected);
-    // a snoop word write takes its way's data port, so only a fetch that reads the other way goes ahead
-    wire write_conflict = snoop_state == SNOOP_WRITE & (snoop_hold_way ? read_way1 : read_way0);
-    assign fetch_ready = state == STATE_IDLE & ~fetch_retry & ~sweep_busy & ~bist_enable & ~write_conflict & ~(snoop_tag_read & needs_tag) & ~snoop_pending_line;
+    // A fetch takes the way macros ahead of a snoop word write, and the write goes in a cycle
+    // in which no fetch reads its way. After three cycles of waiting, with the queue full or
+    // with poison, the write goes first and holds a fetch of its way, so that stores keep moving.
+    wire fetch_open = state == STATE_IDLE & ~fetch_retry & ~sweep_busy & ~bist_enable & ~snoop_pending_line;
+    wire write_forced = queue_full | snoop_hold_poison | write_wait == 2'd3;
+    wire fetch_reads_write_way = snoop_hold_way ? read_way1 : read_way0;
+    wire write_yield = snoop_state == SNOOP_WRITE & ~write_forced & fetch_request & fetch_open & fetch_reads_write_way;
+    assign snoop_writing = snoop_state == SNOOP_WRITE & ~fill_word & ~write_yield;
+    assign write_certain = snoop_state == SNOOP_WRITE & ~fill_word & (write_forced | ~(fetch_request & fetch_open));
+    wire write_conflict = snoop_writing & fetch_reads_write_way;
+    assign fetch_ready = fetch_open & ~write_conflict & ~(snoop_tag_read & needs_tag);
     wire fetch_issue = fetch_request & fetch_ready;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            write_wait <= 2'd0;
+        end else if (write_yield) begin
+            write_wait <= write_wait + 2'd1;
+        end else begin
+            write_wait <= 2'd0;
+        end
+    end
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -551,17 +580,18 @@ module l1i (
         end
     end
 
-    // snoop queue
+    // snoop queue, shifted down on a pop, a push into the first free entry
+    wire [QUEUE_ENTRIES-1:0] queue_kept = queue_pop ? {1'b0, queue_valid[QUEUE_ENTRIES-1:1]} : queue_valid;
+    wire [QUEUE_ENTRIES-1:0] queue_slot = ~queue_kept & {queue_kept[QUEUE_ENTRIES-2:0], 1'b1};
+    integer slot;
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             poison_taken <= 1'b0;
             poison_finished <= 1'b0;
-            queue_valid <= 2'b00;
+            queue_valid <= {QUEUE_ENTRIES{1'b0}};
             queue_poison0 <= 1'b0;
-            queue_address0 <= 20'd0;
-            queue_address1 <= 20'd0;
-            queue_data0 <= 32'd0;
-            queue_data1 <= 32'd0;
+            queue_address <= {20*QUEUE_ENTRIES{1'b0}};
+            queue_data <= {32*QUEUE_ENTRIES{1'b0}};
         end else begin
             poison_finished <= poison_done;
             if (poison_done) begin
@@ -570,24 +600,25 @@ module l1i (
                 poison_taken <= 1'b1;
             end
             if (queue_pop) begin
-                queue_address0 <= queue_address1;
-                queue_data0 <= queue_data1;
                 queue_poison0 <= 1'b0;
             end
-            if (queue_push & (queue_pop ? ~queue_valid[1] : ~queue_valid[0])) begin
-                queue_address0 <= snoop_address;
-                queue_data0 <= snoop_data;
+            if (queue_push & queue_slot[0]) begin
                 queue_poison0 <= snoop_poison;
             end
-            if (queue_push & ~(queue_pop ? ~queue_valid[1] : ~queue_valid[0])) begin
-                queue_address1 <= snoop_address;
-                queue_data1 <= snoop_data;
+            for (slot = 0; slot < QUEUE_ENTRIES - 1; slot = slot + 1) begin
+                if (queue_push & queue_slot[slot]) begin
+                    queue_address[20*slot +: 20] <= snoop_address;
+                    queue_data[32*slot +: 32] <= snoop_data;
+                end else if (queue_pop) begin
+                    queue_address[20*slot +: 20] <= queue_address[20*slot+20 +: 20];
+                    queue_data[32*slot +: 32] <= queue_data[32*slot+32 +: 32];
+                end
             end
-            case ({queue_push, queue_pop})
-                2'b10: queue_valid <= {queue_valid[0], 1'b1};
-                2'b01: queue_valid <= {1'b0, queue_valid[1]};
-                default: queue_valid <= queue_valid;
-            endcase
+            if (queue_push & queue_slot[QUEUE_ENTRIES-1]) begin
+                queue_address[20*QUEUE_ENTRIES-20 +: 20] <= snoop_address;
+                queue_data[32*QUEUE_ENTRIES-32 +: 32] <= snoop_data;
+            end
+            queue_valid <= queue_kept | (queue_push ? queue_slot : {QUEUE_ENTRIES{1'b0}});
         end
     end
 

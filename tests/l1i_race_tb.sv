@@ -406,11 +406,92 @@ module l1i_race_tb;
         end
     endfunction
 
+    // streaming fetch counts
+    reg [19:0] stream_line [0:5];
+    integer stream_cycles = 0;
+    integer stream_fetches = 0;
+    integer stream_hits = 0;
+    integer stream_write_issues = 0;
+    integer stream_both_ways = 0;
+    integer stream_retries = 0;
+
+    // The next word is requested in the cycle after each issue, and with several lines the
+    // next line follows word 3. A hit is counted and checked only when the next cycle brings
+    // no retry, because a parity error is retried one cycle after its hit.
+    task automatic stream_during_burst(input integer line_count);
+        reg [19:0] address;
+        integer line;
+        integer index;
+        reg issued;
+        reg f2_issued, f3_issued;
+        reg [19:0] f2_address, f3_address;
+        reg held;
+        reg [19:0] held_address;
+        reg [31:0] held_data, held_expected;
+        begin
+            address = stream_line[0];
+            line = 0;
+            f2_issued = 0;
+            f3_issued = 0;
+            held = 0;
+            while (burst_running || f2_issued || f3_issued || held) begin
+                @(negedge clock);
+                fetch_request = burst_running;
+                fetch_address = address;
+                #4;
+                issued = fetch_request && fetch_ready;
+                if (fetch_request) stream_cycles = stream_cycles + 1;
+
+                if (fetch_retry) begin
+                    // the retry flushes F2 and F3, and fetching restarts at the failed word
+                    stream_retries = stream_retries + 1;
+                    held = 0;
+                    f2_issued = 0;
+                    address = fetch_retry_address;
+                    for (index = 0; index < line_count; index = index + 1)
+                        if (stream_line[index][19:2] == address[19:2]) line = index;
+                end else begin
+                    if (held) begin
+                        stream_hits = stream_hits + 1;
+                        if (held_data !== held_expected) begin
+                            $display("  FAIL  streaming fetch: 0x%05x gives 0x%08x, memory holds 0x%08x", held_address, held_data, held_expected);
+                            failures = failures + 1;
+                        end
+                    end
+                    if (fetch_hit && !f3_issued) begin
+                        $display("  FAIL  streaming fetch: a hit in F3 with no fetch issued two cycles before");
+                        failures = failures + 1;
+                    end
+                    held = f3_issued && fetch_hit;
+                    held_address = f3_address;
+                    held_data = fetch_instruction;
+                    held_expected = memory[f3_address];
+
+                    if (issued) begin
+                        stream_fetches = stream_fetches + 1;
+                        if (dut.snoop_state == 2'd3) stream_write_issues = stream_write_issues + 1;
+                        if (dut.read_way0 && dut.read_way1) stream_both_ways = stream_both_ways + 1;
+                        if (address[1:0] == 2'd3 && line_count > 1) line = (line + 1) % line_count;
+                        address = {stream_line[line][19:2], address[1:0] + 2'd1};
+                    end
+                end
+
+                f3_issued = f2_issued;
+                f3_address = f2_address;
+                f2_issued = issued;
+                f2_address = fetch_address;
+            end
+            fetch_request = 0;
+            while (fetch_retry || dut.state != 0) @(negedge clock);
+        end
+    endtask
+
     integer cycle;
     integer windows_before;
     integer refills_before;
     integer errors_before;
     reg [19:0] fetched_line;
+    integer stream_count;
     reg h, f;
     reg [31:0] d;
     integer tries;
@@ -682,6 +763,60 @@ module l1i_race_tb;
             end
             for (k = 0; k < 16; k = k + 1) expect_stored_word("stored word", word_of(12'h001, ROW + k / 4, k % 4));
             for (k = 0; k < 4; k = k + 1) expect_stored_word("fetched line", {fetched_line[19:2], k[1:0]});
+        end
+
+        // The bursts of other_way_burst while a fetch is requested in every cycle, as the core
+        // does while its queue has room. The fetches go to the way 1 line at ROW, to a way 0
+        // line at ROW + 4, or to six lines of both ways in turn. Six lines are more than the
+        // known lines hold, so the first fetches of each line read both ways.
+        $display("streaming_burst");
+        for (variant = 0; variant < 6; variant = variant + 1) begin
+            restart;
+            for (k = 0; k < 7; k = k + 1) expect_word("way 0 line", word_of(12'h001, ROW + k, 0), 0);
+            for (k = 0; k < 3; k = k + 1) expect_word("way 1 line", word_of(12'h002, ROW + k, 0), 0);
+            for (k = 0; k < 7; k = k + 1)
+                if (way_tag(0, ROW + k) != 12'h001 || (k < 3 && way_tag(1, ROW + k) != 12'h002)) begin
+                    $display("  FAIL  row 0x%02x holds tags 0x%03x and 0x%03x, not the lines laid out for the burst", ROW + k, way_tag(0, ROW + k), way_tag(1, ROW + k));
+                    failures = failures + 1;
+                end
+
+            for (k = 0; k < 6; k = k + 1)
+                stream_line[k] = k % 2 ? word_of(12'h001, ROW + 4 + k / 2, 0) : word_of(12'h002, ROW + k / 2, 0);
+            if (variant / 2 == 1) stream_line[0] = stream_line[1];
+            stream_count = variant / 2 == 2 ? 6 : 1;
+
+            refills_before = refills;
+            errors_before = parity_errors;
+            stream_cycles = 0;
+            stream_fetches = 0;
+            stream_hits = 0;
+            stream_write_issues = 0;
+            stream_both_ways = 0;
+            stream_retries = 0;
+            burst_running = 1;
+            fork
+                store_burst(12'h001, ROW, variant % 2, 32'h600D_2400 + 32'h100 * variant);
+                stream_during_burst(stream_count);
+            join
+            $display("  %0s, %0s: %0d fetches in %0d cycles, %0d issued in the write state, %0d reading both ways, %0d hits, %0d retries, %0d refills, %0d L1I parity errors",
+                     variant / 2 == 0 ? "way 1 line" : (variant / 2 == 1 ? "way 0 line" : "six lines"),
+                     variant % 2 ? "row after row" : "line after line", stream_fetches, stream_cycles, stream_write_issues,
+                     stream_both_ways, stream_hits, stream_retries, refills - refills_before, parity_errors - errors_before);
+            if (stream_hits == 0 || refills != refills_before || parity_errors != errors_before) begin
+                $display("  FAIL  the burst needs hits of the fetched lines, with no refill and no parity error");
+                failures = failures + 1;
+            end
+            if (variant / 2 == 0 && stream_write_issues == 0) begin
+                $display("  FAIL  no fetch of the way 1 line issued in the write state of a way 0 store");
+                failures = failures + 1;
+            end
+            if (variant / 2 == 2 && stream_both_ways == 0) begin
+                $display("  FAIL  no fetch read both ways during the burst");
+                failures = failures + 1;
+            end
+
+            for (k = 0; k < 16; k = k + 1) expect_stored_word("stored word", word_of(12'h001, ROW + k / 4, k % 4));
+            for (k = 0; k < 4 * stream_count; k = k + 1) expect_stored_word("fetched line", {stream_line[k / 4][19:2], k[1:0]});
         end
 
         $display("RESULT %0d failures", failures);
