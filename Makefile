@@ -17,7 +17,7 @@ test: ci
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) poison-proof poison-proof-case l1i-race l1i-race-case l1d-equiv l1d-equiv-case order-equiv order-equiv-case cpu-lockstep cpu-lockstep-case stage-inputs stage-inputs-case
+	$(MAKE) poison-proof poison-proof-case l1i-race l1i-race-case stream-depth l1d-equiv l1d-equiv-case order-equiv order-equiv-case cpu-lockstep cpu-lockstep-case stage-inputs stage-inputs-case
 	$(MAKE) ci-flow THREADS=$(THREADS)
 	signoff run $(CONFIG) --early build/pyrite/4_place.odb
 

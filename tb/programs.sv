@@ -99,8 +99,9 @@ package programs;
     for (int i = 0; i < count; i++) p.emit(addi(A7, A7, 1));
   endfunction
 
-  // reset vector, trap handler, checkpoint and finish routines
-  function automatic void prologue(program_builder p);
+  // reset vector, trap handler, checkpoint and finish routines, with main after them
+  // unless main_address places it
+  function automatic void prologue(program_builder p, int unsigned main_address = 0);
     result_offset = 0;
     checkpoint_count = 0;
     p.org(0);
@@ -167,6 +168,7 @@ package programs;
     p.jump(ZERO, "finish_wait");
 
     p.align(16);
+    if (main_address != 0) p.org(main_address);
     p.label("main");
   endfunction
 
@@ -2135,6 +2137,17 @@ package programs;
   localparam bit [31:0] STREAM_CODE = 32'h0003_C000;
   localparam int STREAM_CODE_BYTES = 1024;
 
+  // store_stream_fetched_lines stores to the same region from a loop of 14 lines at 0x1074
+  // that the L1I keeps in way 1 of the sets whose way 0 holds lines of the region, with a
+  // load of the table at 0x30000 before every fourth store and the loaded words summed. The
+  // four known lines cannot hold the loop's ways, so the first fetches of each of its lines
+  // read both ways. A refill takes way 0 while it is invalid, so the code that runs before
+  // the calls, main at 0x1200 included, stays out of the loop's sets (7 to 20), and the loop
+  // is first fetched after the calls. Lines of the region take way 1 in the sets of the code
+  // before the calls (0 to 2 and 32 to 37).
+  localparam bit [31:0] STREAM_LINES_MAIN = 32'h0000_1200;
+  localparam bit [31:0] STREAM_LINES_TURN = 32'h0000_1074;
+
   // A loop named name that runs access once every step bytes from base to base + bytes,
   // with the address in the register pointer and the end in the register limit.
   function automatic void walk_region(program_builder p, int pointer, int limit, bit [31:0] base, int bytes, int step,
@@ -2155,6 +2168,14 @@ package programs;
     end
   endfunction
 
+  // one turn of word stores of a0 to a3 from the register address
+  function automatic void stream_stores(program_builder p, int address, bit table_loads);
+    for (int i = 0; i < STREAM_TURN_STORES; i++) begin
+      if (table_loads && i % 4 == 0) p.emit(lw(T0 + i / 4 % 3, S2, 4 * (i / 4)));
+      p.emit(sw(A0 + i % 4, address, 4 * i));
+    end
+  endfunction
+
   // The loop of the stream: STREAM_TURNS turns of STREAM_TURN_STORES word stores from
   // base, with a load of the table at s2 before every fourth store when table_loads is set.
   // The loop label lies shift_words words past a 16-byte boundary. When wrap_bytes is not
@@ -2168,10 +2189,7 @@ package programs;
     p.align(16);
     for (int i = 0; i < shift_words; i++) p.emit(nop());
     p.label("stream_turn");
-    for (int i = 0; i < STREAM_TURN_STORES; i++) begin
-      if (table_loads && i % 4 == 0) p.emit(lw(T0 + i / 4 % 3, S2, 4 * (i / 4)));
-      p.emit(sw(A0 + i % 4, S0, 4 * i));
-    end
+    stream_stores(p, S0, table_loads);
     p.emit(addi(S0, S0, 4 * STREAM_TURN_STORES));
     if (wrap_bytes != 0) p.emit(andi(S0, S0, ~wrap_bytes));
     p.emit(addi(S7, S7, -1));
@@ -2201,6 +2219,15 @@ package programs;
     epilogue(p);
   endfunction
 
+  // three stored words loaded back through the L2, their sum recorded
+  function automatic void load_stream_back(program_builder p);
+    p.li(S3, STREAM_CODE);
+    p.emit(lw(T0, S3, 0));
+    p.emit(lw(T1, S3, STREAM_CODE_BYTES / 2 + 4));
+    p.emit(lw(T2, S3, STREAM_CODE_BYTES - 8));
+    record_stream_loads(p);
+  endfunction
+
   // The stream of store_stream over the region of one-instruction code lines, which it
   // writes over eight times. With table_loads, a load of the L1D-resident table comes
   // before every fourth store, and the sum of the last table loads is recorded after the
@@ -2214,13 +2241,52 @@ package programs;
     walk_region(p, S3, S4, STREAM_CODE, STREAM_CODE_BYTES, 16, jalr(RA, S3, 0), "stream_call");
     stream_loop(p, STREAM_CODE, table_loads, 0, STREAM_CODE_BYTES);
     if (table_loads) record_stream_loads(p);
-    p.li(S3, STREAM_CODE);
-    p.emit(lw(T0, S3, 0));
-    p.emit(lw(T1, S3, STREAM_CODE_BYTES / 2 + 4));
-    p.emit(lw(T2, S3, STREAM_CODE_BYTES - 8));
-    record_stream_loads(p);
+    load_stream_back(p);
     epilogue(p);
     if (p.location > STREAM_CODE_BYTES) $fatal(1, "store stream code ends at 0x%08x, past one L1I way", p.location);
+    place_stream_code(p);
+  endfunction
+
+  function automatic void build_store_stream_fetched_lines(program_builder p);
+    prologue(p, STREAM_LINES_MAIN);
+    for (int r = 0; r < 4; r++) p.li(A0 + r, pattern(2210 + r));
+    p.li(S3, STREAM_CODE);
+    p.li(S5, STREAM_CODE + STREAM_CODE_BYTES);
+    p.li(S8, STREAM_CODE);
+    p.emit(addi(S4, ZERO, STREAM_TURNS));
+    p.emit(addi(S9, ZERO, 0));
+    walk_region(p, S6, S7, STREAM_CODE, STREAM_CODE_BYTES, 16, jalr(RA, S6, 0), "stream_call");
+    p.jump(ZERO, "stream_table_start");
+
+    // The table loads run after the calls, from sets whose way 1 is still free, and fall
+    // into the loop.
+    fill_words(p, STREAM_NEAR_TABLE, 8, 2200);
+    p.org(STREAM_LINES_TURN - 36);
+    p.label("stream_table_start");
+    walk_region(p, S0, S1, STREAM_NEAR_TABLE, 32, 4, lw(T0, S0, 0), "stream_table_load");
+    p.li(S2, STREAM_NEAR_TABLE);
+    if (p.location != STREAM_LINES_TURN)
+      $fatal(1, "store_stream_fetched_lines loop starts at 0x%08x, not 0x%08x", p.location, STREAM_LINES_TURN);
+
+    // the loop, back to the region's start every eight turns, with the table words summed
+    p.label("stream_turn");
+    for (int i = 0; i < STREAM_TURN_STORES; i++) begin
+      if (i % 4 == 0) begin
+        p.emit(add(S9, S9, T0 + (i / 4 + 2) % 3));
+        p.emit(lw(T0 + i / 4 % 3, S2, 4 * (i / 4)));
+      end
+      p.emit(sw(A0 + i % 4, S3, 4 * i));
+    end
+    p.emit(addi(S3, S3, 4 * STREAM_TURN_STORES));
+    p.branch(bne(S3, S5, 0), "stream_count");
+    p.emit(addi(S3, S8, 0));
+    p.label("stream_count");
+    p.emit(addi(S4, S4, -1));
+    p.branch(bne(S4, ZERO, 0), "stream_turn");
+    record_stream_loads(p);
+    record(p, S9);
+    load_stream_back(p);
+    epilogue(p);
     place_stream_code(p);
   endfunction
 
@@ -2308,6 +2374,7 @@ package programs;
       "store_stream_shifted_11": build_store_stream(p, STREAM_NEAR_TABLE, STREAM_FAR_SHIFT_WORDS);
       "store_stream_fetched": build_store_stream_fetched(p, 0);
       "store_stream_fetched_loads": build_store_stream_fetched(p, 1);
+      "store_stream_fetched_lines": build_store_stream_fetched_lines(p);
       default: $fatal(1, "unknown test %s", name);
     endcase
     p.finish();

@@ -1467,6 +1467,8 @@ task automatic run_test(string name);
     "store_stream_fetched": test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds");
     "store_stream_fetched_loads":
       test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds with an L1D load hit before every fourth store");
+    "store_stream_fetched_lines":
+      test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds beside the loop with an L1D load hit before every fourth store");
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

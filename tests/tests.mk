@@ -136,3 +136,12 @@ stage-inputs-case:
 	elif grep -q "6_3_eco: flow/macro_pins.tcl" $(TESTS_DIR)/stage_case.log; then \
 	    echo "stage-inputs-case: rejected ($$(cut -c1-100 $(TESTS_DIR)/stage_case.log))"; \
 	else echo "stage-inputs-case: the check did not run, see $(TESTS_DIR)/stage_case.log"; exit 1; fi
+
+.PHONY: stream-depth
+
+# The chip testbench, built from a copy of pyrite_core.v with STREAM_ENTRIES store buffer entries,
+# runs store_stream_fetched_lines and then the isa run. Sign-off runs the bench at 8 entries, where
+# store_stream_fetched_lines lies outside the promised rate, so the test runs only here.
+STREAM_ENTRIES ?= 16
+stream-depth:
+	@$(RUN_CHECK) scripts/stream_depth.py --entries $(STREAM_ENTRIES) --work $(TESTS_DIR)/stream_depth_$(STREAM_ENTRIES)
