@@ -90,7 +90,16 @@ proc legalize_changes {cells_before} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
-        detailed_placement -max_displacement {300 150}
+        file delete $report
+        if {[catch {detailed_placement -max_displacement {300 150} -report_file_name $report} message]} {
+            # a buffer that the repair left over an SRAM can lie further than that from any row
+            foreach cell [placement_failures $report {}] {
+                puts "$::stage: no site within 300 150 um of [$cell getName] at [$cell getLocation]"
+            }
+            detailed_placement -max_displacement {1500 1500}
+            puts "$::stage: legalization within 1500 1500 um: legal"
+            return
+        }
         puts "$::stage: legalization within 300 150 um: legal"
         return
     }
