@@ -92,7 +92,7 @@ proc legalize_changes {cells_before} {
         }
         file delete $report
         if {[catch {detailed_placement -max_displacement {300 150} -report_file_name $report} message]} {
-            # a buffer that the repair left over an SRAM can lie further than that from any row
+            # a repair buffer between SRAMs can lie further than that from any free site
             foreach cell [placement_failures $report {}] {
                 puts "$::stage: no site within 300 150 um of [$cell getName] at [$cell getLocation]"
             }
