@@ -479,7 +479,7 @@ Memory system
    * - Store, and a fill of the same line restarted by a bus reset
      - The merged store bytes are kept across the restart.
    * - Store to a word that the L1I holds
-     - The snoop writes the word into the L1I copy, and a fetch of the line that starts after acceptance waits until it has. Instructions fetched before acceptance execute as fetched, so the order between the store and those fetches is free. A store can be accepted many instructions later, behind older stores or, for a byte or halfword store that misses the L1D, after its other bytes have been read from the L2 or memory. ``FENCE.I`` orders every later fetch after every earlier store.
+     - The snoop writes the word into the L1I copy, in a cycle in which no fetch reads that way or after at most three cycles of waiting, and a fetch of the line that starts after acceptance waits until it has. Instructions fetched before acceptance execute as fetched, so the order between the store and those fetches is free. A store can be accepted many instructions later, behind older stores or, for a byte or halfword store that misses the L1D, after its other bytes have been read from the L2 or memory. ``FENCE.I`` orders every later fetch after every earlier store.
    * - Store to a line that an L1I refill is evicting
      - The victim's L1I copy is not updated, because its tag is replaced when the refill ends, and the new line is left as the fill writes it. A later fetch of the victim refills it with the stored word. In releases 1.0 and 1.1 such a store hit the victim's tag and could be written over the new line's word at the same offset, with good parity.
    * - Store to the word in the L1I word buffer, completing in the cycle that a failed refill reloads the buffer

@@ -188,7 +188,7 @@ The L1I remembers the way of the four most recently hit lines. A fetch from one 
 Memory system
 -------------
 
-A store in W updates the L1D copy (when it hits) and is then passed to ``order_unit``, which updates the L2 copy, snoops the L1I and takes a store buffer entry. The store is accepted only when the L2 copy is updated, the entry is taken and the L1I has taken the snoop. Every unpoisoned snoop enters a queue of two entries in the L1I, which takes a snoop unless both are in use. A snoop that hits an installed L1I line writes the stored word into it, and a snoop of the line being refilled writes its word into the fill. A fetch of a line with a snoop queued or under way waits until the snoop is done, and a fetch that reads the way being written waits for that cycle. A snoop of a poisoned write is never queued. It waits for the queue to drain, writes the word with inverted parity when it hits, and is accepted in the cycle after it finishes. A store that carries a whole word (a word store, or a sub-word store merged with a parity-checked L1D hit) goes straight to the buffer. A sub-word store that misses the L1D takes its other bytes from the L2, or, when no cache holds the line, from a single-word read of memory followed by the merged write (a read-modify-write, about eight bus cycles on an otherwise empty queue).
+A store in W updates the L1D copy (when it hits) and is then passed to ``order_unit``, which updates the L2 copy, snoops the L1I and takes a store buffer entry. The store is accepted only when the L2 copy is updated, the entry is taken and the L1I has taken the snoop. Every unpoisoned snoop enters a queue of four entries in the L1I, which takes a snoop unless all four are in use. A snoop that hits an installed L1I line writes the stored word into it, and a snoop of the line being refilled writes its word into the fill. A fetch of a line with a snoop queued or under way waits until the snoop is done. Fetches of other lines use the way macros first, and a word write waits while the fetch of that cycle reads its way. After three cycles of waiting, with the queue full, or for a poisoned snoop, the write goes first and holds a fetch that reads its way for that cycle. A snoop of a poisoned write is never queued. It waits for the queue to drain, writes the word with inverted parity when it hits, and is accepted in the cycle after it finishes. A store that carries a whole word (a word store, or a sub-word store merged with a parity-checked L1D hit) goes straight to the buffer. A sub-word store that misses the L1D takes its other bytes from the L2, or, when no cache holds the line, from a single-word read of memory followed by the merged write (a read-modify-write, about eight bus cycles on an otherwise empty queue).
 
 The store buffer is also the request queue to the bus. Each entry holds either a write (word address, data, byte mask, poison flag) or a read request (an L2 line fill or a single word). Because reads and writes share the queue, a read leaves it only after every older store. An entry is freed only when its write cycle has completed on the pins, or, for a read, when its last word has been pushed into the return FIFO.
 
@@ -617,6 +617,9 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - 465bd26
      - ``l1i`` writes a snoop's word into an installed line again, starts the next snoop in the cycle of a word write, and holds only a fetch that reads the way written. ``cpu`` drives ``fetch_flush_front``, and a fetch miss whose retry cycle has a branch or trap flush asks for no refill
      - ``l1i_store_update`` (``+test=rmw``): a rewritten function's line was read from memory 8 times on 9e85a89; ``store_stream_shifted`` and ``store_stream_shifted_11`` (``+test=isa``): 1.0160 bus cycles per store on 9e85a89, 1.0000 after
+   * - 0988948
+     - ``l1i`` takes four snoops into its queue, and a fetch uses the way macros ahead of a snoop word write, which waits at most three cycles, or none with the queue full or with poison
+     - ``store_stream_fetched_lines`` (``make stream-depth``, 16 store buffer entries): 1.1161 bus cycles per store on 2b99c45, 1.0000 after
 
 Releases 1.1 and 1.2 carried the changes of 133583a and 4da5024 as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
 
@@ -647,6 +650,8 @@ An entry is freed only after its write cycle has completed on the pins, so each 
 
 To write a store in every bus cycle, the buffer must hold as many stores as the bus can write during one round trip: 106.1 / 20 = 5.3, so at least six entries, since the depth must be even. With four entries a slot can be reused only every 77 to 106 ns, about 1.15 bus cycles per store. The default of eight entries gives 160 ns against the 106 ns round trip, which leaves 54 ns (2.7 bus cycles) for the core's uneven store rate. Depths up to 16 are allowed, and store-burst depth follows the setting.
 
-Gaps in the core's stores drain the buffer, and it refills only because stores are accepted faster than the bus writes them. ``order_unit`` accepts a store at most every two core cycles (17.4 ns), the rate of the L2. The L1I takes a snoop whenever one of its two queue entries is free, and it frees entries faster than a stream of word stores fills them. A snoop of the 16-byte line of the last snoop ends in the cycle it leaves the queue when it misses, and writes its word in the next cycle when it hits. The first snoop of another line reads the tags and compares in three cycles and writes in a fourth. A word write can start the next snoop in its own cycle, so the four snoops of a line take at most seven cycles against the eight in which the L2 accepts four stores. A word write holds only a fetch that reads the way written. The buffer then gains 0.13 entries with each store (1 - 17.4 / 20), and an entry drained in a gap is restored within eight stores. At one store in 20 ns or slower it would never be restored, and every later gap would cost bus cycles at any depth. A pause between two stores longer than the 54 ns of slack above, while the buffer is full, leaves the bus without writes for the rest of the pause, and those bus cycles are never made up. The 1.01 figure of section Names therefore holds only for streams without such pauses, which at 16 entries may last up to 214 ns.
+Gaps in the core's stores drain the buffer, and it refills only because stores are accepted faster than the bus writes them. ``order_unit`` accepts a word store in the cycle after the one before whenever the L2, the store buffer and the L1I snoop queue all take it. The L1I takes a snoop whenever one of its four queue entries is free. A snoop of the 16-byte line of the last snoop ends in the cycle it leaves the queue when it misses, and is ready to write its word in the next cycle when it hits. The first snoop of another line reads the tags and compares in three cycles and is ready to write in a fourth, so the four snoops of a line are ready within seven cycles, against the 9.2 core cycles in which the bus writes four stores. A word write waits while a fetch reads its way, at most three cycles each, and the four queue entries absorb the stores that arrive meanwhile. The buffer then refills in every stretch in which the core issues stores faster than one every 2.3 core cycles, and an entry drained in a gap is restored as long as the core's average rate stays above that of the bus. At one store in 20 ns or slower it would never be restored, and every later gap would cost bus cycles at any depth. A pause between two stores longer than the 54 ns of slack above, while the buffer is full, leaves the bus without writes for the rest of the pause, and those bus cycles are never made up. The 1.01 figure of section Names therefore holds only for streams without such pauses, which at 16 entries may last up to 214 ns.
+
+Each L1I way is one single-port macro of one word per row, so a fetch from a way and a word write into it take one cycle each. A stream of word stores to lines that the L1I holds in the way of the running code can keep the bus rate only while the fetches and word writes of that way take fewer than 2.3 core cycles a store. A loop that fetches more than about 1.3 instructions a store, and whose code shares its way with every stored line, exceeds that, and its stores then run slower than one a bus cycle.
 
 The depth is set to 8. At 6 entries the workload run of the bench measures 1.1328 bus cycles per store, because loads, fetch misses and the uneven store rate eat into the margin that the round trip leaves, while at 8 it measures 1.0078. The design synthesizes to 31,482 logic cells at 8 entries (41,334 with buffers and ties), about 500 cells over the planned 31,000, and 6 entries would save about 250 of them. Both results are recorded in the run records (Store buffer depth).

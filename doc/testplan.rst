@@ -76,6 +76,9 @@ Runs and tests
    * - store_stream_fetched_loads
      - ``+test=isa``, run store_stream_fetched_loads
      - As store_stream_fetched with a load of the 32-byte table, held in the L1D, before every fourth store. The sum of the last three table loads is recorded as well. Same window and limit.
+   * - store_stream_fetched_lines
+     - ``make stream-depth``, 16 store buffer entries
+     - The region of store_stream_fetched is stored from a loop of 14 lines at 0x1074, held in L1I way 1 of the sets whose way 0 holds lines of the region, with a load of the table at 0x30000 before every fourth store and the loaded words summed. Four known lines cannot hold the loop's ways, so the first fetches of each of its lines read both ways. Same window and limit (1.1161 on the RTL of 2b99c45). Its pauses between stores at the end of each turn last longer than the 54 ns that eight entries allow, so it runs only at 16 entries, in a build of the bench with that depth written into a copy of ``pyrite_core.v``. The same target runs the isa run at that depth.
    * - idle
      - ``+test=idle``
      - The core sleeps in WFI with the store buffer empty (``STATUS`` reads 3), then 10 us with no bus cycle and no frame between ``idle_start_ns`` and ``idle_end_ns``. ``irq`` wakes it through the interrupt trap (``mcause`` 0x8000_000B, ``mepc`` after the WFI) and its acknowledge is on the bus within 2 us.
@@ -293,7 +296,10 @@ L1I races
    * - other_way_burst
      - Sixteen word stores back to back over four lines held in way 0, once line after line and once row after row, while the line held in way 1 at the first of those rows is fetched word after word in the same cycles. A third burst fetches a way 0 line at a fifth row instead, whose reads share the data port with the writes. Every fetch that hits must give the word that memory holds, with at least one hit during the burst and no refill or parity error. Every stored word and every word of the fetched line must then hit as memory holds it, with no refill.
 
-Eight faults of ``signoff/pyrite.toml`` must make this bench fail: mutants of the lines that release 1.2 changed and of the fetch hold behind a queued or running snoop of the fetch's line.
+   * - streaming_burst
+     - The bursts of other_way_burst while a fetch is requested in every cycle, as the core does while its queue has room, to the way 1 line at the first row, to a way 0 line at a fifth row, or to six lines of both ways in turn, whose first fetches read both ways. Every F3 result is checked against memory, and with the way 1 line a fetch must issue while the snoop sequence is in its write state. Every stored word and every fetched line must then hit as memory holds it, with no refill or parity error.
+
+Ten faults of ``signoff/pyrite.toml`` must make this bench fail: mutants of the lines that release 1.2 changed, of the fetch hold behind a queued or running snoop of the fetch's line, and of the way arbitration between a fetch and a word write.
 
 Unit equivalence
 ----------------

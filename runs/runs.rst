@@ -672,6 +672,16 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router); 0 (DRC)
      -
      - 58%
+   * - S32
+     - 0988948
+     - ``make gds views THREADS=8`` from an empty folder with the flow inputs of 1776310, the L1I's fetch-first way arbitration and four-entry snoop queue; the ECO round's legalization placed one buffer only within 1500 um; first sign-off run at 1776310 stopped by the out-of-memory killer after 19 classes, slack and clocks passing, open only on the R11 and top-layer rows, bench to DRC not reported; own clock check met (``clk_core`` 3.360 ns, 0.473 ns; ``clk_bus`` 3.446 ns, 0.499 ns); own power check failed, partial load 60.2%
+     - +0.164 (sign-off timing reports, slow corner); -0.753 after global route, -0.823 before the ECO round
+     - 0
+     - +0.120
+     - 0
+     - 0 (router); DRC not run
+     -
+     -
 
 The records below cover the runs that decided something.
 
@@ -698,3 +708,4 @@ The records below cover the runs that decided something.
    release_1_3
    fault_repairs
    ring_spacing
+   store_rate_lines

@@ -8,40 +8,32 @@ memory with SEC-DED check bits on a 50 MHz bus. An SPI target holds configuratio
 error injection and the memory BIST start. The chip is implemented flat, pad ring included, with
 13 SRAM macros and 91 pads.
 
-![routed layout of run S31, the build of release 1.3 with the fault repairs, the store-rate mends and the 5 um core ring](doc/images/layout_S31.png)
+![routed layout of run S32, the build of release 1.3 with the fault repairs, the store-rate mends and the 5 um core ring](doc/images/layout_S32.png)
 
 Release 1.3 is a full build from the RTL, with the changes of releases 1.1 and 1.2 merged into
 the RTL, bench and models, one post-route ECO round in place of six, wire estimates calibrated
 to sign-off's extraction, 984 spare cells and a placed-density limit. It is not released. Its
-latest build, run S31, is of the RTL of 465bd26, which holds five mended faults and the mended
-store rate through the L1I snoop (`runs/fault_repairs.rst`): snoops queue two deep, a snoop hit
-writes the word into the L1I copy, a fetch miss asks for its refill only once no older branch
-can turn it away, and a branch or trap flush in the miss's retry cycle drops it. Its core ring
-keeps 5 um between its 10 um bands, as the kit's recommended rule TM2.bR asks on TopMetal2,
-where S29's 4 um broke it at two places that sign-off's `drc` does not report; the own check
-`make check-tm2-space` measures that rule (`runs/ring_spacing.rst`). S30 ran `make gds views`
-at 3170982 from an empty folder, and S31 ran the recheck and everything after it again on a
-copy of S30's folder at 32ddc0a, whose recheck also repairs setup on the ECO round's extracted
-wires; `make signoff SIGNOFF_ARGS=--record` ran in S31's checkout at 32ddc0a. Each stage's
-stamp holds its inputs' checksums. At fa67608, whose recheck script differs from 32ddc0a's in
-comments only, the recheck and every later stage ran again on a copy of S31's folder and equal
-S31's by hash (`make compare-builds`), so S31's folder is the one `make` gives at fa67608, with
-the caveat that placement orients one buffer differently between two builds of one commit (S16
-and S17). S31 ends in SIGNOFF OPEN (28 passed; open: routing, electrical), open only on the R11
-and top-layer rows of `signoff/pending`, with DRC, LVS, antennas, every SRAM pin, `equiv`,
-`rtl`, bench (17 of 17), gate-level runs (24 of 24), coverage, mutants, `faults` (10 of 10),
-power and IR passing. Setup is met by +0.058 ns and hold by +0.109 ns in every mode and corner.
-The clocks class passes, and the own clock check reads `clk_core` 3.342 ns with 0.493 ns of
-skew and `clk_bus` 3.347 ns with 0.450 ns, under the limits of 3.5 and 0.6 ns. S31's own
-checks pass: scan, reset, clocks, power (idle 3.2%, partial 51.8% of full load), capacitance
-(the 39 `mem_dq` pads alone), signal layers, TopMetal2 spacing and floorplan
-(`runs/ring_spacing.rst`, Runs S30 and S31).
-S30, the same build before the recheck's setup repair, ended in SIGNOFF FAIL on one setup path
-(-0.146 ns). S29 (973dd8a, `runs/fault_repairs.rst`) ended in SIGNOFF OPEN on the same two rows
-with setup +0.283 ns, and its ring breaks TM2.bR. The previous build S18 (98c5b03,
-`runs/release_1_3.rst`) met timing and failed on one SRAM pin and one antenna. Release 1.2
-(S15, `runs/eco2_release.rst`) stays the latest release with a complete record; no release is
-signed off.
+latest build, run S32, is of the RTL of 0988948, which holds five mended faults
+(`runs/fault_repairs.rst`) and the store rate beside a loop of many L1I lines
+(`runs/store_rate_lines.rst`): snoops queue four deep, a snoop hit writes the word into the L1I
+copy in a cycle in which no fetch reads its way, or after at most three cycles of waiting, a
+fetch miss asks for its refill only once no older branch can turn it away, and a branch or trap
+flush in the miss's retry cycle drops it. Its core ring keeps 5 um between its 10 um bands, as
+the kit's recommended rule TM2.bR asks on TopMetal2, which sign-off's `drc` does not report and
+the own check `make check-tm2-space` measures (`runs/ring_spacing.rst`). S32 ran `make gds
+views` from an empty folder with the RTL, flow scripts and constraints of 1776310, whose ECO
+round legalizes once more within 1500 um where 300 by 150 um finds no site; at 1776310 every
+stage's stamp in that folder is up to date. The next commit changes one comment of the ECO round's
+legalization, so `make` at it would run the ECO round and every later stage again; that was not run. `signoff run --record` and the own checks ran in
+that folder at 1776310. S32 ends in no verdict yet: its first `signoff run` was stopped by the kernel's out-of-memory killer at 13:53 during the bench build, while scratch testbench builds ran beside it, after 19 classes had reported, all passing but `electrical` and `routing`, which are open only on the R11 and top-layer rows; the second run had not ended when this was written, and `bench`, `gatesim`, `coverage`, `mutants`, `faults`, `power`, `ir`, `lvs` and `drc` have not reported on S32. The first run's `slack` class passed (57 of 57), and the second run's timing reports read setup +0.164 ns (func, slow) and hold +0.120 ns (shift, fast), met in every mode and corner. The own clock check reads `clk_core` 3.360 ns with 0.473 ns
+of skew and `clk_bus` 3.446 ns with 0.499 ns, under the limits of 3.5 and 0.6 ns. S32's own
+checks pass except power: scan, reset, clocks, capacitance (the 39 `mem_dq` pads alone),
+signal layers, TopMetal2 spacing and floorplan pass, while partial-load power is 60.2% of full
+load against 60% (idle 2.9%), because the tree stage's leaf balance added 3,510 cells (Open,
+below). The previous build S31 (465bd26's RTL, signed off at 32ddc0a, `runs/ring_spacing.rst`)
+ended in SIGNOFF OPEN on the R11 and top-layer rows with setup +0.058 ns and passed every own
+check, with partial-load power at 51.8%. Release 1.2 (S15, `runs/eco2_release.rst`) stays the
+latest release with a complete record; no release is signed off.
 
 ## Releases
 
@@ -101,13 +93,13 @@ figures come from `make power-reports`, `make ir-map` and `make bist-netlist` on
 netlist and layout. S11 is release 1.0's release run (cb2f47b, `runs/release_s11.rst`), and
 S15 release 1.2's (07bc8f9, `runs/eco2_release.rst`). S19, S25 and S29 are builds of the mended RTL, signed off at
 c482128, 7c7946f and 973dd8a (`runs/fault_repairs.rst`), and S31 the same RTL with the 5 um
-core ring, signed off at 32ddc0a (`runs/ring_spacing.rst`).
+core ring, signed off at 32ddc0a (`runs/ring_spacing.rst`). S32 is the build of 0988948's RTL at 1776310, whose sign-off run did not finish (`runs/store_rate_lines.rst`).
 
 | target | limit | S16, release 1.3 (655c341) | S11, release 1.0; S15, release 1.2 |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.218 ns; S18 +0.257 ns; S19 missed, -0.678 ns (67 endpoints); S25 +0.316 ns; S29 +0.283 ns; S30 missed, -0.146 ns (1 endpoint); S31 +0.058 ns | +0.107 ns; +0.101 ns |
-| hold | met in every mode and corner | missed in shift: -0.130 ns fast, -0.083 ns typical (25 and 8 endpoints); func and bist +0.086 ns fast; S18 met everywhere, worst +0.119 ns (fast); S19 met everywhere, worst +0.098 ns (shift, fast); S25 met everywhere, +0.114 ns; S29 met everywhere, +0.124 ns; S31 met everywhere, +0.109 ns | +0.149 ns; +0.116 ns |
-| bus cycles per store (workload) | at most 1.01 | 1.0078; S25 1.0039; S29 and S31 1.0049 | 1.0078; 1.0078 |
+| core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.218 ns; S18 +0.257 ns; S19 missed, -0.678 ns (67 endpoints); S25 +0.316 ns; S29 +0.283 ns; S30 missed, -0.146 ns (1 endpoint); S31 +0.058 ns; S32 +0.164 ns | +0.107 ns; +0.101 ns |
+| hold | met in every mode and corner | missed in shift: -0.130 ns fast, -0.083 ns typical (25 and 8 endpoints); func and bist +0.086 ns fast; S18 met everywhere, worst +0.119 ns (fast); S19 met everywhere, worst +0.098 ns (shift, fast); S25 met everywhere, +0.114 ns; S29 met everywhere, +0.124 ns; S31 met everywhere, +0.109 ns; S32 met everywhere, +0.120 ns | +0.149 ns; +0.116 ns |
+| bus cycles per store (workload) | at most 1.01 | 1.0078; S25 1.0039; S29 and S31 1.0049; 0988948's RTL 1.0049 outside sign-off, not yet in S32's sign-off | 1.0078; 1.0078 |
 | load hit cycles | at most 4 | 3 | 3; 3 |
 | bench runs on the RTL | all pass | 17 of 17; S19 17 of 17 with the five fault tests; S25 16 of 17 with store_stream_shifted listed; S29 and S31 17 of 17 | 16 of 16; 17 of 17 |
 | bench runs on netlists | all pass | 24 of 24 on the synthesized and final netlists; S25 24 of 24 at 4d7997a; S29 and S31 24 of 24 | 22 of 22; 24 of 24 |
@@ -117,15 +109,15 @@ core ring, signed off at 32ddc0a (`runs/ring_spacing.rst`).
 | core utilization | 53%, square core | 54.7% placed, 61.4% at sign-off, 1,874.88 um side, die 2,700 um | 54% and 60%; 60% |
 | die area | at most 7,290,000 um² | 7,290,000 um² | the same |
 | cells | about 31,000 planned; the limit of 62,000 is a ceiling at twice the plan | 31,885 without buffers and ties at sign-off; 41,768 after synthesis with buffers, 5,662 registers; 984 spare cells | 31,277, 41,008 and 5,570; S15 as S11 plus 17 ECO cells |
-| clock insertion | under 3.5 ns from the pad | missed: clk_core 3.635 ns, clk_bus 3.738 ns (slow); S18 3.604 and 3.712 ns; S19 clk_core 3.778 ns; S25 clk_core 3.909 ns, clk_bus 3.434 ns; S29 met, clk_core 3.349 ns, clk_bus 3.391 ns; S31 met, 3.342 and 3.347 ns | clk_core 3.467 ns; 3.469 ns |
-| clock skew | under 0.6 ns | missed: clk_core 0.681 ns (slow); S18 0.591 ns; S19 0.664 ns; S25 0.857 ns; S29 met, clk_core 0.466 ns, clk_bus 0.509 ns; S31 met, 0.493 and 0.450 ns | 0.474 ns; 0.472 ns |
-| idle standard-cell power | at most 15% of full load | 3.2% (2.57 of 80.16 mW); S25 3.0% (1.93 of 64.40 mW); S31 3.2% (1.98 of 62.70 mW) | 2.7%; 2.7% |
-| partial-load power, cells and macros | at most 60% of full load | 55.7% (51.81 of 92.94 mW); S25 53.9%; S31 51.8% (39.17 of 75.68 mW) | 56.5%; 56.5% |
+| clock insertion | under 3.5 ns from the pad | missed: clk_core 3.635 ns, clk_bus 3.738 ns (slow); S18 3.604 and 3.712 ns; S19 clk_core 3.778 ns; S25 clk_core 3.909 ns, clk_bus 3.434 ns; S29 met, clk_core 3.349 ns, clk_bus 3.391 ns; S31 met, 3.342 and 3.347 ns; S32 met, 3.360 and 3.446 ns | clk_core 3.467 ns; 3.469 ns |
+| clock skew | under 0.6 ns | missed: clk_core 0.681 ns (slow); S18 0.591 ns; S19 0.664 ns; S25 0.857 ns; S29 met, clk_core 0.466 ns, clk_bus 0.509 ns; S31 met, 0.493 and 0.450 ns; S32 met, 0.473 and 0.499 ns | 0.474 ns; 0.472 ns |
+| idle standard-cell power | at most 15% of full load | 3.2% (2.57 of 80.16 mW); S25 3.0% (1.93 of 64.40 mW); S31 3.2% (1.98 of 62.70 mW); S32 2.9% (2.66 of 90.42 mW) | 2.7%; 2.7% |
+| partial-load power, cells and macros | at most 60% of full load | 55.7% (51.81 of 92.94 mW); S25 53.9%; S31 51.8% (39.17 of 75.68 mW); S32 missed, 60.2% (62.18 of 103.36 mW) | 56.5%; 56.5% |
 | clock pin slew | 150 ps at the typical corner | met; S19 missed on one pin, `u_core.u_bus.dq_in[28]` at 230.53 ps; S25 missed on two, `u_core.u_bus.dq_in[5]` at 162.61 ps; S29 and S31 met | met; met |
 | SRAM input slew | Liberty limits, 0.38 to 1.0 ns | missed on one pin: L2 data 3 `A_BIST_EN` 1.082 ns against 1.0 ns; S18 missed on L2 parity `A_WEN`, 0.6726 ns against 0.5952 ns; S19, S25, S29 and S31 met | met; met |
 | SRAM output load | Liberty limits, 64 fF | missed on two pins: L1D way 1 `A_DOUT[2]` 76.3 fF, L1I way 1 `A_DOUT[22]` 68.2 fF; S18, S19, S25, S29 and S31 met | met; met |
-| DRC | clean | nothing in any deck; S31 nothing, and 0 markers of TM2.bR in `make check-tm2-space`, where S29's ring has 2 | clean; clean |
-| LVS | clean | 27 of 27; S31 27 of 27 | 27 of 27; 27 of 27 |
+| DRC | clean | nothing in any deck; S31 nothing, and 0 markers of TM2.bR in `make check-tm2-space`, where S29's ring has 2; S32 not run, 0 markers of TM2.bR | clean; clean |
+| LVS | clean | 27 of 27; S31 27 of 27; S32 not run | 27 of 27; 27 of 27 |
 | antennas | clean | no violation; S18 one net at 217.51 against 200; S19, S25, S29 and S31 none | clean; clean |
 | static IR drop | 1.6% at full load | 0.45% (5.4 mV) at the sign-off workload's 102.3 mW | 0.42%; 0.42% |
 | IR map at 1.25 times full load | 2% | VDD 0.93% (11.1 mV), VSS 0.97% (11.7 mV) | VDD 0.87%, VSS 0.90%; the same |
@@ -144,7 +136,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/pyrite.toml --only lock,design,bench,coverage,mutants`, the
 induction proof that no L1I fill word meets a poisoned snoop, the L1I block bench of refill
-races, the equivalence proof of the L1D and the lockstep bench of the CPU, the check that every
+races, the chip testbench's store stream at 16 store buffer entries (`make stream-depth`), the equivalence proof of the L1D and the lockstep bench of the CPU, the check that every
 stage's inputs hold the scripts that it runs and sources (each with its bad case), the flow through placement with the floorplan, density, scan, spare-cell and mode-switch checks
 and the TopMetal2 spacing check on the power grid with its bad case (`make ci-flow`), and `signoff run --early` on the placed database. Other targets:
 
@@ -166,6 +158,7 @@ and the TopMetal2 spacing check on the power grid with its bad case (`make ci-fl
 | `make bist-netlist` | the bench's BIST run and a faulted BIST run on the final netlist (zero-delay) |
 | `make poison-proof`, `poison-proof-case` | the induction proof over `order_unit` that no L1I fill word goes out with a poisoned snoop, and the same proof on a unit that must fail it |
 | `make l1i-race`, `l1i-race-case` | the block bench of `l1i` against refill races, on the RTL and on release 1.1's `l1i`, which must fail it (43 failures) |
+| `make stream-depth [STREAM_ENTRIES=16]` | the chip testbench built with that many store buffer entries, written into a copy of `pyrite_core.v`, running store_stream_fetched_lines and the isa run; sign-off's bench runs at the chip's 8 |
 | `make l1d-equiv`, `l1d-equiv-case`, `cpu-lockstep`, `cpu-lockstep-case` | the L1D proved equal at its ports to the L1D before its head registers, the CPU in lockstep with the CPU before its head registers, and a bad case of each |
 | `make order-equiv`, `order-equiv-case` | the ordering unit proved equal at its outputs and registers to 436bae4's, whose state codes it regroups, and a unit that must fail the proof |
 | `make own-checks-cases` | each own check against its bad case |
@@ -189,11 +182,30 @@ In short:
   net's driver. The count in the balance itself is not mended, since its tree and global-route
   stages would then need a new build.
 - The ECO round's legalization needed its fallback that frees every cell in a 300 by 150 um
-  window in S26, S28 and S30 (the round of S31), where it should stay within 40 by 20 um.
-- Release 1.3's own targets beyond sign-off: setup before the ECO round -0.626 ns in S30 and
-  S31 (-0.286 ns in S26 and S29) against at least 0; the ECO round changed 424 cells in S30 and
-  S31 (328 in S28 and S29) against about 100; final setup +0.30 ns (S31 +0.058 ns, S29 +0.283 ns);
-  hold +0.10 ns (S31 +0.109 ns).
+  window in S26, S28 and S30 (the round of S31), where it should stay within 40 by 20 um. In
+  S32 one repair buffer found no site even so, in the 23 um channel between the L2 tag macro 0
+  and the L2 data macros 2 and 3, and the round now legalizes once more within 1500 um; S32's
+  round moved 274 cells (`runs/store_rate_lines.rst`).
+- Release 1.3's own targets beyond sign-off: setup before the ECO round -0.823 ns in S32
+  (-0.626 ns in S30 and S31, -0.286 ns in S26 and S29) against at least 0; the ECO round changed
+  746 cells in S32 (424 in S30 and S31) against about 100; final setup +0.30 ns (S32 +0.164 ns,
+  S31 +0.058 ns, S29 +0.283 ns); hold +0.10 ns (S32 +0.120 ns, S31 +0.109 ns).
+- S32 misses the partial-load power target of S31's build: its own power check reads 60.2% of
+  full load in cells and macros (62.18 of 103.36 mW) against 60%, where S31 read 51.8%. The
+  clock network draws 38.9 of the 62.2 mW. The tree stage's leaf balance added 3,510 cells
+  (buf_16 and delay cells) where S30's added 97, because its branch balance aimed at the 0.995
+  quantile of the clk_core arrivals (2.989 ns) and added nothing, while the leaf balance aimed at
+  the latest sink under the 3.35 ns cap and padded every leaf more than 0.25 ns earlier. The two
+  passes' targets are not mended, and no build has tried a mend.
+- Each L1I way is one single-port macro, so a word store stream whose code shares its way with
+  every stored line and fetches more than about 1.3 instructions a store cannot keep one store a
+  bus cycle (Specification, section Store buffer depth). No test measures such a loop.
+- The loop of the store-rate report, 12 lines with a load before every fourth store, read
+  1.0000 bus cycles per store on 2b99c45 at 16 entries in the chip testbench, and 1.0280 at 8
+  entries, where its pauses lie outside the figure. The test that fails on 2b99c45 is the
+  14-line loop with the loaded words summed (`store_stream_fetched_lines`).
+- `make stream-depth` builds the chip testbench once more for its depth; the build took 40 min
+  (26 min of Verilator's conversion) beside the sign-off run, and it lengthens CI by about that.
 - The ECO round repairs hold on estimated wires. In S30 its hold repair put a 0.65 ns delay cell
   on a register output that also starts a setup path, and the routed round missed setup by
   0.146 ns there; the recheck now repairs setup on the round's extracted wires (S31), so the
