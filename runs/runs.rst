@@ -674,12 +674,12 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 58%
    * - S32
      - 0988948
-     - ``make gds views THREADS=8`` from an empty folder with the flow inputs of 1776310, the L1I's fetch-first way arbitration and four-entry snoop queue; the ECO round's legalization placed one buffer only within 1500 um; first sign-off run at 1776310 stopped by the out-of-memory killer after 19 classes, slack and clocks passing, open only on the R11 and top-layer rows, bench to DRC not reported; own clock check met (``clk_core`` 3.360 ns, 0.473 ns; ``clk_bus`` 3.446 ns, 0.499 ns); own power check failed, partial load 60.2%
-     - +0.164 (sign-off timing reports, slow corner); -0.753 after global route, -0.823 before the ECO round
+     - ``make gds views THREADS=8`` from an empty folder with the flow inputs of 1776310, the L1I's fetch-first way arbitration and four-entry snoop queue; the ECO round's legalization placed one buffer only within 1500 um; SIGNOFF OPEN at 1776310 on the second run, 28 passed, open only on the R11 and top-layer rows (the first run was stopped by the out-of-memory killer); own clock check met (``clk_core`` 3.360 ns, 0.473 ns; ``clk_bus`` 3.446 ns, 0.499 ns); own power check failed, partial load 60.2%
+     - +0.164 (sign-off, slow corner); -0.753 after global route, -0.823 before the ECO round
      - 0
      - +0.120
      - 0
-     - 0 (router); DRC not run
+     - 0 (router); 0 (DRC)
      -
      -
 

@@ -104,10 +104,21 @@ that it had reported 19 classes::
    OPEN  routing      5 of 6 items passed
 
 Every other class that reported passed, and the two open ones are open only on the R11 row
-and the top-layer tool row of ``signoff/pending``. A second run started at 14:34. Its timing
-reports read setup +0.164 ns (func and bist, slow corner) and hold +0.120 ns (shift, fast
-corner). ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``faults``, ``power``, ``ir``,
-``lvs`` and ``drc`` had not reported on S32 when this record was written.
+and the top-layer tool row of ``signoff/pending``. The second run, ``signoff run -j 12
+--record`` at 1776310 with nothing beside it but the end of the own checks, took 60 min and
+ended in ``SIGNOFF OPEN pyrite (not signed off): 28 passed; open: routing, electrical``::
+
+   PASS  lvs          27 of 27 items passed, 1913 s
+   PASS  bench        17 of 17 items passed, 2362 s
+   PASS  gatesim      24 of 24 items passed, 2649 s
+   PASS  mutants      2 of 2 items passed, 2719 s
+   PASS  drc          3 of 3 items passed, 3566 s
+   PASS  faults       10 of 10 items passed, 12 s
+
+Setup is met by +0.164 ns (func and bist, slow corner) and hold by +0.120 ns (shift, fast
+corner). Bench reads 1.0049 bus cycles per store and 3 load hit cycles, mutants 26 of 30 and
+19 of 20 in control, power 110.22 mW, of which the clock network 39.00 mW (S31 90.34 mW), and IR drop
+0.53%. ``runs/signoff.csv`` holds the run's figures.
 
 The own checks pass except power: scan (4 chains of 1469 to 1470 flops shift unchanged),
 four-state reset, clocks (``clk_core`` 3.360 ns with 0.473 ns of skew, ``clk_bus`` 3.446 ns with

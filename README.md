@@ -25,7 +25,7 @@ views` from an empty folder with the RTL, flow scripts and constraints of 177631
 round legalizes once more within 1500 um where 300 by 150 um finds no site; at 1776310 every
 stage's stamp in that folder is up to date. The next commit changes one comment of the ECO round's
 legalization, so `make` at it would run the ECO round and every later stage again; that was not run. `signoff run --record` and the own checks ran in
-that folder at 1776310. S32 ends in no verdict yet: its first `signoff run` was stopped by the kernel's out-of-memory killer at 13:53 during the bench build, while scratch testbench builds ran beside it, after 19 classes had reported, all passing but `electrical` and `routing`, which are open only on the R11 and top-layer rows; the second run had not ended when this was written, and `bench`, `gatesim`, `coverage`, `mutants`, `faults`, `power`, `ir`, `lvs` and `drc` have not reported on S32. The first run's `slack` class passed (57 of 57), and the second run's timing reports read setup +0.164 ns (func, slow) and hold +0.120 ns (shift, fast), met in every mode and corner. The own clock check reads `clk_core` 3.360 ns with 0.473 ns
+that folder at 1776310. Its first `signoff run` was stopped by the kernel's out-of-memory killer during the bench build, while scratch testbench builds ran beside it, and a second run at 1776310 (`signoff run -j 12 --record`, 60 min) ended in SIGNOFF OPEN (28 passed; open: routing, electrical), open only on the R11 and top-layer rows of `signoff/pending`, with DRC, LVS, antennas, every SRAM pin, `equiv`, `rtl`, bench (17 of 17, 1.0049 bus cycles per store), gate-level runs (24 of 24), coverage, mutants (26 of 30, 19 of 20 in control), `faults` (10 of 10), power (110.22 mW) and IR (0.53%) passing. Setup is met by +0.164 ns and hold by +0.120 ns in every mode and corner. The own clock check reads `clk_core` 3.360 ns with 0.473 ns
 of skew and `clk_bus` 3.446 ns with 0.499 ns, under the limits of 3.5 and 0.6 ns. S32's own
 checks pass except power: scan, reset, clocks, capacitance (the 39 `mem_dq` pads alone),
 signal layers, TopMetal2 spacing and floorplan pass, while partial-load power is 60.2% of full
@@ -93,13 +93,13 @@ figures come from `make power-reports`, `make ir-map` and `make bist-netlist` on
 netlist and layout. S11 is release 1.0's release run (cb2f47b, `runs/release_s11.rst`), and
 S15 release 1.2's (07bc8f9, `runs/eco2_release.rst`). S19, S25 and S29 are builds of the mended RTL, signed off at
 c482128, 7c7946f and 973dd8a (`runs/fault_repairs.rst`), and S31 the same RTL with the 5 um
-core ring, signed off at 32ddc0a (`runs/ring_spacing.rst`). S32 is the build of 0988948's RTL at 1776310, whose sign-off run did not finish (`runs/store_rate_lines.rst`).
+core ring, signed off at 32ddc0a (`runs/ring_spacing.rst`). S32 is the build of 0988948's RTL at 1776310, signed off at 1776310 (`runs/store_rate_lines.rst`).
 
 | target | limit | S16, release 1.3 (655c341) | S11, release 1.0; S15, release 1.2 |
 |---|---|---|---|
 | core clock | 115 MHz (8.695 ns) at the slow corner | met in func and bist, worst +0.218 ns; S18 +0.257 ns; S19 missed, -0.678 ns (67 endpoints); S25 +0.316 ns; S29 +0.283 ns; S30 missed, -0.146 ns (1 endpoint); S31 +0.058 ns; S32 +0.164 ns | +0.107 ns; +0.101 ns |
 | hold | met in every mode and corner | missed in shift: -0.130 ns fast, -0.083 ns typical (25 and 8 endpoints); func and bist +0.086 ns fast; S18 met everywhere, worst +0.119 ns (fast); S19 met everywhere, worst +0.098 ns (shift, fast); S25 met everywhere, +0.114 ns; S29 met everywhere, +0.124 ns; S31 met everywhere, +0.109 ns; S32 met everywhere, +0.120 ns | +0.149 ns; +0.116 ns |
-| bus cycles per store (workload) | at most 1.01 | 1.0078; S25 1.0039; S29 and S31 1.0049; 0988948's RTL 1.0049 outside sign-off, not yet in S32's sign-off | 1.0078; 1.0078 |
+| bus cycles per store (workload) | at most 1.01 | 1.0078; S25 1.0039; S29 and S31 1.0049; S32 1.0049 | 1.0078; 1.0078 |
 | load hit cycles | at most 4 | 3 | 3; 3 |
 | bench runs on the RTL | all pass | 17 of 17; S19 17 of 17 with the five fault tests; S25 16 of 17 with store_stream_shifted listed; S29 and S31 17 of 17 | 16 of 16; 17 of 17 |
 | bench runs on netlists | all pass | 24 of 24 on the synthesized and final netlists; S25 24 of 24 at 4d7997a; S29 and S31 24 of 24 | 22 of 22; 24 of 24 |
@@ -116,8 +116,8 @@ core ring, signed off at 32ddc0a (`runs/ring_spacing.rst`). S32 is the build of 
 | clock pin slew | 150 ps at the typical corner | met; S19 missed on one pin, `u_core.u_bus.dq_in[28]` at 230.53 ps; S25 missed on two, `u_core.u_bus.dq_in[5]` at 162.61 ps; S29 and S31 met | met; met |
 | SRAM input slew | Liberty limits, 0.38 to 1.0 ns | missed on one pin: L2 data 3 `A_BIST_EN` 1.082 ns against 1.0 ns; S18 missed on L2 parity `A_WEN`, 0.6726 ns against 0.5952 ns; S19, S25, S29 and S31 met | met; met |
 | SRAM output load | Liberty limits, 64 fF | missed on two pins: L1D way 1 `A_DOUT[2]` 76.3 fF, L1I way 1 `A_DOUT[22]` 68.2 fF; S18, S19, S25, S29 and S31 met | met; met |
-| DRC | clean | nothing in any deck; S31 nothing, and 0 markers of TM2.bR in `make check-tm2-space`, where S29's ring has 2; S32 not run, 0 markers of TM2.bR | clean; clean |
-| LVS | clean | 27 of 27; S31 27 of 27; S32 not run | 27 of 27; 27 of 27 |
+| DRC | clean | nothing in any deck; S31 nothing, and 0 markers of TM2.bR in `make check-tm2-space`, where S29's ring has 2; S32 nothing, 0 markers of TM2.bR | clean; clean |
+| LVS | clean | 27 of 27; S31 27 of 27; S32 27 of 27 | 27 of 27; 27 of 27 |
 | antennas | clean | no violation; S18 one net at 217.51 against 200; S19, S25, S29 and S31 none | clean; clean |
 | static IR drop | 1.6% at full load | 0.45% (5.4 mV) at the sign-off workload's 102.3 mW | 0.42%; 0.42% |
 | IR map at 1.25 times full load | 2% | VDD 0.93% (11.1 mV), VSS 0.97% (11.7 mV) | VDD 0.87%, VSS 0.90%; the same |
