@@ -115,6 +115,7 @@ module l1i (
     reg snoop_hold_way;
     reg snoop_hold_poison;
     reg snoop_hold_fill;
+    reg snoop_hold_victim;
     reg snoop_line_valid;
     reg [21:4] snoop_line;
     reg snoop_line_hit;
@@ -174,9 +175,13 @@ module l1i (
     wire snoop_hit0 = tag_entry0[1] & tag_entry0[13:2] == snoop_tag;
     wire snoop_hit1 = tag_entry1[1] & tag_entry1[13:2] == snoop_tag;
     wire snoop_fill_hit = refill_active & snoop_hold_address[21:4] == retry_address[21:4];
-    // A hit on the refill's victim counts as a miss. The victim's tag stays valid until
-    // STATE_TAG, but the fill is already writing the new line into that row.
-    wire snoop_victim_row = refill_active & snoop_hold_address[9:4] == retry_address[9:4];
+    // A hit on the refill's victim counts as a miss once the refill has claimed the victim's
+    // row: the ordering unit has taken the request, or a snoop has written a word of the
+    // refill's line there. The victim's tag stays valid until STATE_TAG, but the fill is then
+    // writing the new line into that row. Before the claim the request can still be dropped,
+    // so a store to the victim is written like any other.
+    wire victim_claimed = refill_active & (state != STATE_REQUEST | fill_written != 4'd0);
+    wire snoop_victim_row = victim_claimed & snoop_hold_address[9:4] == retry_address[9:4];
     wire snoop_victim_hit1 = snoop_hit1 & ~(snoop_victim_row & fill_way);
     wire snoop_hit = (snoop_hit0 & ~(snoop_victim_row & ~fill_way)) | snoop_victim_hit1 | snoop_fill_hit;
     wire snoop_hit_way = snoop_fill_hit ? fill_way : snoop_victim_hit1;
@@ -241,6 +246,11 @@ module l1i (
     assign snoop_writing = snoop_state == SNOOP_WRITE & ~fill_word & ~write_yield;
     assign write_certain = snoop_state == SNOOP_WRITE & ~fill_word & (write_forced | ~(fetch_request & fetch_open));
     wire write_conflict = snoop_writing & fetch_reads_write_way;
+    // A victim word that compared before the claim and still waits when the request is taken
+    // is not written, so that no store's word lands in a row that the fill writes.
+    wire snoop_write_lost = snoop_hold_victim & victim_claimed & snoop_hold_way == fill_way
+        & snoop_hold_address[9:4] == retry_address[9:4];
+    wire snoop_word_write = snoop_writing & ~snoop_write_lost;
     assign fetch_ready = fetch_open & ~write_conflict & ~(snoop_tag_read & needs_tag);
     wire fetch_issue = fetch_request & fetch_ready;
 
@@ -381,8 +391,10 @@ module l1i (
     wire fill_failed = (fill_error_seen & l1i_fill_index != 2'd0) | l1i_fill_error;
     wire victim_way = ~retry_tag_valid[0] ? 1'b0 : (~retry_tag_valid[1] ? 1'b1 : replace_way);
     wire uncached_switch = state == STATE_FILL & l1i_fill_uncached;
+    // The drop waits only while a snoop may write a word of the refill's own line into the
+    // victim's row: one that compares as a hit on that line, or holds such a word.
     wire request_cancel = fetch_flush & ~fetch_retry & ~fill_uncached & fill_written == 4'd0
-        & (snoop_state == SNOOP_IDLE | snoop_state == SNOOP_WAIT);
+        & ~(snoop_state == SNOOP_COMPARE & snoop_fill_hit) & ~(snoop_state == SNOOP_WRITE & snoop_hold_fill);
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state <= STATE_IDLE;
@@ -544,6 +556,7 @@ module l1i (
             snoop_hold_way <= 1'b0;
             snoop_hold_poison <= 1'b0;
             snoop_hold_fill <= 1'b0;
+            snoop_hold_victim <= 1'b0;
             snoop_line_valid <= 1'b0;
             snoop_line <= 18'd0;
             snoop_line_hit <= 1'b0;
@@ -555,6 +568,7 @@ module l1i (
                 snoop_hold_way <= snoop_line_way;
                 snoop_hold_poison <= queue_poison0;
                 snoop_hold_fill <= 1'b0;
+                snoop_hold_victim <= 1'b0;
                 if (snoop_tag_read) begin
                     snoop_state <= SNOOP_WAIT;
                 end else if (snoop_quick_hit) begin
@@ -567,6 +581,8 @@ module l1i (
             end else if (snoop_state == SNOOP_COMPARE) begin
                 snoop_hold_way <= snoop_hit_way;
                 snoop_hold_fill <= snoop_fill_hit;
+                snoop_hold_victim <= refill_active & ~victim_claimed & ~snoop_fill_hit
+                    & snoop_hold_address[9:4] == retry_address[9:4];
                 snoop_state <= snoop_hit ? SNOOP_WRITE : SNOOP_IDLE;
             end
             if (tag_write | bist_enable) begin
@@ -648,8 +664,8 @@ module l1i (
         end
     endgenerate
     wire fill_writes_word = fill_word & ~fill_uncached & ~fill_written[l1i_fill_index];
-    wire way0_write = (fill_writes_word & ~fill_way) | (snoop_writing & ~snoop_hold_way);
-    wire way1_write = (fill_writes_word & fill_way) | (snoop_writing & snoop_hold_way);
+    wire way0_write = (fill_writes_word & ~fill_way) | (snoop_word_write & ~snoop_hold_way);
+    wire way1_write = (fill_writes_word & fill_way) | (snoop_word_write & snoop_hold_way);
     wire [7:0] fill_row = {retry_address[9:4], l1i_fill_index};
     wire [7:0] snoop_row = snoop_hold_address[9:2];
     wire [47:0] fill_write_data = {12'd0, fill_parity ^ {3'b000, fill_inject}, l1i_fill_data};
