@@ -191,28 +191,42 @@ proc near_groups {pins span} {
     lmap group $groups {lmap sink $group {lindex $sink 2}}
 }
 
-proc balance_clock_leaves {window prefix update} {
+# Pads each leaf net whose latest sink arrives early, by a chain of delay cells ahead of its
+# sinks. A leaf is early when it is more than the window below the target of the branch
+# balance, the given quantile of the clock's arrivals under the ceiling, or more than the skew
+# window below the latest sink. Run S32 padded every leaf to within the window of the latest
+# sink, which stood at the cap of 3.35 ns while the quantile was 2.989 ns: 3,510 cells, whose
+# clock power took the partial load from 51.8% to 60.2% of the full load.
+proc balance_clock_leaves {window quantile prefix update} {
     set padded 0
     for {set pass 0} {$pass < 4} {incr pass} {
         set inserted 0
         dict for {clock nets} [leaf_groups] {
             set latest 0.0
+            set values {}
             set leaves [dict create]
             set sinks [dict create]
             foreach {net pin} $nets {
                 set arrival [get_property $pin arrival_max_rise]
                 set latest [expr {max($latest, $arrival)}]
+                lappend values $arrival
                 if {![dict exists $leaves $net] || [dict get $leaves $net] < $arrival} {
                     dict set leaves $net $arrival
                 }
                 dict lappend sinks $net $pin
             }
-            # Sinks that the branch balancing left later than its ceiling set no target: in the
-            # first build of the store path's new decode, 45 such registers of clk_core, up to
-            # 3.64 ns, had 954 earlier leaves padded and raised the insertion by 0.25 ns.
+            set values [lsort -real $values]
+            set target [lindex $values [expr {int([llength $values] * $quantile)}]]
+            set target [expr {min($target, $::clock_balance_ceiling)}]
+            # Sinks that the branch balancing left later than its ceiling count only up to it:
+            # in the first build of the store path's new decode, 45 such registers of clk_core,
+            # up to 3.64 ns, had 954 earlier leaves padded and raised the insertion by 0.25 ns.
             set latest [expr {min($latest, $::clock_balance_ceiling + $::clock_balance_late)}]
+            set floor [expr {max($target - $window, $latest - $::clock_skew_window)}]
+            puts [format "clock balance leaves %s: target %.3f ns, latest %.3f ns, floor %.3f ns, %d of %d sinks after the target" \
+                $clock $target $latest $floor [expr {[llength $values] - [lsearch -real -bisect $values $target] - 1}] [llength $values]]
             dict for {net arrival} $leaves {
-                set deficit [expr {$latest - $window - $arrival}]
+                set deficit [expr {$floor - $arrival}]
                 if {$deficit <= 0.0} continue
                 set loads [dict get $sinks $net]
                 set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]

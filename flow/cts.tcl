@@ -246,7 +246,7 @@ estimate_parasitics -placement
 unset_timing_derate
 puts "clock balance: [balance_clock_tree $clock_balance_window $clock_balance_quantile clktree {estimate_parasitics -placement}] cells at gated branches"
 estimate_parasitics -placement
-puts "clock balance: [balance_clock_leaves $clock_balance_window clkpad {estimate_parasitics -placement}] cells at leaves"
+puts "clock balance: [balance_clock_leaves $clock_balance_window $clock_balance_quantile clkpad {estimate_parasitics -placement}] cells at leaves"
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

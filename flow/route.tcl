@@ -69,7 +69,7 @@ set clock_rehang_reach 0.0
 unset_timing_derate
 puts "groute clock balance: [balance_clock_tree $clock_balance_window $clock_balance_quantile groute_clktree {estimate_parasitics -global_routing}] cells at gated branches"
 estimate_parasitics -global_routing
-puts "groute clock balance: [balance_clock_leaves $clock_balance_window groute_clkpad {estimate_parasitics -global_routing}] cells at leaves"
+puts "groute clock balance: [balance_clock_leaves $clock_balance_window $clock_balance_quantile groute_clkpad {estimate_parasitics -global_routing}] cells at leaves"
 read_mode func
 estimate_parasitics -global_routing
 report_corners groute_balanced

@@ -199,6 +199,9 @@ set spi_clock_insertion 3.1
 set clock_balance_quantile 0.995
 set clock_balance_ceiling 3.3
 set clock_balance_late 0.05
+# The leaves are padded to within this much of the latest sink at most, the ECO round's window,
+# for a skew of 0.5 ns against the limit of 0.6 ns.
+set clock_skew_window 0.45
 set clock_rehang_reach 200.0
 set clock_rehang_gain 0.15
 # the widest spread, x plus y in um, of the registers that one leaf buffer drives
