@@ -27,10 +27,15 @@ module l1i_race_tb;
     wire event_l1i_parity, l1i_hard_error, inject_l1i_taken, sweep_busy;
     wire [2:0] bist_fail;
 
+    // core flushes beyond the retry's own
+    reg flush = 0;
+    reg flush_front = 0;
+    reg fetch_settled = 1;
+
     l1i dut (
         .clock(clock), .reset_n(reset_n),
         .fetch_request(fetch_request), .fetch_address(fetch_address), .fetch_ready(fetch_ready),
-        .fetch_flush(fetch_retry), .fetch_flush_front(1'b0), .fetch_settled(1'b1), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
+        .fetch_flush(fetch_retry | flush), .fetch_flush_front(flush_front), .fetch_settled(fetch_settled), .fetch_hit(fetch_hit), .fetch_instruction(fetch_instruction),
         .fetch_fault(fetch_fault), .fetch_retry(fetch_retry), .fetch_retry_address(fetch_retry_address),
         .fetch_retry_drop(fetch_retry_drop), .l1i_idle(l1i_idle),
         .l1i_request_valid(l1i_request_valid), .l1i_request_address(l1i_request_address),
@@ -147,9 +152,13 @@ module l1i_race_tb;
         if (plan_count > 0 && plan_on_request) run_plan;
     end
 
-    // refill responder, the words 0 to 3 in consecutive cycles as S_FORWARD sends them
+    // Refill responder, the words 0 to 3 in consecutive cycles as S_FORWARD sends them. A
+    // request that is withdrawn while the responder waits is not taken.
     reg [19:0] request_word;
     reg request_uncached;
+    reg refill_taken = 0;
+    integer fill_delay = FILL_DELAY;
+    integer request_waited;
     integer word_index;
     integer k;
     always begin
@@ -158,13 +167,20 @@ module l1i_race_tb;
             request_word = l1i_request_address;
             request_uncached = l1i_request_uncached;
             -> requested;
-            repeat (request_delay) @(negedge clock);
+            request_waited = 0;
+            while (request_waited < request_delay && l1i_request_valid) begin
+                @(negedge clock);
+                request_waited = request_waited + 1;
+            end
+        end
+        if (l1i_request_valid) begin
             l1i_request_ready = 1;
             @(negedge clock);
             l1i_request_ready = 0;
             refills = refills + 1;
+            refill_taken = !request_uncached;
             -> accepted;
-            repeat (FILL_DELAY - 1) @(negedge clock);
+            repeat (fill_delay - 1) @(negedge clock);
             if (request_uncached) begin
                 l1i_fill_valid = 1;
                 l1i_fill_index = request_word[1:0];
@@ -186,6 +202,29 @@ module l1i_race_tb;
             l1i_fill_last = 0;
             l1i_fill_error = 0;
         end
+    end
+
+    // victim row guard, from acceptance to the end of STATE_TAG
+    // Stores to the refill's own line are written there on its behalf, so only other lines count.
+    integer failures = 0;
+    always @(negedge clock) if (dut.state == 3'd0) refill_taken = 0;
+    always @(posedge clock) begin
+        if (refill_taken && !dut.fill_writes_word
+            && (dut.fill_way ? dut.u_way1.enable && dut.u_way1.write && dut.u_way1.address[7:2] == request_word[7:2]
+                             : dut.u_way0.enable && dut.u_way0.write && dut.u_way0.address[7:2] == request_word[7:2])
+            && dut.snoop_hold_address[21:4] != request_word[19:2]) begin
+            $display("  FAIL  store to 0x%05x written into way %0d of row 0x%02x after the request for 0x%05x was taken",
+                     dut.snoop_hold_address, dut.fill_way, request_word[7:2], request_word);
+            failures = failures + 1;
+        end
+    end
+
+    // row stores that compare as hits in the cycle the request is taken
+    integer acceptance_windows = 0;
+    always @(posedge clock) begin
+        if (dut.state == 3'd2 && l1i_request_ready && dut.snoop_state == 2'd2 && !dut.snoop_fill_hit
+            && dut.snoop_hold_address[9:4] == dut.retry_address[9:4] && (dut.snoop_hit0 || dut.snoop_hit1))
+            acceptance_windows = acceptance_windows + 1;
     end
 
     // one fetch, result in F3
@@ -242,7 +281,6 @@ module l1i_race_tb;
         end
     endtask
 
-    integer failures = 0;
     task automatic expect_word(input [8*48-1:0] label, input [19:0] address, input expect_fault);
         reg h, f;
         reg [31:0] d;
@@ -306,6 +344,115 @@ module l1i_race_tb;
             entry = {tag, valid, ^{tag, valid}};
             if (way) dut.u_tag.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row][45:32] = entry;
             else dut.u_tag.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row][13:0] = entry;
+        end
+    endtask
+
+    function automatic way_holds(input way, input [5:0] row, input [11:0] tag);
+        reg [47:0] entry;
+        begin
+            entry = dut.u_tag.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+            way_holds = way ? entry[33] && entry[45:34] == tag : entry[1] && entry[13:2] == tag;
+        end
+    endfunction
+
+    // A fault without an L1I parity error means that the line was refilled from memory and
+    // never held the poisoned word.
+    task automatic expect_poisoned_word(input [8*48-1:0] label, input [19:0] address);
+        integer errors_seen;
+        begin
+            errors_seen = parity_errors;
+            expect_word(label, address, 1);
+            if (parity_errors == errors_seen) begin
+                $display("  FAIL  %0s: 0x%05x faults with no L1I parity error, the store did not reach the cached line", label, address);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    // a fetch that misses, left at the first cycle of its refill request
+    task automatic miss_into_request(input [19:0] address);
+        reg h, f;
+        reg [31:0] d;
+        integer waited;
+        begin
+            fetch_once(address, h, f, d);
+            waited = 0;
+            @(negedge clock);
+            while (dut.state != 3'd2 && waited < 8) begin
+                @(negedge clock);
+                waited = waited + 1;
+            end
+            if (dut.state != 3'd2) begin
+                $display("  FAIL  0x%05x: no refill request after the fetch (hit %0d fault %0d)", address, h, f);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    // One flush cycle, placed against the store being presented. The point is the handshake (0),
+    // the snoop's WAIT, COMPARE or WRITE state (1 to 3) or the end of the snoop (4). Note that a
+    // poisoned store has its handshake only once its snoop is over.
+    function automatic [8*20-1:0] flush_point(input integer meet);
+        case (meet)
+            0: flush_point = "the handshake";
+            1: flush_point = "WAIT";
+            2: flush_point = "COMPARE";
+            3: flush_point = "WRITE";
+            default: flush_point = "the end of the snoop";
+        endcase
+    endfunction
+
+    task automatic flush_at(input [19:0] address, input integer meet, input front);
+        integer waited;
+        reg met;
+        begin
+            waited = 0;
+            met = 0;
+            #4;
+            while (!met && waited < 12) begin
+                case (meet)
+                    0: met = snoop_valid && snoop_ready;
+                    4: met = !snoop_valid && dut.snoop_state == 2'd0 && !dut.queue_valid[0];
+                    default: met = dut.snoop_state == meet && dut.snoop_hold_address == address;
+                endcase
+                if (!met) begin
+                    @(negedge clock);
+                    #4;
+                    waited = waited + 1;
+                end
+            end
+            if (!met) begin
+                $display("  FAIL  the store never reached the flush point %0d, flushed %0d cycles later", meet, waited);
+                failures = failures + 1;
+            end
+            flush = 1;
+            flush_front = front;
+            @(posedge clock);
+            #1 flush = 0;
+            flush_front = 0;
+        end
+    endtask
+
+    // miss, held request, store and flush
+    // The ordering unit holds a request for 40 cycles, longer than any store and flush placed here.
+    task automatic flush_during_request(input [19:0] line_address, input [19:0] address, input [31:0] data, input poison,
+                                        input integer start, input integer meet, input front, input unsettled, output dropped);
+        integer refills_seen;
+        begin
+            if (unsettled) fetch_settled = 0;
+            else request_delay = 40;
+            refills_seen = refills;
+            miss_into_request(line_address);
+            repeat (start) @(negedge clock);
+            fork
+                do_snoop(address, data, poison);
+                flush_at(address, meet, front);
+            join
+            @(negedge clock);
+            dropped = dut.state == 3'd0 && refills == refills_seen;
+            fetch_settled = 1;
+            wait_plan;
+            request_delay = 0;
         end
     endtask
 
@@ -498,9 +645,26 @@ module l1i_race_tb;
     integer variant;
     reg [11:0] victim_tag;
     reg [11:0] other_tag;
+    reg [19:0] store_address;
+    reg way;
+    reg poison;
+    reg unsettled;
+    reg dropped;
+    integer meet;
+    integer delay;
     localparam [5:0] ROW = 6'h05;
     localparam LAST_WORD = FILL_DELAY + 2;
     localparam [5:0] OTHER_ROW = 6'h06;
+
+    // lines 0x001 and 0x002 in ways 0 and 1 of ROW, the next refill of ROW aimed at the given way
+    task automatic lay_out_row(input victim_way);
+        begin
+            restart;
+            expect_word("way 0 installed", word_of(12'h001, ROW, 0), 0);
+            expect_word("way 1 installed", word_of(12'h002, ROW, 0), 0);
+            if (victim_way) expect_word("toggle the replacement way", word_of(12'h004, OTHER_ROW, 0), 0);
+        end
+    endtask
 
     initial begin
         // A snoop of the old buffer word completes in STATE_TAG of a failed refill. The old
@@ -817,6 +981,196 @@ module l1i_race_tb;
 
             for (k = 0; k < 16; k = k + 1) expect_stored_word("stored word", word_of(12'h001, ROW + k / 4, k % 4));
             for (k = 0; k < 4 * stream_count; k = k + 1) expect_stored_word("fetched line", {stream_line[k / 4][19:2], k[1:0]});
+        end
+
+        // victim stores in a request dropped by a flush
+        $display("victim_drop");
+        for (variant = 0; variant < 8; variant = variant + 1) begin
+            way = variant[0];
+            poison = variant[1];
+            unsettled = variant[2];
+            victim_tag = way ? 12'h002 : 12'h001;
+            other_tag = way ? 12'h001 : 12'h002;
+            for (cycle = 0; cycle < 6; cycle = cycle + 1) begin
+                for (meet = 0; meet < 5; meet = meet + 1) begin
+                    lay_out_row(way);
+                    store_address = word_of(victim_tag, ROW, 2);
+                    $display("  victim in way %0d, %0s store at cycle %0d of a request held by %0s, %0s flush at %0s",
+                             way, poison ? "poisoned" : "plain", cycle, unsettled ? "an unsettled fetch" : "the ordering unit",
+                             (cycle + meet) % 2 ? "redirect" : "trap", flush_point(meet));
+                    flush_during_request(word_of(12'h003, ROW, 0), store_address, 32'hBAD0_3000 + 32'h100 * variant + 32'h10 * cycle + meet,
+                                         poison, cycle, meet, (cycle + meet) % 2, unsettled, dropped);
+                    if (!dropped) begin
+                        $display("  FAIL  the request was not dropped");
+                        failures = failures + 1;
+                    end
+                    if (!way_holds(way, ROW, victim_tag)) begin
+                        $display("  FAIL  way %0d of row 0x%02x no longer holds the victim 0x%03x", way, ROW, victim_tag);
+                        failures = failures + 1;
+                    end
+                    expect_stored_word("victim, other word", word_of(victim_tag, ROW, 0));
+                    if (poison) expect_poisoned_word("victim, stored poisoned", store_address);
+                    else expect_stored_word("victim, stored", store_address);
+                    expect_stored_word("other way", word_of(other_tag, ROW, 0));
+                    for (k = 0; k < 4; k = k + 1) expect_word("new line, fetched again", word_of(12'h003, ROW, k), 0);
+                end
+            end
+        end
+
+        // flushes against a store to the refill's own line
+        // From the store's compare on, the request must stay. A poisoned store's handshake
+        // follows its write, so a flush there is refused too.
+        $display("own_line_flush");
+        for (variant = 0; variant < 8; variant = variant + 1) begin
+            way = variant[0];
+            poison = variant[1];
+            unsettled = variant[2];
+            victim_tag = way ? 12'h002 : 12'h001;
+            other_tag = way ? 12'h001 : 12'h002;
+            for (cycle = 0; cycle < 3; cycle = cycle + 1) begin
+                for (meet = 0; meet < 5; meet = meet + 1) begin
+                    lay_out_row(way);
+                    store_address = word_of(12'h003, ROW, cycle + 1);
+                    $display("  victim in way %0d, %0s store to word %0d at cycle %0d of a request held by %0s, %0s flush at %0s",
+                             way, poison ? "poisoned" : "plain", cycle + 1, cycle, unsettled ? "an unsettled fetch" : "the ordering unit",
+                             (cycle + meet) % 2 ? "redirect" : "trap", flush_point(meet));
+                    flush_during_request(word_of(12'h003, ROW, 0), store_address, 32'h600D_3000 + 32'h100 * variant + 32'h10 * cycle + meet,
+                                         poison, cycle, meet, (cycle + meet) % 2, unsettled, dropped);
+                    if (dropped != (meet == 1 || (meet == 0 && !poison))) begin
+                        $display("  FAIL  the request was %0s", dropped ? "dropped" : "not dropped");
+                        failures = failures + 1;
+                    end
+                    if (dropped) begin
+                        expect_stored_word("victim", word_of(victim_tag, ROW, 0));
+                        expect_stored_word("other way", word_of(other_tag, ROW, 0));
+                        if (poison) expect_word("new line, stored poisoned", store_address, 1);
+                        else for (k = 0; k < 4; k = k + 1) expect_word("new line, fetched again", word_of(12'h003, ROW, k), 0);
+                    end else begin
+                        if (dut.fill_way != way) begin
+                            $display("  FAIL  fill way %0d, not the victim's", dut.fill_way);
+                            failures = failures + 1;
+                        end
+                        if (poison) expect_word("new line, stored poisoned", store_address, 1);
+                        else for (k = 0; k < 4; k = k + 1) expect_stored_word("new line", word_of(12'h003, ROW, k));
+                        expect_stored_word("other way", word_of(other_tag, ROW, 0));
+                        expect_word("victim refetched", word_of(victim_tag, ROW, 0), 0);
+                    end
+                end
+            end
+        end
+
+        // row stores against the acceptance delay
+        // A victim store that compares in the acceptance cycle must not be written. When the fill
+        // starts in the next cycle, that write would come after the new line's words and stay.
+        // A store to the other way's line in the same cycle must still be written.
+        $display("row_store_at_acceptance");
+        for (variant = 0; variant < 16; variant = variant + 1) begin
+            way = variant[0];
+            poison = variant[1];
+            victim_tag = way ? 12'h002 : 12'h001;
+            other_tag = way ? 12'h001 : 12'h002;
+            windows_before = acceptance_windows;
+            for (delay = 0; delay < 7; delay = delay + 1) begin
+                for (cycle = 0; cycle < 4; cycle = cycle + 1) begin
+                    lay_out_row(way);
+                    store_address = word_of(variant[3] ? other_tag : victim_tag, ROW, cycle);
+                    request_delay = delay;
+                    fill_delay = variant[2] ? 1 : FILL_DELAY;
+                    plan_on_request = 1;
+                    plan_poison = poison;
+                    plan_count = 1;
+                    plan_cycle = cycle;
+                    plan_address[0] = store_address;
+                    plan_data[0] = 32'hBAD0_3800 + 32'h100 * variant + 32'h10 * delay + cycle;
+                    fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+                    wait_plan;
+                    $display("  victim in way %0d, %0s store to the %0s %0d cycles after the request, taken after %0d, fill after %0d: state %0d at handshake",
+                             way, poison ? "poisoned" : "plain", variant[3] ? "other way" : "victim", cycle, delay, fill_delay, handshake_state);
+                    request_delay = 0;
+                    fill_delay = FILL_DELAY;
+                    plan_on_request = 0;
+                    plan_poison = 0;
+                    if (dut.fill_way != way) begin
+                        $display("  FAIL  fill way %0d, not the victim's", dut.fill_way);
+                        failures = failures + 1;
+                    end
+                    for (k = 0; k < 4; k = k + 1) expect_stored_word("new line", word_of(12'h003, ROW, k));
+                    if (variant[3]) begin
+                        if (poison) expect_poisoned_word("other way, stored poisoned", store_address);
+                        else expect_stored_word("other way, stored", store_address);
+                        expect_word("victim refetched", word_of(victim_tag, ROW, cycle), 0);
+                    end else begin
+                        expect_stored_word("other way", word_of(other_tag, ROW, 0));
+                        expect_word("victim refetched", store_address, poison);
+                    end
+                end
+            end
+            $display("  acceptance windows hit: %0d", acceptance_windows - windows_before);
+            if (acceptance_windows == windows_before) begin
+                $display("  FAIL  no store compared in the cycle its request was taken");
+                failures = failures + 1;
+            end
+        end
+
+        // stores to the refill's own line after acceptance, with the usual and the fastest fill
+        $display("own_line_in_fill");
+        for (variant = 0; variant < 4; variant = variant + 1) begin
+            way = variant[0];
+            victim_tag = way ? 12'h002 : 12'h001;
+            other_tag = way ? 12'h001 : 12'h002;
+            fill_delay = variant[1] ? 1 : FILL_DELAY;
+            for (cycle = 0; cycle <= fill_delay + 6; cycle = cycle + 1) begin
+                lay_out_row(way);
+                store_address = word_of(12'h003, ROW, cycle % 4);
+                plan_count = 1;
+                plan_cycle = cycle;
+                plan_address[0] = store_address;
+                plan_data[0] = 32'h600D_3A00 + 32'h100 * variant + cycle;
+                $display("  victim in way %0d, store to word %0d started %0d cycles after acceptance, fill after %0d",
+                         way, cycle % 4, cycle, fill_delay);
+                fetch_word(word_of(12'h003, ROW, 0), h, f, d, tries);
+                wait_plan;
+                for (k = 0; k < 4; k = k + 1) expect_stored_word("new line", word_of(12'h003, ROW, k));
+                expect_stored_word("other way", word_of(other_tag, ROW, 0));
+                expect_word("victim refetched", word_of(victim_tag, ROW, 0), 0);
+            end
+        end
+        fill_delay = FILL_DELAY;
+
+        // victim stores after a store to the refill's own line
+        // The own word claims the victim's row before acceptance, so the victim store to the same
+        // word must miss, and a flush no longer drops the request.
+        $display("victim_after_own_store");
+        for (variant = 0; variant < 6; variant = variant + 1) begin
+            way = variant % 2;
+            meet = variant / 2 == 1 ? 2 : 4;
+            victim_tag = way ? 12'h002 : 12'h001;
+            other_tag = way ? 12'h001 : 12'h002;
+            for (cycle = 0; cycle < 4; cycle = cycle + 1) begin
+                lay_out_row(way);
+                store_address = word_of(victim_tag, ROW, cycle);
+                $display("  victim in way %0d, stores to word %0d at cycle %0d of the request, %0s", way, cycle, cycle,
+                         variant / 2 == 0 ? "no flush" : variant / 2 == 1 ? "flush at the victim's COMPARE" : "flush after the victim store");
+                request_delay = 40;
+                refills_before = refills;
+                miss_into_request(word_of(12'h003, ROW, 0));
+                repeat (cycle) @(negedge clock);
+                do_snoop(word_of(12'h003, ROW, cycle), 32'h600D_3C00 + 32'h10 * variant + cycle, 0);
+                @(negedge clock);
+                fork
+                    do_snoop(store_address, 32'hBAD0_3C00 + 32'h10 * variant + cycle, 0);
+                    if (variant / 2 != 0) flush_at(store_address, meet, cycle % 2);
+                join
+                wait_plan;
+                request_delay = 0;
+                if (refills != refills_before + 1) begin
+                    $display("  FAIL  %0d refills, the request was dropped", refills - refills_before);
+                    failures = failures + 1;
+                end
+                for (k = 0; k < 4; k = k + 1) expect_stored_word("new line", word_of(12'h003, ROW, k));
+                expect_stored_word("other way", word_of(other_tag, ROW, 0));
+                expect_word("victim refetched", store_address, 0);
+            end
         end
 
         $display("RESULT %0d failures", failures);
