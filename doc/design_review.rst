@@ -320,9 +320,9 @@ Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update
      - block bench e11_own_word (16 start cycles)
    * - G4
      - none
-     - A store to V during ``STATE_REQUEST``, ``STATE_FILL`` or ``STATE_TAG`` of the refill of L. The hit in the fill way is masked, and the snoop completes in ``SNOOP_COMPARE`` as a miss with no write. V is evicted in every case, because a cached refill always passes ``STATE_TAG``, which writes the fill way's tag at that row, and only a core reset ends a refill sooner. No fetch issues between the refill start and ``STATE_IDLE``, so the stale copy of V cannot be read. A refetch of V refills it from the L2, which took the store before acceptance.
+     - A store to V during ``STATE_REQUEST``, ``STATE_FILL`` or ``STATE_TAG`` of the refill of L. The hit in the fill way is masked, and the snoop completes in ``SNOOP_COMPARE`` as a miss with no write. V is evicted in every case, because a cached refill always passes ``STATE_TAG``, which writes the fill way's tag at that row, and only a core reset ends a refill sooner. No fetch issues between the refill start and ``STATE_IDLE``, so the stale copy of V cannot be read. A refetch of V refills it from the L2, which took the store before acceptance. From 6d8342d a flush can drop the request in ``STATE_REQUEST``, so the mask applies there only once the ordering unit has taken the request or a store to L has written into V's row (``victim_claimed``). A store to V before that is written into V, and one that compared before the claim and still waits to write when the request is taken is dropped (``snoop_write_lost``).
      - Holds. Release 1.1 wrote the store over word 2 of L with good parity when it started 2 to 8 cycles after the request was accepted.
-     - ``+test=rmw`` run l1i_race_victim (7 of 12 variants fail on release 1.1); block bench e12_victim (13 start cycles), victim_in_request, victim_twice
+     - ``+test=rmw`` run l1i_race_victim (7 of 12 variants fail on release 1.1); block bench e12_victim (13 start cycles), victim_in_request, victim_twice, victim_drop, row_store_at_acceptance, victim_after_own_store
    * - G5
      - none
      - Snoops that must stay hits during a refill: a line of the fill way at another row, the other way's line at the refill's row, and L itself. ``snoop_victim_row`` compares row bits 9 to 4 only and needs ``refill_active``, the other way is never masked, and ``snoop_fill_hit`` with ``fill_written`` is unchanged. A store to L after the refill hits again.
@@ -345,12 +345,12 @@ Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update
      - traced only
    * - G9
      - none
-     - A poisoned snoop in each window. ``snoop_poison`` is high only in ``S_SUB_WRITE``, which cannot meet ``STATE_FILL`` or ``STATE_TAG``, since the ordering unit serves the refill until ``S_FORWARD`` ends. In ``STATE_REQUEST`` a poisoned store to V is now dropped, where release 1.1 wrote V's row with inverted parity and the fill then overwrote it. Neither leaves an L1I copy, and the refetch of V meets the poisoned word in memory and faults.
+     - A poisoned snoop in each window. ``snoop_poison`` is high only in ``S_SUB_WRITE``, which cannot meet ``STATE_FILL`` or ``STATE_TAG``, since the ordering unit serves the refill until ``S_FORWARD`` ends. In ``STATE_REQUEST`` release 1.2 dropped a poisoned store to V, where release 1.1 wrote V's row with inverted parity and the fill then overwrote it. Neither leaves an L1I copy if the refill goes on, and the refetch of V meets the poisoned word in memory and faults. From 6d8342d the poisoned word is written into V with inverted parity until the request is taken, as in G4, so a request that a flush drops leaves V faulting as memory holds it.
      - Holds.
-     - block bench victim_in_request (plain and poisoned)
+     - block bench victim_in_request and victim_drop (plain and poisoned)
    * - G10
      - none
-     - A core reset or a bus reset in each window. A core reset clears the refill, the snoop sequence and the buffer, and the sweep clears every valid bit before the first fetch. Fill words reach the L1I only after the whole line has arrived, so a bus reset only lengthens ``STATE_REQUEST`` and ``STATE_FILL`` ahead of the first word, and victim stores in that time are dropped as in G4.
+     - A core reset or a bus reset in each window. A core reset clears the refill, the snoop sequence and the buffer, and the sweep clears every valid bit before the first fetch. Fill words reach the L1I only after the whole line has arrived, so a bus reset only lengthens ``STATE_REQUEST`` and ``STATE_FILL`` ahead of the first word, and victim stores in that time are treated as in G4.
      - Holds.
      - traced only; ``+test=core_reset`` and ``+test=bus_reset`` as in release 1.1
    * - G11

@@ -295,7 +295,16 @@ L1I races
      - Stores to a word of each way, each through the tag read, with a fetch of the word that needs the tags requested zero to two cycles after the handshake. The fetch must hit with the stored word. A fetch of the line that issues while its snoop is queued or still compares reads the old word and hits.
    * - other_way_burst
      - Sixteen word stores back to back over four lines held in way 0, once line after line and once row after row, while the line held in way 1 at the first of those rows is fetched word after word in the same cycles. A third burst fetches a way 0 line at a fifth row instead, whose reads share the data port with the writes. Every fetch that hits must give the word that memory holds, with at least one hit during the burst and no refill or parity error. Every stored word and every word of the fetched line must then hit as memory holds it, with no refill.
-
+   * - victim_drop
+     - A plain or poisoned store to the victim, in way 0 or way 1, started at each of six cycles of a request that the ordering unit or an unsettled fetch holds, and a redirect or trap flush at the store's handshake, in each of the snoop's wait, compare and write states, or after it. The request must be dropped, the victim's tag must stay valid and hold the stored word (a poisoned word must fault through the parity path), and the other way and the refetched new line must read as memory holds them.
+   * - own_line_flush
+     - The same flushes against a store to the refill's own line. The request must be dropped only before the store compares as a hit on the line. After that the refill goes on and the line must hold the stored word.
+   * - row_store_at_acceptance
+     - Acceptance delays of 0 to 6 cycles against store starts of 0 to 3, with the usual fill delay and with the fill starting in the cycle after acceptance, for a store to the victim or to the other way's line at the refill's row. Each group must hold at least one store that compares in the acceptance cycle. The new line must be intact, the victim must refetch the stored word and the store to the other way must land. A guard fails any write of another line into the fill way's victim row from acceptance to the end of ``STATE_TAG``.
+   * - own_line_in_fill
+     - A store to one word of the refill's own line, started at each cycle from acceptance to past the last fill word, with the victim in either way and with the usual or the earliest fill. Every word of the new line and the other way's line must read as memory holds them, and the victim must refetch.
+   * - victim_after_own_store
+     - A store to the refill's own line while the request waits, then a store to the victim, with no flush, a flush at the victim store's compare, or a flush after it. The first store claims the victim's row, so the request must not be dropped and the victim store must not be written there.
    * - streaming_burst
      - The bursts of other_way_burst while a fetch is requested in every cycle, as the core does while its queue has room, to the way 1 line at the first row, to a way 0 line at a fifth row, or to six lines of both ways in turn, whose first fetches read both ways. Every F3 result is checked against memory, and with the way 1 line a fetch must issue while the snoop sequence is in its write state. Every stored word and every fetched line must then hit as memory holds it, with no refill or parity error.
 
