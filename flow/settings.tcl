@@ -215,8 +215,10 @@ set place_density 0.62
 set density_limit 0.85
 set density_window 50.0
 # register file region in um, and the share of its sites that global placement may fill, in percent
+# At 70% the RTL of 6d8342d kept 761 of the file's 1,024 flops inside, with 259 of the rest
+# within 100 um of its edges. At 75% it kept 793.
 set regfile_region {412.8 575.0 830.0 1300.0}
-set regfile_max_density 70
+set regfile_max_density 75
 set repair_max_transition 0.75
 
 # setup and hold margins of the repairs, in ns
