@@ -214,7 +214,7 @@ proc balance_clock_tree {window quantile prefix update} {
             set climb [dict create]
             set unplaced 0
             dict for {iterm value} $arrival {
-                if {$value <= $target + $::clock_balance_late} continue
+                if {$value <= $target + $::clock_balance_late || $pass >= $::clock_rehang_passes} continue
                 set node [dict get $sink_net $iterm]
                 lassign [[$iterm getInst] getLocation] sx sy
                 set best ""
@@ -276,6 +276,9 @@ proc balance_clock_tree {window quantile prefix update} {
                 incr moved [dict size $shortcut]
             }
             puts "clock balance: $clock target [format %.3f $target] ns, $unplaced late sinks left"
+            # Early subtrees wait for the moves to settle, but only so long. In runs S32 and S33
+            # 8 to 10 sinks of clk_core moved in each of the four passes, no subtree got its
+            # chain, and the leaves took 3,510 and 3,618 cells in its place.
             if {$moved} continue
 
             # early subtrees, from the root down

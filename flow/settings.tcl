@@ -204,6 +204,8 @@ set clock_balance_late 0.05
 set clock_skew_window 0.45
 set clock_rehang_reach 200.0
 set clock_rehang_gain 0.15
+# passes of the branch balance that may move late sinks, out of its four
+set clock_rehang_passes 2
 # the widest spread, x plus y in um, of the registers that one leaf buffer drives
 set clock_leaf_span 250.0
 # window of the ECO round's balance on extracted wires, for a skew of 0.5 ns against the limit of 0.6 ns
