@@ -320,7 +320,7 @@ Release 1.2 closes E11 and E12 in ``l1i``. The word buffer takes no snoop update
      - block bench e11_own_word (16 start cycles)
    * - G4
      - none
-     - A store to V during ``STATE_REQUEST``, ``STATE_FILL`` or ``STATE_TAG`` of the refill of L. The hit in the fill way is masked, and the snoop completes in ``SNOOP_COMPARE`` as a miss with no write. V is evicted in every case, because a cached refill always passes ``STATE_TAG``, which writes the fill way's tag at that row, and only a core reset ends a refill sooner. No fetch issues between the refill start and ``STATE_IDLE``, so the stale copy of V cannot be read. A refetch of V refills it from the L2, which took the store before acceptance. Since 465bd26 a flush can drop the request in ``STATE_REQUEST`` while no snoop compares or writes, so from 6d8342d the mask applies there only once the ordering unit has taken the request or a store to L has written into V's row (``victim_claimed``). A store to V before that is written into V, and one that compared before the claim and still waits to write when the request is taken is dropped (``snoop_write_lost``).
+     - A store to V during ``STATE_REQUEST``, ``STATE_FILL`` or ``STATE_TAG`` of the refill of L. The hit in the fill way is masked, and the snoop completes in ``SNOOP_COMPARE`` as a miss with no write. V is evicted in every case, because a cached refill always passes ``STATE_TAG``, which writes the fill way's tag at that row, and only a core reset ends a refill sooner. No fetch issues between the refill start and ``STATE_IDLE``, so the stale copy of V cannot be read. A refetch of V refills it from the L2, which took the store before acceptance. From 6d8342d a flush can drop the request in ``STATE_REQUEST``, so the mask applies there only once the ordering unit has taken the request or a store to L has written into V's row (``victim_claimed``). A store to V before that is written into V, and one that compared before the claim and still waits to write when the request is taken is dropped (``snoop_write_lost``).
      - Holds. Release 1.1 wrote the store over word 2 of L with good parity when it started 2 to 8 cycles after the request was accepted.
      - ``+test=rmw`` run l1i_race_victim (7 of 12 variants fail on release 1.1); block bench e12_victim (13 start cycles), victim_in_request, victim_twice, victim_drop, row_store_at_acceptance, victim_after_own_store
    * - G5

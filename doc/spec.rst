@@ -183,7 +183,7 @@ A load issued at X returns its data at the end of M2, three cycles later, which 
 
 An access in M1 or M2 to the word of an older store in M2 or W takes that store's bytes in the align step. An access whose macro read meets a store's macro write stalls for one cycle. After any L1D refill or invalidation, every younger access in M1 or M2 repeats its tag and data reads, so that no access acts on a tag result from before the change.
 
-The L1I remembers the way of the four most recently hit lines. A fetch from one of them, or from the line of a tagged fetch still in F3, reads only that way's data macro and skips the tag macro, so a loop that runs from the cache reads the tags only when it enters a new line (33 tag reads for 3,065 fetches in a loop test). The whole list is cleared by any tag write, fill word, snoop write into the line being refilled and BIST, and by every valid-bit sweep, so no entry can outlive a change of its line. A store's word write into an installed line keeps the list, since it changes no way. A fetch miss asks the ordering unit for a refill, and the request is dropped if the pipeline is flushed before the unit takes it, so that a fetch on a wrong path past a taken branch does not hold the correct path behind a read queued after the stores in the buffer. The drop takes place only while the snoop sequence is idle or waits for its tag read, and before any store to the refill's own line has written its word into the victim's row. A flush that meets a snoop's compare or write cycle therefore leaves the request standing, and the refill goes on. A branch or trap flush in the cycle in which the miss is retried counts as such a flush (``fetch_flush_front``), because the retry flushes the fetch stages in that cycle too.
+The L1I remembers the way of the four most recently hit lines. A fetch from one of them, or from the line of a tagged fetch still in F3, reads only that way's data macro and skips the tag macro, so a loop that runs from the cache reads the tags only when it enters a new line (33 tag reads for 3,065 fetches in a loop test). The whole list is cleared by any tag write, fill word, snoop write into the line being refilled and BIST, and by every valid-bit sweep, so no entry can outlive a change of its line. A store's word write into an installed line keeps the list, since it changes no way. A fetch miss asks the ordering unit for a refill, and the request is dropped if the pipeline is flushed before the unit takes it, so that a fetch on a wrong path past a taken branch does not hold the correct path behind a read queued after the stores in the buffer. The refill goes on despite the flush only when a store to the refill's own line has written its word into the victim's row, or is comparing as a hit on that line or waiting to write such a word, because the victim's row then holds part of the new line. A branch or trap flush in the cycle in which the miss is retried counts as such a flush (``fetch_flush_front``), because the retry flushes the fetch stages in that cycle too.
 
 Memory system
 -------------

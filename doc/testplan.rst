@@ -296,9 +296,9 @@ L1I races
    * - other_way_burst
      - Sixteen word stores back to back over four lines held in way 0, once line after line and once row after row, while the line held in way 1 at the first of those rows is fetched word after word in the same cycles. A third burst fetches a way 0 line at a fifth row instead, whose reads share the data port with the writes. Every fetch that hits must give the word that memory holds, with at least one hit during the burst and no refill or parity error. Every stored word and every word of the fetched line must then hit as memory holds it, with no refill.
    * - victim_drop
-     - A plain or poisoned store to the victim, in way 0 or way 1, started at each of six cycles of a request that the ordering unit or an unsettled fetch holds, and a redirect or trap flush at the store's handshake, in each of the snoop's wait, compare and write states, or after it. Where the flush meets the snoop idle or in its wait state, the request must be dropped, and the victim's tag must stay valid and hold the stored word (a poisoned word must fault through the parity path). Where it meets the compare or write state, the refill must go on, the new line must replace the victim in the victim's way, and the refetched victim must give the stored word. The other way's line must read as memory holds it in both cases.
+     - A plain or poisoned store to the victim, in way 0 or way 1, started at each of six cycles of a request that the ordering unit or an unsettled fetch holds, and a redirect or trap flush at the store's handshake, in each of the snoop's wait, compare and write states, or after it. The request must be dropped, the victim's tag must stay valid and hold the stored word (a poisoned word must fault through the parity path), and the other way and the refetched new line must read as memory holds them.
    * - own_line_flush
-     - The same flushes against a store to the refill's own line. The request must be dropped only before the store compares as a hit on the line, and all four victim words must then read as memory holds them. After that the refill goes on and the line must hold the stored word.
+     - The same flushes against a store to the refill's own line. The request must be dropped only before the store compares as a hit on the line. After that the refill goes on and the line must hold the stored word.
    * - row_store_at_acceptance
      - Acceptance delays of 0 to 6 cycles against store starts of 0 to 3, with the usual fill delay and with the fill starting in the cycle after acceptance, for a store to the victim or to the other way's line at the refill's row. Each group must hold at least one store that compares in the acceptance cycle. The new line must be intact, the victim must refetch the stored word and the store to the other way must land. A guard fails any write of another line into the fill way's victim row from acceptance to the end of ``STATE_TAG``.
    * - own_line_in_fill

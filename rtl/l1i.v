@@ -391,8 +391,10 @@ module l1i (
     wire fill_failed = (fill_error_seen & l1i_fill_index != 2'd0) | l1i_fill_error;
     wire victim_way = ~retry_tag_valid[0] ? 1'b0 : (~retry_tag_valid[1] ? 1'b1 : replace_way);
     wire uncached_switch = state == STATE_FILL & l1i_fill_uncached;
+    // The drop waits only while a snoop may write a word of the refill's own line into the
+    // victim's row: one that compares as a hit on that line, or holds such a word.
     wire request_cancel = fetch_flush & ~fetch_retry & ~fill_uncached & fill_written == 4'd0
-        & (snoop_state == SNOOP_IDLE | snoop_state == SNOOP_WAIT);
+        & ~(snoop_state == SNOOP_COMPARE & snoop_fill_hit) & ~(snoop_state == SNOOP_WRITE & snoop_hold_fill);
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state <= STATE_IDLE;
