@@ -43,10 +43,11 @@ puts "$stage: [balance_clock_tree $eco_balance_window $clock_balance_quantile ec
 # clock nets over the fanout limit
 # Late leaves of one pass can climb onto the same branch net, which the balance counts leaf by
 # leaf. In run S26 three nets ended with 9, 12 and 13 loads against the limit of 8. The loads
-# farthest from the driver beyond seven go to a copy of the driver beside it, fed from the
-# driver's own input, so that they keep their level of the tree. A buffer below the net served
-# in run S27 but made those loads 0.12 ns later. Where the net above has no room, or the driver
-# is a clock gate, they go to a buffer in their middle.
+# farthest from the driver beyond seven go, eight at most to each, to copies of the driver
+# beside it, fed from the driver's own input, so that they keep their level of the tree. A
+# buffer below the net served in run S27 but made those loads 0.12 ns later. Where the net
+# above has no room, or the driver is a clock gate, they go to a buffer in their middle. In run
+# S33 one net had 24 loads, and its one copy took 17.
 set fanout_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -62,25 +63,29 @@ foreach net [$block getNets] {
     }
     set far [lrange [lsort -integer -decreasing -index 4 $far] 0 end-7]
     set input [clock_input $inst]
-    if {$input ne "" && [$input getNet] ne "NULL" && [llength [net_loads [$input getNet]]] < 8
-        && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        set copy [odb::dbInst_create $block [$inst getMaster] eco_clkfan_$fanout_splits]
-        $copy setLocation $dx $dy
-        $copy setOrient [$inst getOrient]
-        $copy setPlacementStatus PLACED
-        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-        set branch [odb::dbNet_create $block eco_clkfan_net_$fanout_splits]
-        $branch setSigType CLOCK
-        [$copy findITerm [[$driver getMTerm] getName]] connect $branch
-        foreach load $far {
-            set iterm [lindex $load 5]
-            $iterm disconnect
-            $iterm connect $branch
+    for {set first 0} {$first < [llength $far]} {incr first 8} {
+        set group [lrange $far $first [expr {$first + 7}]]
+        set name eco_clkfan_$fanout_splits
+        if {$input ne "" && [$input getNet] ne "NULL" && [llength [net_loads [$input getNet]]] < 8
+            && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            $copy setLocation $dx $dy
+            $copy setOrient [$inst getOrient]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+            set branch [odb::dbNet_create $block eco_clkfan_net_$fanout_splits]
+            $branch setSigType CLOCK
+            [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+            foreach load $group {
+                set iterm [lindex $load 5]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+        } else {
+            drive_load_group $net $group $name eco_clkfan_net_$fanout_splits
         }
-    } else {
-        drive_load_group $net $far eco_clkfan_$fanout_splits eco_clkfan_net_$fanout_splits
+        incr fanout_splits
     }
-    incr fanout_splits
 }
 puts "$stage: $fanout_splits clock nets split for fanout"
 read_mode func

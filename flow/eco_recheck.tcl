@@ -7,8 +7,12 @@ source flow/common.tcl
 # and one more routing pass. The recheck runs in a session of its own: in the round's session
 # every repair stopped on EST-0104 (inconsistent parasitics state), and run S22 signed off with
 # three L2 data A_BIST_ADDR pins at up to 0.6099 ns against 0.5952 ns.
-set stage 6_4_recheck
-read_db $results/6_3_eco.odb
+# The second recheck (6_5_recheck) repeats every repair on the first one's routed wires: in run
+# S33 the first recheck's setup repair read 0.000 ns, and its own routing left 7 endpoints at up
+# to -0.213 ns.
+set stage [expr {[info exists ::env(RECHECK_STAGE)] ? $::env(RECHECK_STAGE) : "6_4_recheck"}]
+set recheck_input [expr {[info exists ::env(RECHECK_INPUT)] ? $::env(RECHECK_INPUT) : "6_3_eco"}]
+read_db $results/$recheck_input.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -1,4 +1,4 @@
-FINAL_INPUT ?= $(FLOW_RESULTS)/6_4_recheck.odb
+FINAL_INPUT ?= $(FLOW_RESULTS)/6_5_recheck.odb
 FINAL_CORNERS := slow typ fast
 FINAL_LEFS = $(shell echo 'source flow/settings.tcl; puts $$lef_files' | tclsh)
 FINAL_OUTPUTS := $(addprefix $(FLOW_RESULTS)/6_final,.odb .def .v _pg.v .sdc)

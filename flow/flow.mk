@@ -65,6 +65,9 @@ $(STAMPS)/6_3_eco: $(call stage_scripts,flow/eco.tcl) $(FLOW_SCRIPTS) $(FLOW_CON
 $(STAMPS)/6_4_recheck: $(call stage_scripts,flow/eco_recheck.tcl) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(stamp)
 
+$(STAMPS)/6_5_recheck: $(call stage_scripts,flow/eco_recheck.tcl) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(stamp)
+
 # Runs one stage and then the constraint checks in every mode. An endpoint may be untimed
 # in some modes, never in all. A stage that fails loses its checkpoint.
 define flow_stage
@@ -204,7 +207,7 @@ $(FLOW_RESULTS)/6_1_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/6_1_groute
 .PHONY: droute eco recheck
 droute: $(FLOW_RESULTS)/6_2_droute.odb
 eco: $(FLOW_RESULTS)/6_3_eco.odb
-recheck: $(FLOW_RESULTS)/6_4_recheck.odb
+recheck: $(FLOW_RESULTS)/6_5_recheck.odb
 
 $(FLOW_RESULTS)/6_2_droute.odb: $(FLOW_RESULTS)/6_1_groute.odb $(STAMPS)/6_2_droute
 	$(call flow_stage,$(OPENROAD) flow/droute.tcl,6_2_droute)
@@ -219,5 +222,10 @@ $(FLOW_RESULTS)/6_3_eco.odb: $(FLOW_RESULTS)/6_2_droute.odb $(STAMPS)/6_3_eco
 $(FLOW_RESULTS)/6_4_recheck.odb: $(FLOW_RESULTS)/6_3_eco.odb $(STAMPS)/6_4_recheck
 	$(call flow_stage,$(OPENROAD) flow/eco_recheck.tcl,6_4_recheck)
 	@grep -E "^6_4_recheck|violating endpoints|Design area" $(FLOW_SCRATCH)/6_4_recheck.log
+
+# the same once more on the first recheck's routed wires
+$(FLOW_RESULTS)/6_5_recheck.odb: $(FLOW_RESULTS)/6_4_recheck.odb $(STAMPS)/6_5_recheck
+	$(call flow_stage,RECHECK_STAGE=6_5_recheck RECHECK_INPUT=6_4_recheck $(OPENROAD) flow/eco_recheck.tcl,6_5_recheck)
+	@grep -E "^6_5_recheck|violating endpoints|Design area" $(FLOW_SCRATCH)/6_5_recheck.log
 
 include flow/final.mk
