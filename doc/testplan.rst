@@ -60,7 +60,7 @@ Runs and tests
      - What it checks
    * - workload
      - ``+test=workload``
-     - A pointer chase timed with ``rdcycle`` (16 loads against 8) gives ``FIGURE load_hit_cycles``, at most 4. Then five passes of 256 word stores over a 1 KB region held in the caches, with loads hitting the L1D, give ``FIGURE bus_cycles_per_store`` over 1024 stores after the first 128, at most 1.01, between ``workload_start_ns`` and ``workload_end_ns``.
+     - A pointer chase timed with ``rdcycle`` (16 loads against 8) gives ``FIGURE load_hit_cycles``, at most 4. Then six passes of 256 word stores over a 1 KB region held in the caches, with loads hitting the L1D, give ``FIGURE bus_cycles_per_store`` over 1024 stores from the 384th, at most 1.01, between ``workload_start_ns`` and ``workload_end_ns``. The window starts 128 stores into the second pass, because the end of the first pass runs the code after the inner loop for the first time, and that fetch misses in every cache; from the second pass on, fetches and loads hit the L1s, the steady state that the limit covers. ``+workload_start=N`` reads the window from the Nth store instead.
    * - store_stream
      - ``+test=isa``, run store_stream
      - One load a line brings an 8 KB array into the L2, and a load brings the first line of a 32-byte table into the L1D. Then 64 turns of 32 consecutive word stores (128 bytes a turn) run from a loop that starts at a 16-byte boundary, with a load of the table before every fourth store. Bus cycles per store from the 200th to the 1,948th write to the array must be at most 1.01 (Specification, section Names). The sum of the last three table loads is recorded, and the writes and memory image are checked against the reference.
@@ -76,6 +76,9 @@ Runs and tests
    * - store_stream_fetched_loads
      - ``+test=isa``, run store_stream_fetched_loads
      - As store_stream_fetched with a load of the 32-byte table, held in the L1D, before every fourth store. The sum of the last three table loads is recorded as well. Same window and limit.
+   * - store_stream_cold_exit
+     - ``+test=isa``, run store_stream_cold_exit
+     - The stream of store_stream over the 8 KB array at 0x38000, from a loop of 43 instructions at 0x1074 that follows the eight table loads directly, with main at 0x1200. The loop branch lies at 0x111C, and the line at 0x1120 holds code that runs only after the loop. At the end of each turn the fetch past the branch misses in that line while a store of the turn is being snooped, and the branch's flush must drop the refill request whether the snoop is waiting, comparing or writing. Same window and limit, and the first fill of the line after the loop must come after the stream's last write, since any fill before it is a wrong-path refill that went out. On the RTL of 40a7370 the rate reads 1.0000 but the line is filled at bus cycle 9640 of the run, while the stream's last store is written at 11651. ``+stream_turn=ADDRESS`` moves the loop and ``+stream_delay=N`` runs a delay loop of N turns before the table loads.
    * - store_stream_fetched_lines
      - ``make stream-depth``, 16 store buffer entries
      - The region of store_stream_fetched is stored from a loop of 14 lines at 0x1074, held in L1I way 1 of the sets whose way 0 holds lines of the region, with a load of the table at 0x30000 before every fourth store and the loaded words summed. Four known lines cannot hold the loop's ways, so the first fetches of each of its lines read both ways. Same window and limit (1.1161 on the RTL of 2b99c45). Its pauses between stores at the end of each turn last longer than the 54 ns that eight entries allow, so it runs only at 16 entries, in a build of the bench with that depth written into a copy of ``pyrite_core.v``. The same target runs the isa run at that depth.
@@ -253,6 +256,9 @@ Runs and tests
    * - l1i_store_update
      - ``+test=rmw``, run l1i_store_update
      - A function of one instruction (``addi a0, a0, 1`` and ``ret``) at 0x203C0 and a ``ret`` in the next code line are called, so that the L1I and the L2 hold both lines. Loads of the twelve lines 0x213C0 to 0x2C3C0 of its L2 set push the line out of the L2, and a call then runs the function from the L1I. A word store writes ``addi a0, a0, 2`` over it, and a call after a delay loop of 100 turns must run the stored instruction. ``a0`` is recorded after each call and must read 1, 2 and 4. Each of the twelve lines must be filled once, the first call must read the function's line, and from then on no read of 0x203C0 to 0x203DF may appear on the bus, neither for the call before the store nor for the one after it, because the store must update the L1I copy. The RTL of 9e85a89 clears the line and fills it again from memory for the last call.
+   * - l1i_dropped_refill
+     - ``+test=rmw``, run l1i_dropped_refill; ``make stream-depth``, 16 store buffer entries
+     - Two functions X at 0xC0100 (``addi a0, a0, 1``, 2, 3 and ``ret``) and Y at 0xC0500 (10, 20, 30) share L1I set 16 and are each called twice, so that X lies in way 0 and Y in way 1. A loop runs three turns: four word stores to lines that no cache holds, word stores of ``addi a0, a0, 100 + t`` into word t of X (at 0x808DC) and ``addi a0, a0, 200 + t`` into word t of Y, then a load of a flag word whose line no cache holds, and the loop branch at 0x808FC. The fetch past the branch misses on 0x80900, also in set 16, whose refill would replace one of them, and the four leading stores delay the snoops of X's and Y's stores until that refill request stands. The branch's flush drops the request. After the loop a ``FENCE.I``, then X and Y are called with ``a0`` = 0: they must return 0x12F and 0x25B, the sums of the stored immediates, and each flag line must be filled once. Variants 1 to 3 lie 4 KB apart each in the same set and store Y's word one or two instructions later, or after the load. On the RTL of 40a7370 variant 0's Y returns 0xFA, the old words 1 and 2 running after the ``FENCE.I``, and X returns 0x69 in variants 1 and 2 and 0xCC in variant 3. ``+dropped_stores=K`` sets the number of leading stores (with 1 to 3 the RTL of 40a7370 loses X's stores in variant 0, and with none it passes), and ``+dropped_delay=N`` runs a delay loop of N turns before each loop.
    * - l1i_race_victim
      - ``+test=rmw``, run l1i_race_victim (release 1.2)
      - Lines of one L1I set are fetched in turn, so that the refill of line N, which the L2 holds, replaces line V. The code then falls through into N with a word store to V, at the offset of N's third word, among the instructions fetched ahead of the miss. Twelve variants of the instructions ahead of the store move its snoop from seven cycles before N's first fill word to that word. N's word must run as N's own instruction, and memory must hold the stored word. Release 1.1 runs the stored word wherever the snoop starts three cycles or less before the first fill word (seven of the twelve variants). Release 1.0 runs it in eight (run S14).

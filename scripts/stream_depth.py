@@ -17,7 +17,7 @@ RUN_SECONDS = 300
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--entries", type=int, default=16)
-    parser.add_argument("--tests", default="store_stream_fetched_lines isa")
+    parser.add_argument("--tests", default="store_stream_fetched_lines isa l1i_dropped_refill")
     parser.add_argument("--work", default="")
     return parser.parse_args()
 
@@ -47,7 +47,7 @@ def bench_binary(entries, work):
     return binary, design["clocks"][0]["period_ns"]
 
 
-def judge(log, status):
+def judge(log, status, rated):
     text = log.read_text(errors="replace")
     # Verilator's own lines come after $finish
     lines = [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("- ")]
@@ -58,7 +58,7 @@ def judge(log, status):
         first = next((line for line in lines if "BENCH FAIL" in line or line.startswith("%")), "")
         first = first or (f"exit status {status}" if status else f"last line {lines[-1]!r}")
         return False, rates, f"{first}, see {log}"
-    if not rates:
+    if rated and not rates:
         return False, rates, f"no bus cycles per store figure, see {log}"
     return True, rates, ""
 
@@ -79,7 +79,8 @@ def check():
         log = work / f"{test}.log"
         start = time.monotonic()
         status = own_check.run([str(binary), f"+test={test}", f"+period_ns={period}"], log, timeout=RUN_SECONDS)
-        passed, rates, reason = judge(log, status)
+        # the isa run and the store streams give a rate; other tests pass on their own checks
+        passed, rates, reason = judge(log, status, test == "isa" or test.startswith("store_stream"))
         for name, value in rates:
             print(f"{test}: {name} {value} bus cycles per store", flush=True)
         print(f"{test}: {'BENCH PASS' if passed else reason} after {time.monotonic() - start:.0f} s", flush=True)

@@ -47,7 +47,11 @@ package programs;
   localparam bit [31:0] L2_FETCH_SECTION = 32'h003F_FFBC;
   localparam bit [31:0] L2_FETCH_REHEARSAL_SECTION = 32'h003F_FF2C;
 
-  localparam int WORKLOAD_PASSES = 5;
+  // The first pass runs the code after the inner loop for the first time, so the steady state
+  // that the workload measures starts in the second pass: its window of 1024 stores begins
+  // 128 stores into that pass (WORKLOAD_WARM_STORES) and needs six passes of 256 stores.
+  localparam int WORKLOAD_PASSES = 6;
+  localparam int WORKLOAD_WARM_STORES = 384;
   localparam int WORKLOAD_STREAM_BYTES = 1024;
   localparam int PARTIAL_ITERATIONS = 100;
   localparam int BIST_ITERATIONS = 40;
@@ -2290,6 +2294,53 @@ package programs;
     place_stream_code(p);
   endfunction
 
+  // store_stream_cold_exit: the stream of store_stream over the 8 KB array, from the loop
+  // of 43 instructions at 0x1074 that follows the table loads directly, with main at 0x1200
+  // as in store_stream_fetched_lines. The loop branch lies at 0x111C, and the line at 0x1120
+  // holds code that runs only after the loop. At the end of every turn the fetch past the
+  // branch misses in that line while a store of the turn is snooped; the branch's flush must
+  // drop the refill request, or the fetch of the loop start waits behind the buffered
+  // stores. +stream_turn=ADDRESS moves the loop.
+  localparam int STREAM_COLD_DELAY = 0;
+  bit [31:0] cold_exit_after;
+
+  function automatic void build_store_stream_cold_exit(program_builder p);
+    bit [31:0] turn_address;
+    int delay;
+    if (!$value$plusargs("stream_turn=%h", turn_address)) turn_address = STREAM_LINES_TURN;
+    if (!$value$plusargs("stream_delay=%d", delay)) delay = STREAM_COLD_DELAY;
+    prologue(p, STREAM_LINES_MAIN);
+    fill_words(p, STREAM_NEAR_TABLE, 8, 2200);
+    for (int r = 0; r < 4; r++) p.li(A0 + r, pattern(2210 + r));
+    p.li(S3, STREAM_ARRAY);
+    p.emit(addi(S4, ZERO, STREAM_TURNS));
+    walk_region(p, S0, S1, STREAM_ARRAY, STREAM_ARRAY_BYTES, 32, lw(T0, S0, 0), "stream_preload");
+    if (delay > 0) begin
+      p.li(S5, delay);
+      p.label("stream_delay");
+      p.emit(addi(S5, S5, -1));
+      p.branch(bne(S5, ZERO, 0), "stream_delay");
+    end
+    p.jump(ZERO, "stream_table_start");
+
+    p.org((turn_address - 36) & ~32'hF);
+    p.label("stream_table_start");
+    walk_region(p, S0, S1, STREAM_NEAR_TABLE, 32, 4, lw(T0, S0, 0), "stream_table_load");
+    p.li(S2, STREAM_NEAR_TABLE);
+    while (p.location < turn_address) p.emit(nop());
+    if (p.location != turn_address)
+      $fatal(1, "store_stream_cold_exit loop starts at 0x%08x, not 0x%08x", p.location, turn_address);
+
+    p.label("stream_turn");
+    stream_stores(p, S3, 1);
+    p.emit(addi(S3, S3, 4 * STREAM_TURN_STORES));
+    p.emit(addi(S4, S4, -1));
+    p.branch(bne(S4, ZERO, 0), "stream_turn");
+    cold_exit_after = p.location;
+    record_stream_loads(p);
+    epilogue(p);
+  endfunction
+
   // A word store over a function that the L1I holds and no other cache does. The store
   // must update the L1I copy, so the call after it runs the stored instruction from the L1I
   // with no read of the function's L2 line. The line after the function is called as well,
@@ -2341,6 +2392,141 @@ package programs;
     p.ret();
   endfunction
 
+  // l1i_dropped_refill: X and Y share L1I set 16, X in way 0 and Y in way 1. Each turn of
+  // the loop stores an instruction into word t of X and of Y, then waits on a load that
+  // misses every cache, while the fetch past the loop branch misses on the line after the
+  // loop, also in set 16, whose refill would evict Y. The branch's flush drops that refill
+  // request before the ordering unit takes it, so Y's copy must take the stores. After the
+  // loop and a FENCE.I each function is called with a0 = 0 and a0 is recorded.
+  // Each turn starts with DROPPED_STORES word stores of zero to as many lines at
+  // DROPPED_SCRATCH that no cache holds, which delay the snoops of X's and Y's stores until
+  // the refill request for the line after the loop stands; the loop body of the turn proper
+  // then starts at 0x808DC and its branch lies at 0x808FC. Variant 0 has X at 0xC0100 and Y at
+  // 0xC0500. Variant v lies v * DROPPED_STRIDE higher, in the same L1I set, and stores Y's word
+  // later in the turn: after one or two more instructions (1, 2), or after the load (3).
+  // +dropped_stores=K sets the number of leading stores, and +dropped_delay=N runs a delay
+  // loop of N turns before each loop.
+  localparam bit [31:0] DROPPED_X = 32'h000C_0100;
+  localparam bit [31:0] DROPPED_Y = 32'h000C_0500;
+  localparam bit [31:0] DROPPED_MAIN = 32'h0008_0800;
+  localparam bit [31:0] DROPPED_TURN = 32'h0008_08DC;
+  localparam bit [31:0] DROPPED_FLAGS = 32'h000F_0000;
+  localparam bit [31:0] DROPPED_STRIDE = 32'h0000_1000;
+  localparam int DROPPED_VARIANTS = 4;
+  localparam int DROPPED_DELAY = 0;
+  localparam int DROPPED_STORES = 4;
+  localparam bit [31:0] DROPPED_SCRATCH = 32'h000E_0000;
+  localparam int DROPPED_TURNS = 3;
+  localparam int DROPPED_X_STORED = 100;
+  localparam int DROPPED_Y_STORED = 200;
+
+  function automatic void build_l1i_dropped_refill(program_builder p);
+    int delay;
+    int extra;
+    bit [31:0] start;
+    if (!$value$plusargs("dropped_delay=%d", delay)) delay = DROPPED_DELAY;
+    if (!$value$plusargs("dropped_stores=%d", extra)) extra = DROPPED_STORES;
+    start = DROPPED_TURN - 4 * extra;
+    for (int v = 0; v < DROPPED_VARIANTS; v++)
+      for (int t = 0; t < DROPPED_TURNS; t++) p.data(DROPPED_FLAGS + DROPPED_STRIDE * v + 64 * t, DROPPED_TURNS - 1 - t);
+    prologue(p, DROPPED_MAIN);
+    p.emit(addi(S5, ZERO, 0));
+    p.label("dropped_variant");
+    p.li(S2, DROPPED_X);
+    p.emit(add(S2, S2, S5));
+    p.li(S4, DROPPED_Y);
+    p.emit(add(S4, S4, S5));
+    p.emit(jalr(RA, S2, 0));
+    p.emit(jalr(RA, S2, 0));
+    p.emit(jalr(RA, S4, 0));
+    p.emit(jalr(RA, S4, 0));
+    if (delay > 0) begin
+      p.li(S6, delay);
+      p.label("dropped_delay");
+      p.emit(addi(S6, S6, -1));
+      p.branch(bne(S6, ZERO, 0), "dropped_delay");
+    end
+    p.li(S6, start - 32);
+    p.emit(add(S6, S6, S5));
+    p.li(S7, DROPPED_SCRATCH);
+    p.emit(add(S7, S7, S5));
+    p.emit(jalr(ZERO, S6, 0));
+
+    // after the loop: FENCE.I, then each function called with a0 = 0 and a0 recorded
+    p.label("dropped_check");
+    p.emit(fence_i());
+    for (int f = 0; f < 2; f++) begin
+      p.emit(addi(A0, ZERO, 0));
+      p.li(S2, f == 0 ? DROPPED_X : DROPPED_Y);
+      p.emit(add(S2, S2, S5));
+      p.emit(jalr(RA, S2, 0));
+      p.emit(sw(A0, TP, 0));
+      p.emit(addi(TP, TP, 4));
+    end
+    p.li(T1, DROPPED_STRIDE);
+    p.emit(add(S5, S5, T1));
+    p.li(T1, DROPPED_STRIDE * DROPPED_VARIANTS);
+    p.branch(bne(S5, T1, 0), "dropped_variant");
+    epilogue(p);
+    if (p.location > start - 32)
+      $fatal(1, "l1i_dropped_refill: main ends at 0x%08x, past the first loop's setup", p.location);
+
+    for (int v = 0; v < DROPPED_VARIANTS; v++) begin
+      bit [31:0] turn;
+      string label;
+      turn = start + DROPPED_STRIDE * v;
+      label = $sformatf("dropped_turn_%0d", v);
+      // the stored words, their immediate step and the flag pointer
+      p.org(turn - 32);
+      p.li(A2, addi(A0, A0, DROPPED_X_STORED));
+      p.li(A3, addi(A0, A0, DROPPED_Y_STORED));
+      p.li(T3, 32'h0010_0000);
+      p.li(S10, DROPPED_FLAGS + DROPPED_STRIDE * v);
+      while (p.location < turn) p.emit(nop());
+      if (p.location != turn)
+        $fatal(1, "l1i_dropped_refill: loop %0d starts at 0x%08x, not 0x%08x", v, p.location, turn);
+
+      p.label(label);
+      for (int k = 0; k < extra; k++) p.emit(sw(ZERO, S7, 16 * k));
+      p.emit(sw(A2, S2, 0));
+      if (v == 0) p.emit(sw(A3, S4, 0));
+      p.emit(add(A2, A2, T3));
+      if (v == 1) p.emit(sw(A3, S4, 0));
+      if (v < 2) p.emit(add(A3, A3, T3));
+      p.emit(addi(S2, S2, 4));
+      if (v == 2) begin
+        p.emit(sw(A3, S4, 0));
+        p.emit(add(A3, A3, T3));
+      end
+      if (v < 3) p.emit(addi(S4, S4, 4));
+      p.emit(lw(T5, S10, 0));
+      if (v == 3) begin
+        p.emit(sw(A3, S4, 0));
+        p.emit(add(A3, A3, T3));
+        p.emit(addi(S4, S4, 4));
+      end
+      p.emit(addi(S10, S10, 64));
+      p.branch(bne(T5, ZERO, 0), label);
+      if (p.location != DROPPED_TURN + DROPPED_STRIDE * v + 36)
+        $fatal(1, "l1i_dropped_refill: the line after loop %0d starts at 0x%08x, not 0x%08x", v, p.location,
+               DROPPED_TURN + DROPPED_STRIDE * v + 36);
+      p.jump(ZERO, "dropped_check");
+    end
+
+    for (int v = 0; v < DROPPED_VARIANTS; v++) begin
+      p.org(DROPPED_X + DROPPED_STRIDE * v);
+      p.emit(addi(A0, A0, 1));
+      p.emit(addi(A0, A0, 2));
+      p.emit(addi(A0, A0, 3));
+      p.ret();
+      p.org(DROPPED_Y + DROPPED_STRIDE * v);
+      p.emit(addi(A0, A0, 10));
+      p.emit(addi(A0, A0, 20));
+      p.emit(addi(A0, A0, 30));
+      p.ret();
+    end
+  endfunction
+
   function automatic void build(string name, program_builder p);
     case (name)
       "workload": build_workload(p);
@@ -2375,6 +2561,8 @@ package programs;
       "store_stream_fetched": build_store_stream_fetched(p, 0);
       "store_stream_fetched_loads": build_store_stream_fetched(p, 1);
       "store_stream_fetched_lines": build_store_stream_fetched_lines(p);
+      "store_stream_cold_exit": build_store_stream_cold_exit(p);
+      "l1i_dropped_refill": build_l1i_dropped_refill(p);
       default: $fatal(1, "unknown test %s", name);
     endcase
     p.finish();

@@ -392,13 +392,13 @@ module pyrite_tb;
   function automatic void programs_of(string run, ref string names[$]);
     case (run)
       "rmw": names = '{"rmw_poison", "rmw_corrected", "rmw_buffer", "rmw_refill", "rmw_refill_first", "rmw_bus_reset", "rmw_core_reset",
-                       "l1i_race_victim", "l1i_race_buffer", "fetch_retry", "l1i_store_update"};
+                       "l1i_race_victim", "l1i_race_buffer", "fetch_retry", "l1i_store_update", "l1i_dropped_refill"};
       "store_merge": names = '{"store_merge", "held_access"};
       "bist": names = '{"bist", "bist_cache_empty"};
       "ecc": names = '{"ecc", "l2_replacement"};
       "parity": names = '{"parity", "l2_sticky_refill", "inject_kept"};
       "isa": names = '{"isa", "store_stream", "store_stream_shifted", "store_stream_shifted_11", "store_stream_fetched",
-                       "store_stream_fetched_loads"};
+                       "store_stream_fetched_loads", "store_stream_cold_exit"};
       default: names = '{run};
     endcase
   endfunction

@@ -138,6 +138,7 @@ package rv32_assembler;
   function automatic bit [31:0] and_(int rd, int rs1, int rs2); return r_type(7'b0000000, rs2, rs1, 3'b111, rd, 7'b0110011); endfunction
 
   function automatic bit [31:0] fence(); return 32'h0ff0_000f; endfunction
+  function automatic bit [31:0] fence_i(); return 32'h0000_100f; endfunction
   function automatic bit [31:0] ecall(); return 32'h0000_0073; endfunction
   function automatic bit [31:0] ebreak(); return 32'h0010_0073; endfunction
   function automatic bit [31:0] mret(); return 32'h3020_0073; endfunction

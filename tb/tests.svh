@@ -1,6 +1,9 @@
-// sustained full load: bus cycles per store over 1024 stores of the steady state
+// sustained full load: bus cycles per store over 1024 stores of the steady state, from the
+// 384th write to the stream (WORKLOAD_WARM_STORES); +workload_start=N starts the window at
+// the Nth write instead, to read other windows by hand
 task automatic test_workload();
   int first;
+  int warm;
   int start_index;
   int end_index;
   real cycles_per_store;
@@ -11,7 +14,8 @@ task automatic test_workload();
   finish_test(model_counts(), model_counts());
 
   first = first_write_to(STREAM, STREAM + WORKLOAD_STREAM_BYTES);
-  start_index = first + 128;
+  if (!$value$plusargs("workload_start=%d", warm)) warm = WORKLOAD_WARM_STORES;
+  start_index = first + warm;
   end_index = start_index + 1024;
   if (first < 0 || end_index >= memory.write_edges.size()) begin
     fail("workload stream too short to measure");
@@ -1402,6 +1406,65 @@ task automatic test_l1i_store_update();
                    after_store, UPDATE_CODE, line_end, UPDATE_CODE));
 endtask
 
+// l1i_dropped_refill: in each variant, after the FENCE.I each function returns the sum of the
+// immediates stored into it, and every flag load of the loop read its line from memory
+task automatic test_l1i_dropped_refill();
+  string names[2] = '{"X", "Y"};
+  bit [31:0] functions[2] = '{DROPPED_X, DROPPED_Y};
+  int stored[2] = '{DROPPED_X_STORED, DROPPED_Y_STORED};
+  bit [31:0] address;
+  int expected;
+  int seen;
+  int fills;
+
+  finish_test(model_counts(), model_counts());
+  for (int v = 0; v < DROPPED_VARIANTS; v++) begin
+    for (int f = 0; f < 2; f++) begin
+      address = functions[f] + DROPPED_STRIDE * v;
+      expected = DROPPED_TURNS * stored[f] + DROPPED_TURNS * (DROPPED_TURNS - 1) / 2;
+      seen = result_word(2 * v + f);
+      $display("l1i_dropped_refill: variant %0d: %s at 0x%06x returns 0x%0x after the FENCE.I", v, names[f], address, seen);
+      if (seen != expected)
+        fail($sformatf("l1i_dropped_refill: variant %0d: %s at 0x%06x returns 0x%0x after the FENCE.I, expected 0x%0x from the %0d stored words",
+                       v, names[f], address, seen, expected, DROPPED_TURNS));
+    end
+    for (int t = 0; t < DROPPED_TURNS; t++) begin
+      address = DROPPED_FLAGS + DROPPED_STRIDE * v + 64 * t;
+      fills = whole_fills(address);
+      if (fills != 1)
+        fail($sformatf("l1i_dropped_refill: variant %0d: %0d fills of the flag line 0x%06x, expected 1 for the load of turn %0d",
+                       v, fills, address, t));
+    end
+  end
+endtask
+
+// store_stream_cold_exit: the line after the loop runs only after the last turn, so every
+// refill request for it during the stream is on a wrong path and must be dropped; its first
+// fill from memory must come after the last write to the array
+task automatic test_cold_exit_line(string name, bit [31:0] array, int bytes);
+  int base;
+  int last;
+  int fill;
+  bit [19:0] line;
+  base = memory.write_edges.size() - model.writes.size();
+  last = -1;
+  foreach (model.writes[i])
+    if ({model.writes[i].address, 2'b00} >= array[21:0] && {model.writes[i].address, 2'b00} < array[21:0] + bytes) last = i;
+  line = {cold_exit_after[21:5], 3'd0};
+  fill = -1;
+  foreach (burst_address[i])
+    if (fill < 0 && burst_address[i] == line && burst_length[i] == 8) fill = i;
+  if (last < 0 || fill < 0) begin
+    fail($sformatf("%s: no write to the array or no fill of the line after the loop at 0x%06x", name, cold_exit_after));
+    return;
+  end
+  $display("%s: the line after the loop at 0x%06x is first filled at bus cycle %0d, the last store of the stream written at %0d",
+           name, cold_exit_after, burst_edge[fill], memory.write_edges[base + last]);
+  if (burst_edge[fill] < memory.write_edges[base + last])
+    fail($sformatf("%s: the line after the loop at 0x%06x was filled at bus cycle %0d, during the stream, whose last store was written at %0d",
+                   name, cold_exit_after, burst_edge[fill], memory.write_edges[base + last]));
+endtask
+
 // store_stream and its variants: after the common end-of-program checks, bus cycles per
 // store from the 200th to the 1,948th write to the stored array, limit 1.01
 task automatic test_store_rate(string name, bit [31:0] array, int bytes, string stream);
@@ -1469,6 +1532,11 @@ task automatic run_test(string name);
       test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds with an L1D load hit before every fourth store");
     "store_stream_fetched_lines":
       test_store_rate(name, STREAM_CODE, STREAM_CODE_BYTES, "to lines that the L1I holds beside the loop with an L1D load hit before every fourth store");
+    "store_stream_cold_exit": begin
+      test_store_rate(name, STREAM_ARRAY, STREAM_ARRAY_BYTES, "from a loop whose next line has not run, with an L1D load hit before every fourth store");
+      test_cold_exit_line(name, STREAM_ARRAY, STREAM_ARRAY_BYTES);
+    end
+    "l1i_dropped_refill": test_l1i_dropped_refill();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

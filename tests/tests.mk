@@ -140,7 +140,7 @@ stage-inputs-case:
 .PHONY: stream-depth
 
 # The chip testbench, built from a copy of pyrite_core.v with STREAM_ENTRIES store buffer entries,
-# runs store_stream_fetched_lines and then the isa run. Sign-off runs the bench at 8 entries, where
+# runs store_stream_fetched_lines, the isa run and l1i_dropped_refill. Sign-off runs the bench at 8 entries, where
 # store_stream_fetched_lines lies outside the promised rate, so the test runs only here.
 STREAM_ENTRIES ?= 16
 stream-depth:
