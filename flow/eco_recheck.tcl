@@ -40,8 +40,11 @@ puts "$stage: $rechecked pins repaired"
 # can leave a setup path short once the round is routed. The recheck repairs setup on the
 # extracted wires, on which the flow's slack and sign-off's agree, to a small margin, and its
 # hold repairs keep that margin.
+# The repair goes through repair_setup, which removes chains of rebuffer cells: in run S33
+# the second recheck's plain repair_timing strung 47 of them after u_core.u_l2.b_way[0]'s
+# driver, and its routing left that path at -1.355 ns.
 set recheck_setup_margin 0.05
-repair_timing -setup -setup_margin $recheck_setup_margin -repair_tns 100
+repair_setup {} $recheck_setup_margin
 puts "$stage: setup repaired, worst [format %.3f [sta::worst_slack_cmd max]] ns"
 
 # hold on the round's own wires
