@@ -620,6 +620,9 @@ The RTL is frozen at commit 219bd91. The bench covers 97.6% of its lines and 96.
    * - 0988948
      - ``l1i`` takes four snoops into its queue, and a fetch uses the way macros ahead of a snoop word write, which waits at most three cycles, or none with the queue full or with poison
      - ``store_stream_fetched_lines`` (``make stream-depth``, 16 store buffer entries): 1.1161 bus cycles per store on 2b99c45, 1.0000 after
+   * - 6d8342d, e8cb88a
+     - ``l1i`` masks a snoop hit on the victim's row only once the refill has claimed that row (the ordering unit has taken the request, or a store to the refill's own line has written into the row), and drops a victim word write that waited into the claim; a flush drops a refill request in every snoop state except where a snoop may write a word of the refill's own line
+     - ``l1i_dropped_refill`` (``+test=rmw``): after ``FENCE.I`` a function in the victim's way returned 0xFA for 0x25B on 40a7370 at 8 and at 16 entries; ``store_stream_cold_exit`` (``+test=isa``): on 40a7370 the wrong-path line after the loop was filled during the stream; the L1I block bench (``make l1i-race``): 480 failures on 40a7370's ``l1i``
 
 Releases 1.1 and 1.2 carried the changes of 133583a and 4da5024 as patches on a copy of release 1.0's RTL and bench, applied to routed databases as ECOs. Release 1.3 builds from RTL that holds both, byte for byte the patched copy of release 1.2, and its bench is that copy's bench.
 

@@ -143,7 +143,7 @@ and the TopMetal2 spacing check on the power grid with its bad case (`make ci-fl
 | target | what it does |
 |---|---|
 | `make signoff` | the whole flow from the RTL to GDS and views, then `signoff run` and the own checks, with their verdicts (outside CI, 1 h 23 min on 8 threads in run S16, 45 min of it to the views; 2 h 58 min in run S11 with six ECO rounds); `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv`, and `SIGNOFF_CORES` sets the sign-off run's cores |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `recheck` | flow stages, checkpoints in `build/pyrite/`; a stage reruns when the content of its inputs changes; `eco` is the one post-route round (stage `6_3_eco`), and `recheck` repeats its SRAM pin and cell edge repairs on its own extracted wires in a session of its own (stage `6_4_recheck`) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `recheck` | flow stages, checkpoints in `build/pyrite/`; a stage reruns when the content of its inputs changes; `eco` is the one post-route round (stage `6_3_eco`), and `recheck` repeats its SRAM pin, cell edge, setup and hold repairs on its own extracted wires in a session of its own (stage `6_4_recheck`), and once more on the first recheck's routed wires (stage `6_5_recheck`) |
 | `make final`, `gds`, `views` | fill and netlists, the GDS with seal ring and fill, and the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode |
 | `make check-floorplan-cases` | the floorplan check, with its 85% placed-density rule, against each of its bad cases |
 | `make spare-list`, `spare-list-cases` | the list of spare cells of a database (`SPARE_DATABASE`, the placed one by default), which fails on a spare that drives anything, has an open input or is not fixed, and its bad case |
@@ -157,8 +157,8 @@ and the TopMetal2 spacing check on the power grid with its bad case (`make ci-fl
 | `make ir-map` | a static drop map of VDD and of VSS at 1.25 times full-load power, fed at the supply pads |
 | `make bist-netlist` | the bench's BIST run and a faulted BIST run on the final netlist (zero-delay) |
 | `make poison-proof`, `poison-proof-case` | the induction proof over `order_unit` that no L1I fill word goes out with a poisoned snoop, and the same proof on a unit that must fail it |
-| `make l1i-race`, `l1i-race-case` | the block bench of `l1i` against refill races, on the RTL and on release 1.1's `l1i`, which must fail it (43 failures) |
-| `make stream-depth [STREAM_ENTRIES=16]` | the chip testbench built with that many store buffer entries, written into a copy of `pyrite_core.v`, running store_stream_fetched_lines and the isa run; sign-off's bench runs at the chip's 8 |
+| `make l1i-race`, `l1i-race-case` | the block bench of `l1i` against refill races, on the RTL and on release 1.1's `l1i`, which must fail it (892 failures) |
+| `make stream-depth [STREAM_ENTRIES=16]` | the chip testbench built with that many store buffer entries, written into a copy of `pyrite_core.v`, running store_stream_fetched_lines, the isa run and l1i_dropped_refill; sign-off's bench runs at the chip's 8 |
 | `make l1d-equiv`, `l1d-equiv-case`, `cpu-lockstep`, `cpu-lockstep-case` | the L1D proved equal at its ports to the L1D before its head registers, the CPU in lockstep with the CPU before its head registers, and a bad case of each |
 | `make order-equiv`, `order-equiv-case` | the ordering unit proved equal at its outputs and registers to 436bae4's, whose state codes it regroups, and a unit that must fail the proof |
 | `make own-checks-cases` | each own check against its bad case |
