@@ -682,6 +682,16 @@ Hold and overflow figures start with the clock tree and global route stages (C1,
      - 0 (router); 0 (DRC)
      -
      -
+   * - S33
+     - e8cb88a
+     - ``make gds views THREADS=8`` from an empty folder at e8cb88a, then from the ECO round at 1858960 (clock fanout split in groups of eight, a second recheck) and from the first recheck at 9eb6bf3 (the recheck's setup repair removes rebuffer chains); SIGNOFF OPEN at 4458e66, 28 passed, open only on the R11 and top-layer rows; own clock check failed (``clk_core`` 3.569 ns, 0.651 ns; ``clk_bus`` 3.378 ns, 0.500 ns); own power check met, partial load 52.8%
+     - +0.063 (sign-off, slow corner); -0.115 after global route, -0.291 before the ECO round
+     - 0
+     - +0.120
+     - 0
+     - 0 (router); 0 (DRC)
+     -
+     -
 
 The records below cover the runs that decided something.
 
@@ -709,3 +719,4 @@ The records below cover the runs that decided something.
    fault_repairs
    ring_spacing
    store_rate_lines
+   refill_victim
