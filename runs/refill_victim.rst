@@ -205,9 +205,37 @@ The clock miss
 
 274 ``clk_core`` sinks arrive after 3.45 ns on sign-off's extraction at the slow corner, all in
 the L1I register tree (``u_core.clock_l1i_regs``). The latest 14 hang on ``clkbuf_leaf_28`` and
-``clkbuf_leaf_32``, which ``clkbuf_4_6__f`` drives from (1434, 1005) um, beside the branch
-buffer that feeds it, over about 400 um of wire to (1627, 1200) um; each leaf's stage reads
-0.57 ns for 46 fF of load. The global route's balance read ``clk_core`` within its 3.279 ns
-target on estimated wires, and the ECO round's balance only adds delay. No mend was tried in
-this run: moving such a driver towards the middle of its loads, or a repeater on its wire,
-needs the tree stage or a new ECO step, and then a new sign-off run.
+``clkbuf_leaf_32``, which ``clkbuf_4_6__f`` drives from (1434, 1005) um; the two leaves stand
+at about (1627, 1200) um, some 390 um away, and the router laid the net between them over
+1,496 um of wire (0.32 pF). An OpenROAD session on the final database read the arrivals along
+the path with placement estimates and with the sign-off extraction of the slow corner:
+
+.. list-table:: Arrival at the slow corner, ns
+   :header-rows: 1
+
+   * - pin
+     - placement estimates
+     - sign-off extraction
+   * - ``clkbuf_4_6__f`` input
+     - 2.577
+     - 2.802
+   * - ``clkbuf_4_6__f`` output
+     - 2.723
+     - 2.970
+   * - ``clkbuf_leaf_28`` input
+     - 2.774
+     - 3.255
+   * - ``clkbuf_leaf_28`` output
+     - 2.921
+     - 3.535
+   * - ``u_core.u_l1i.queue_data[123]`` clock pin
+     - 2.922
+     - 3.537
+
+The detour alone adds about 0.23 ns on that net and 0.13 ns more in the leaf stage from its slow
+edge. The global route's balance read ``clk_core`` within its 3.279 ns target on its own wires,
+and the ECO round's balance only adds delay. Moving ``clkbuf_4_6__f`` towards its loads gains
+nothing on placement estimates (the same session read 2.927 to 2.951 ns at the sink with the
+buffer a quarter to three quarters of the way), since those see no detour. No mend was tried in
+this run; one needs the tree stage, or an ECO step that re-drives or reroutes such a clock net,
+and then a new sign-off run.

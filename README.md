@@ -30,7 +30,8 @@ The own checks pass except clocks: scan, reset, power (partial load 52.8% of ful
 75.37 mW; idle 2.9%), capacitance (the 39 `mem_dq` pads alone), signal layers, TopMetal2 spacing
 and floorplan pass, while `clk_core` reaches its latest sink at 3.569 ns against 3.5 ns, with
 0.651 ns of skew against 0.6 ns (`clk_bus` 3.378 ns, 0.500 ns), latest on two leaves of the
-L1I register tree fed over a 400 um wire (Open, below). `make power-reports`, `make ir-map` and
+L1I register tree whose feeding net is routed over 1,496 um for about 390 um between its pins
+(Open, below). `make power-reports`, `make ir-map` and
 `make bist-netlist` ran on S33's final netlist and layout and pass. S33 therefore misses the
 clock insertion and skew targets that S32 met, and is not the hand-off that the requirements
 ask for. The previous build S32 (0988948's RTL, signed off OPEN at 1776310 on the R11 and
@@ -197,12 +198,14 @@ In short:
 - S33 misses the clock insertion and skew targets that S32 met: its own clock check reads
   `clk_core` 3.569 ns at its latest sink against 3.5 ns, and 0.651 ns of skew against 0.6 ns, at
   the slow corner on sign-off's extraction; 274 sinks arrive after 3.45 ns. The latest are the
-  sinks of `clkbuf_leaf_28` and `clkbuf_leaf_32` of the L1I register tree, whose driver
-  `clkbuf_4_6__f` stands beside the branch at (1434, 1005) um and feeds them over about 400 um of
-  wire to (1627, 1200) um, so each leaf's stage reads 0.57 ns for 46 fF. The global route's
-  balance read the tree within its target on estimated wires (clk_core 3.279 ns). No mend was
-  tried: moving such a driver towards its loads, or a repeater on the wire, needs the tree or
-  ECO stage and a new sign-off run.
+  sinks of `clkbuf_leaf_28` and `clkbuf_leaf_32` of the L1I register tree. Their driver
+  `clkbuf_4_6__f` at (1434, 1005) um feeds them at about (1627, 1200) um, some 390 um away, but
+  the router laid that net over 1,496 um of wire (0.32 pF): its wire delay reads 0.285 ns on
+  sign-off's extraction against 0.051 ns on placement estimates, and the leaf stage after it
+  0.280 ns against 0.147 ns, from the slower edge. The tree stage's and the global route's
+  balances read the tree within target on estimated wires (clk_core 3.279 ns at the global
+  route), and the ECO round's balance only adds delay. No mend was tried; one needs the tree
+  stage (or an ECO step that re-drives or reroutes such a clock net) and a new sign-off run.
 - The workload measures bus cycles per store from its 384th store, 128 stores into its second
   pass, so that the code after the inner loop has run once (`runs/refill_victim.rst`). From its
   128th store, the window before e8cb88a, the same run reads 1.0166 on e8cb88a, since the end of
